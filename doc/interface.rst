@@ -1,0 +1,308 @@
+Bimini-SDE interface
+====================
+
+Bimini-SDE refines slanted-plane disparity hypotheses for the 4x4-pixel tiles
+of a rectified stereo pair. The SoC streams feature maps and last-pass
+hypotheses in, configures and starts a pass over the register port, and reads
+the updated hypotheses from the output stream. This document gives what is
+seen at the ports and registers, and is the reference for the testbench.
+
+Ports
+-----
+
+Every port is on the south edge of the spine. All streams use valid/ready on
+``clk``: a beat transfers in a cycle in which both are high. A source never
+drops valid or changes data before its beat transfers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - dir
+     - width
+     - clock
+     - function
+   * - ``clk``
+     - in
+     - 1
+     -
+     - core clock, 943 ps
+   * - ``rst_n``
+     - in
+     - 1
+     -
+     - core reset, low active, asserted asynchronously, released through a synchronizer
+   * - ``reg_clk``
+     - in
+     - 1
+     -
+     - register port clock, 4 ns, asynchronous to ``clk``
+   * - ``reg_rst_n``
+     - in
+     - 1
+     -
+     - register port reset, same scheme as ``rst_n``
+   * - ``feat_valid``, ``feat_ready``, ``feat_data``
+     - in, out, in
+     - 1, 1, 512
+     - ``clk``
+     - feature stream; bits [128s+127:128s] are the beat of slice s
+   * - ``hyp_in_valid``, ``hyp_in_ready``, ``hyp_in_data``
+     - in, out, in
+     - 1, 1, 128
+     - ``clk``
+     - last-pass hypotheses, two a beat
+   * - ``hyp_out_valid``, ``hyp_out_ready``, ``hyp_out_data``
+     - out, in, out
+     - 1, 1, 128
+     - ``clk``
+     - updated hypotheses, two a beat
+   * - ``reg_req``, ``reg_write``, ``reg_addr``, ``reg_wdata``
+     - in
+     - 1, 1, 12, 32
+     - ``reg_clk``
+     - register request
+   * - ``reg_ack``, ``reg_rdata``
+     - out
+     - 1, 32
+     - ``reg_clk``
+     - register acknowledge and read data
+   * - ``irq``
+     - out
+     - 1
+     - ``clk``
+     - end of pass, level, cleared by a write to ``STATUS``
+   * - ``scan_en``, ``scan_in``, ``scan_out``
+     - in, in, out
+     - 1, 4, 4
+     - ``clk``
+     - scan shift; four chains, low in functional mode
+
+Image, bands and row steps
+--------------------------
+
+The image is ``WIDTH`` tiles wide (1 to 120, so up to 480 features) and
+``HEIGHT`` tiles tall (1 to 255). Tile (tx, ty) covers feature columns 4tx to
+4tx+3 and lines 4ty to 4ty+3. A feature is 64 bits, eight unsigned 8-bit
+channels, with channel c in bits [8c+7:8c].
+
+The tile rows are shared out into four bands in order, slice 0 at the top of
+the image. With R = ``HEIGHT``, band s has n_s = floor(R/4) rows, plus one
+if s < R mod 4, and starts at row f_s = n_0 + ... + n_(s-1). A pass runs
+K = ceil(R/4) row steps. In row step k, slice s works on tile row f_s + k if
+k < n_s, and is inactive otherwise. For example, R = 5 gives bands of 2, 1, 1
+and 1 rows, row step 0 with all four slices active and row step 1 with slice
+0 alone.
+
+Feature stream
+--------------
+
+The feature stream carries exactly the beats of the current pass: K x
+``WIDTH`` x 16 beats. ``feat_ready`` is low until the pass has started, and low
+again from the acceptance of the pass's last beat until the next start, so
+beats of the next pass wait at the port. It is also low while the stream is
+out of credit.
+
+Beats are sent by row step, then tile column, then 16 beats a tile. In row step
+k and tile column tx, the 128-bit lane of slice s carries that slice's tile
+(tx, f_s + k), and the lane of an inactive slice is ignored. Beat b (0 to 15)
+of a tile holds two features, the lower column in bits [63:0]:
+
+.. list-table::
+   :header-rows: 1
+
+   * - beats
+     - image
+     - line
+     - columns
+   * - 0 to 7
+     - right
+     - 4ty + floor(b/2)
+     - 4tx + 2(b mod 2) and the next
+   * - 8 to 15
+     - left
+     - 4ty + floor((b-8)/2)
+     - 4tx + 2(b mod 2) and the next
+
+Feature data of a beat reaches the input registers of all four slices exactly
+4 cycles after the beat is accepted.
+
+Hypothesis format
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - bits
+     - field
+     - format
+   * - [11:0]
+     - ``d0``, disparity at the tile center
+     - unsigned, 4 fraction bits (0 to 255.9375)
+   * - [23:12]
+     - ``a``, disparity change a pixel to the right
+     - signed, 9 fraction bits; taken as clamped to [-1, 1 - 2^-9]
+   * - [35:24]
+     - ``b``, disparity change a line down
+     - as ``a``
+   * - [50:36]
+     - ``cost``
+     - unsigned, sum of absolute differences over the tile
+   * - [53:51]
+     - ``source``, candidate that won
+     - 0 own, 1 right, 2 lower, 3 upper, 4 left, 5 initialization
+   * - [61:54]
+     - ``row``, the tile row ty
+     - unsigned
+   * - [63:62]
+     - reserved
+     - zero
+
+The tile descriptor is ``source`` and ``row``. On input, ``cost`` and the
+descriptor are ignored, since the engine scores every candidate again.
+
+Hypothesis streams
+------------------
+
+The input stream carries last-pass hypotheses only. The SoC must therefore
+read a pass's input from a buffer that the pass's output does not write.
+
+Input. A propagation pass reads, for each slice, the rows from lo_s =
+max(f_s - 1, 0) to hi_s = min(f_s + n_s, R - 1), which are its own band and
+the row next to it on each side. A slice with n_s = 0 reads nothing. The
+stream is sent in row slots i = 0, 1, ... up to the largest count of rows.
+Slice s takes part in slot i if lo_s + i <= hi_s, and then receives row lo_s +
+i. Within a slot the order is tile column first, then slice. The hypotheses are
+packed two a beat, the first in bits [63:0]. If a slot holds an odd number, its
+last beat carries the odd one in bits [63:0] and zero in bits [127:64]. An
+initialization pass reads no hypotheses, and ``hyp_in_ready`` stays low.
+
+Output. Every pass writes one winner a tile. The output is ordered by row step,
+then tile column, then over the active slices in slice order, and packed as the
+input, with an odd last hypothesis of a row step alone in the low half of its
+beat.
+
+For example, with ``WIDTH`` = 3 and ``HEIGHT`` = 5, row step 0 gives 12
+hypotheses in 6 beats: (0,0), (0,2), (0,3), (0,4), (1,0), (1,2) and so on,
+written as (tx, ty). Row step 1 gives tiles (0,1), (1,1) and (2,1) in two
+beats, the second with a zero upper half.
+
+Register port
+-------------
+
+The register port is a four-phase handshake on ``reg_clk``. The SoC drives
+``reg_write``, ``reg_addr`` and ``reg_wdata`` and then raises ``reg_req``, and
+holds them until ``reg_ack`` rises. The block raises ``reg_ack`` once the
+access has been executed in the core clock domain, with ``reg_rdata`` valid for
+a read (zero for a write). The SoC then drops ``reg_req``, and the block drops
+``reg_ack``. A new request may start once ``reg_ack`` is low. Addresses are
+byte addresses of 32-bit registers; the low two bits are ignored. An address
+outside the map reads zero, and a write to it has no effect, but it is
+acknowledged.
+
+.. list-table::
+   :header-rows: 1
+
+   * - address
+     - name
+     - access
+     - reset
+     - bits
+   * - 0x000
+     - ``CONTROL``
+     - write
+     - 0
+     - [0] ``START``: starts a pass when written as 1 and the engine is idle; reads zero
+   * - 0x004
+     - ``STATUS``
+     - read, write 1 to clear
+     - 0
+     - [0] ``BUSY``; [1] ``DONE``, the level on ``irq``; [2] ``ERROR``, last start refused
+   * - 0x008
+     - ``WIDTH``
+     - read/write
+     - 120
+     - [6:0] tile columns, 1 to 120
+   * - 0x00C
+     - ``HEIGHT``
+     - read/write
+     - 90
+     - [7:0] tile rows, 1 to 255
+   * - 0x010
+     - ``DISPARITY``
+     - read/write
+     - 0x01FF00
+     - [7:0] ``dmin``; [15:8] ``dmax``; [23:16] ``dstep``
+   * - 0x014
+     - ``MODE``
+     - read/write
+     - 0
+     - [0] pass kind: 0 propagation, 1 initialization
+
+A configuration write takes effect at the next start, because a start copies
+every configuration register into shadow registers that the pass uses. A read
+returns the register, not the shadow, so it shows a value written during a pass
+at once. Writing ``START`` while ``BUSY`` is high has no effect. A start is
+refused, and sets ``ERROR``, if ``WIDTH`` or ``HEIGHT`` is out of range, or if an
+initialization pass has ``dstep`` = 0 or ``dmin`` > ``dmax``. An accepted start
+clears ``ERROR`` and ``DONE`` and sets ``BUSY``.
+
+A pass ends when its last output beat is accepted. ``BUSY`` then falls and
+``DONE`` and ``irq`` rise. Writing ``STATUS`` with bit 1 set clears ``DONE``
+and ``irq``, and bit 2 clears ``ERROR``.
+
+Requests that meet
+~~~~~~~~~~~~~~~~~~
+
+The register port executes one access at a time, so two accesses can't meet on
+a register inside the block. The cases where a register access meets the
+engine's own activity have these outcomes:
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - outcome
+   * - ``START`` in the same cycle as the end of a pass
+     - the pass ends first, so the start is accepted
+   * - ``STATUS`` write clearing ``DONE`` in the cycle in which a pass ends
+     - the end of the pass wins: ``DONE`` and ``irq`` stay set
+   * - write of a configuration register during a pass
+     - the register changes and reads back the new value; the pass keeps its shadow copy
+   * - ``START`` while ``BUSY``
+     - no effect, ``ERROR`` unchanged
+   * - read of ``STATUS`` in the cycle in which a pass ends
+     - either the old or the new value, each bit consistent with one of the two
+
+Resets
+------
+
+Each clock domain has its own reset, asserted asynchronously and released
+through a synchronizer two ``clk`` or ``reg_clk`` cycles after the input
+rises, then held for two more cycles of that clock.
+
+Core reset (``rst_n`` low). The pass in progress is aborted, and the slices,
+the spine, the configuration registers and ``irq`` return to their reset
+values. ``feat_ready``, ``hyp_in_ready`` and ``hyp_out_valid`` are low while
+the reset is asserted and stay low until a new pass starts. The register port
+keeps working. An access that was executed before the reset is acknowledged
+once and never repeated. An access that arrives during the reset waits and is
+executed after the reset ends, so a read then returns the reset value.
+
+Register port reset (``reg_rst_n`` low). Only the register front end and the
+crossing into the core domain are cleared. ``reg_ack`` is low during the reset.
+An access that was not yet executed is dropped. The configuration registers,
+``STATUS``, ``irq`` and a running pass are not affected. A request must not be
+raised until two ``reg_clk`` cycles after ``reg_rst_n`` rises.
+
+An access may start in the first ``reg_clk`` cycle in which the front end is
+out of reset, and a stream beat may be offered in the first cycle after a start.
+
+Scan
+----
+
+In scan shift (``scan_en`` high, both clocks at 10 ns) the four chains run
+from ``scan_in[i]`` to ``scan_out[i]`` through the spine and then through
+chain i of every slice. ``rst_n`` and ``reg_rst_n`` must be held high in shift,
+and the reset synchronizers are not on a chain. ``scan_out`` is low in
+functional mode.

@@ -1,0 +1,380 @@
+Bimini-SDE plan
+===============
+
+Bimini-SDE is the stereo tile-hypothesis engine of an automotive ADAS SoC. It
+refines a slanted-plane hypothesis for every 4x4-pixel tile of a rectified
+stereo pair over 64-bit feature maps up to 480 features wide. Four identical
+slices each own a horizontal band of tile rows and walk it in raster order. A
+spine between them feeds the slices, collects their winners, sequences the
+bands and holds the register port. The slice ``bimini_slice`` is a hardened
+partition placed four times (``u_slice_0`` to ``u_slice_3``); the top
+``bimini_top`` holds the spine and the four instances. The kit is ASAP7, and
+the core clock ``clk`` runs at 943 ps (1.06 GHz) at SS, 0.63 V, 100 C.
+
+What is seen at the ports and registers is in the Bimini-SDE interface
+document. This plan gives the operation and the implementation.
+
+Operation
+---------
+
+For each tile a slice scores candidate planes and keeps the one of least
+cost. A propagation pass scores five candidates a tile, in this order:
+
+.. list-table::
+   :header-rows: 1
+
+   * - order
+     - candidate
+     - taken from
+   * - 0
+     - own
+     - the tile's last-pass hypothesis
+   * - 1
+     - right
+     - tile (tx+1, ty), last pass
+   * - 2
+     - lower
+     - tile (tx, ty+1), last pass
+   * - 3
+     - upper
+     - tile (tx, ty-1), this pass; at the first row of a band, last pass
+   * - 4
+     - left
+     - tile (tx-1, ty), this pass
+
+The left and upper candidates are the winners already computed in this pass,
+except at the first row of a band. There the row above belongs to another
+slice, which updates it at the same time, so the upper candidate is the
+last-pass value streamed in with the band. A neighbor outside the image is
+replaced by the tile's own hypothesis, so the schedule never changes length.
+
+The upper candidate comes fourth, not second, because in an image one tile
+wide it is the winner of the tile just finished. In fourth place its warp
+starts 15 cycles after the last bank read of that tile, which leaves time to
+write the winner back and read it again (the winner loop takes at most 12
+cycles). The left candidate comes last for the same reason.
+
+An initialization pass scores fronto-parallel candidates (``a`` = ``b`` = 0) at
+the disparities ``dmin``, ``dmin`` + ``dstep``, and so on up to ``dmax``,
+which is n = floor((``dmax`` - ``dmin``) / ``dstep``) + 1 candidates, and reads
+no hypotheses.
+
+Arithmetic
+----------
+
+The model and the RTL compute exactly the following, in integers. ``d0`` has 4
+fraction bits and the slopes 9.
+
+Candidate forming. The source hypothesis (d0s, as, bs) gets its slopes clamped,
+a = clamp(as, -512, 511) and b = clamp(bs, -512, 511), and its plane moved to
+the current tile's center. The offset is floor(a/8) for the left neighbor,
+floor(-a/8) for the right, floor(b/8) for the upper, floor(-b/8) for the lower
+and 0 for the own candidate. The candidate's disparity is d0 = clamp(d0s +
+offset, 0, 16 ``dmax``). For example, a left neighbor with ``d0`` = 40.0 and
+``a`` = 0.5 (d0s = 640, as = 256) gives d0 = 640 + 32 = 672, or 42.0.
+
+Warp. For the pixel in tile column i and tile line j (0 to 3), the disparity at
+10 fraction bits is D = 64 d0 + a (2i - 3) + b (2j - 3), clamped to [0, 1024
+``dmax``], and cut to 4 fraction bits as Dq = floor(D / 64). With x = 4tx + i
+and W = 4 ``WIDTH``, the right-image column is X = clamp(16x - Dq, 0, 16(W -
+1)), with integer part c = floor(X / 16) and fraction f = X mod 16. The two
+right-image operands are column c and column c + 1, or column c again when f
+= 0. The clamp sets f = 0 at the last column, so no read falls outside the
+image.
+
+Cost. For each channel, the interpolated right value is I = floor((A (16 - f) +
+B f + 8) / 16), with A and B the operands' channels, and the difference is |L -
+I| with L the left feature's channel. A pixel's cost is the sum over its eight
+channels, and a candidate's cost is the sum over the tile's 16 pixels, at most
+16 x 8 x 255 = 32,640, so 15 bits.
+
+Selection. The first candidate of least cost wins: a later one replaces it only
+with a strictly smaller cost. The winner is written with the candidate's d0 and
+clamped slopes, its cost, its source and the tile row.
+
+Tile schedule
+-------------
+
+With ``LANES`` = L pixel lanes (4 planned, 2 to 4 accepted, set in
+``bimini_pkg``), a candidate takes 16/L cycles: one tile line a cycle at 4
+lanes, L pixels side by side. A propagation tile takes 4 + 80/L cycles, 24 at
+4 lanes: a 4-cycle refill slot, then the five candidates. The cycles below are
+counted from the start of the tile, at 4 lanes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - cycles
+     - banks and left-tile memory
+     - candidate in warp
+   * - 0 to 3
+     - written: refill of this tile
+     -
+   * - 4 to 7
+     - read: own
+     - right (from cycle 6)
+   * - 8 to 11
+     - read: right
+     - lower
+   * - 12 to 15
+     - read: lower
+     - upper
+   * - 16 to 19
+     - read: upper
+     - left
+   * - 20 to 23
+     - read: left
+     - own of the next tile (from cycle 26)
+
+The warp of a candidate runs two cycles ahead of its bank read. The refill slot
+is the only time the banks and the left-tile memory are written, since every
+candidate cycle reads all eight banks and the left-tile memory. An
+initialization tile takes max(4 + 4n, 16) cycles, since its 32 features take
+16 cycles at two a cycle.
+
+A tile starts only when the loader holds its whole refill (16 right and 16 left
+features), the hypothesis entries that it reads have arrived, and an output
+credit is reserved for its winner. Once started, a tile never stalls.
+
+Winner loop. The last bank read of a tile is its cycle 23. The winner must reach
+the warp input of the next tile's left candidate at most 12 cycles later, and
+that warp starts at the next tile's cycle 18, 19 cycles after the read. The
+stages below give 9 cycles.
+
+Units and stages
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - module
+     - function
+     - stages
+   * - warp
+     - ``bimini_warp``
+     - candidate forming, per-lane disparity, column and fraction, bank addresses
+     - 2
+   * - read aligner
+     - ``bimini_read_aligner``
+     - bank read, then rotation of the 8 x 64 read bits onto each lane's two right operands
+     - SRAM read, then 1
+   * - cost array
+     - ``bimini_cost_array``
+     - interpolation, absolute difference and channel sum per lane, lane sum, tile sum
+     - 3, then the 4-cycle sum
+   * - least-cost selector
+     - ``bimini_selector``
+     - one-cycle compare loop over the candidates of a tile; winner to the warp, the rows and the output link
+     - 1
+   * - bank loader
+     - ``bimini_bank_loader``
+     - feed buffer of two tiles (32 beats), bank and left-tile writes in the refill slot, feed credits
+     - buffer
+   * - hypothesis rows
+     - ``bimini_hypothesis_rows``
+     - three row buffers, input link, entry credits, output link
+     - 1
+   * - tile controller
+     - ``bimini_tile_control``
+     - tile start conditions, cycle count, candidate and row counters
+     - 
+   * - port registers
+     - ``bimini_slice``
+     - every slice input registered at the pin, every output from a register
+     - 1 each way
+
+From the last bank read, the winner loop counts one cycle for the SRAM read,
+one for the aligner, three for the cost array, one for the last tile-sum cycle,
+one for the selector and two for the winner's path to the warp input, 9 in all.
+A stage added for timing comes out of the 3 cycles of margin, and this table is
+updated with it.
+
+Memories
+--------
+
+Each slice has twelve SRAMs, each behind its own wrapper module.
+
+.. list-table::
+   :header-rows: 1
+
+   * - role
+     - macro
+     - wrapper
+     - count
+     - organization
+   * - right-image band
+     - ``fakeram_256x64``
+     - ``bimini_bank_ram``
+     - 8
+     - ring of 480 positions for each of four lines
+   * - left-image tiles
+     - ``fakeram7_64x256``
+     - ``bimini_left_ram``
+     - 1
+     - ring of 16 tiles, 4 words of four features each
+   * - hypothesis rows
+     - ``fakeram7_128x64``
+     - ``bimini_hypothesis_ram``
+     - 3
+     - one tile row each, entry x at word x
+
+Right-image band. The position of a column is its running count since the start
+of the band, modulo 480: column x of the band's k-th row has position p = (k W
++ x) mod 480. The feature at position p of tile line j (0 to 3) is in bank p
+mod 8 at word 60 j + floor(p / 8), so 240 of 256 words are used. A tile's
+refill writes its own four columns, line j in cycle j of the slot, to four
+banks. A tile reads columns down to 4tx - ``dmax`` - 1 of its own row, all
+written by earlier tiles of the row, and never more than 4 + ``dmax`` + 1 < 480
+positions back, so the ring works at every width. In one cycle the four lanes
+read at most eight consecutive columns of one line (a slope in [-1, 1) moves the
+column by at most 2 a lane), and 480 is a multiple of 8, so the eight banks
+never conflict, also across the wrap of the ring. Each bank is addressed with
+the one column of the window that falls on it.
+
+Left-image tiles. Tile t of the band's stream (counted since the start of the
+band) is at slot t mod 16, line j at word 4 (t mod 16) + j, with the feature of
+column i in bits [64i+63:64i].
+
+Hypothesis rows. The three buffers hold the upper row (updated this pass), the
+current row (last pass, overwritten in place by each winner) and the lower row
+(last pass). At each new tile row the roles rotate: the current row becomes the
+upper one, the lower row becomes the current one, and the old upper buffer
+takes the next row of the input. The input of a slice is the sequence of rows
+lo_s to hi_s (see the interface document), and its i-th row goes to buffer i
+mod 3. Entry x of a buffer is free, and its credit returned, once its last
+reader is done: for the upper row, when tile x has read its upper candidate.
+At a start the slice grants one credit for each entry of its three buffers, 3
+``WIDTH``, one a cycle. The spine clears its credit counters at a start.
+
+A slice whose band begins at image row 0 has no upper row, so its first input
+row is its current row. The tile controller counts the input rows against the
+tile rows to tell which buffer holds which role, and uses the own hypothesis in
+place of a missing neighbor.
+
+The kit's ``fakeram_256x64`` has a behavioral model. The kit ships none for
+``fakeram7_64x256`` and ``fakeram7_128x64``, so the project's models in
+``rtl/models`` stand in, with the same read timing: the read data of a cycle
+with ``ce_in`` high appears after the next clock edge, a write returns the old
+word, and the output is unknown after a cycle with ``ce_in`` low. Every SRAM
+has only a typical timing view, so the figures that rest on it are estimates,
+and sign-off derates it by 10%.
+
+Spine
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - module
+     - function
+   * - feature feed
+     - ``bimini_feature_feed``
+     - 512-bit input register, split into four 128-bit slice feeds, 4 cycles to every slice, feed credits, beat count of the pass and row-step mask
+   * - hypothesis input
+     - ``bimini_hypothesis_split``
+     - splits the 128-bit stream into the four 64-bit links by row slot, with its own slot counter and mask
+   * - hypothesis output
+     - ``bimini_hypothesis_merge``
+     - merges the four 64-bit links into the 128-bit stream by row step, with its own counter and mask; counts the last beat
+   * - band sequencer
+     - ``bimini_band_sequencer``
+     - shadow registers, band sizes and per-slice configuration, start, end of pass, ``irq``
+   * - register port
+     - ``bimini_register_port``
+     - ``reg_clk`` front end, the four-phase crossing into ``clk``
+   * - registers
+     - ``bimini_registers``
+     - configuration and status registers on ``clk``
+   * - reset synchronizers
+     - ``bimini_reset_sync``
+     - one for each clock, with two plain stages after it
+
+Each splitter and the merge keeps its own count of the row step or slot that it
+is at and applies that step's mask, because the streams run ahead of the tile
+walk: the feed is up to two tiles ahead, and the hypothesis input a row ahead.
+The merge counts the pass's output beats, and the sequencer ends the pass when
+the last one is accepted.
+
+The slice configuration comes from the shadow registers and is static during a
+pass. It differs between instances, while the netlist is one.
+
+.. list-table::
+   :header-rows: 1
+
+   * - slice input
+     - bits
+     - meaning
+   * - ``cfg_width``
+     - 7
+     - tile columns
+   * - ``cfg_first_row``
+     - 8
+     - f_s, the band's first tile row
+   * - ``cfg_rows``
+     - 8
+     - n_s, the band's rows (may be 0)
+   * - ``cfg_top_edge``, ``cfg_bottom_edge``
+     - 1, 1
+     - the band starts at the image's first row, ends at its last row
+   * - ``cfg_dmin``, ``cfg_dmax``, ``cfg_dstep``
+     - 8, 8, 8
+     - disparity range and step
+   * - ``cfg_init``
+     - 1
+     - initialization pass
+
+Clocks, resets and modes
+------------------------
+
+``clk`` enters at the south edge center and runs up the spine's center as a
+trunk to two taps, one at the mid-height of each slice row, each driving the
+two facing slice clock pins and the local spine registers. The top's tree is
+balanced against the slices' own insertion delay as their timing views give it.
+``reg_clk`` serves only the register front end at the south end of the spine.
+The two clocks are never timed together. Each crossing is bounded by
+``set_max_delay -ignore_clock_latency`` of one core period with
+``set_false_path -hold``, never by clock groups.
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - clocks
+     - ports
+   * - ``func``
+     - ``clk`` 943 ps, ``reg_clk`` 4 ns
+     - feature 470 ps, hypotheses and ``irq`` 425 ps, register port 1.6 ns of ``reg_clk``
+   * - ``shift``
+     - both 10 ns
+     - 4.0 ns; ``scan_en`` high, resets held inactive
+
+Each reset is asserted asynchronously and released by a two-stage synchronizer,
+followed by two plain flip-flops of the same clock. Every synchronous reset and
+the execution gate of the crossing are taken from the last plain flip-flop, so
+that both edges of the reset reach ordinary logic synchronously. The core
+reset reaches the slices through a pipeline of two more stages, and the spine's
+link stages are held in reset for one stage longer, until every slice is out of
+reset. Credit counters in the spine start at zero, each slice grants its credits
+only after its own reset ends, and the spine ignores slice valids and credits
+until then.
+
+The crossing's core-side state (request synchronizer, served flag, read-data
+hold) is reset by ``reg_rst_n`` synchronized into ``clk``, never by ``rst_n``. A
+core reset only defers execution, as the interface document states.
+
+Flip-flops have synchronous resets, except in the reset synchronizers, because
+no ASAP7 scan flop has an asynchronous reset. The synchronizers stay off the
+chains. Clock gates are the kit's ICG behind ``bimini_clock_gate``, with their
+test enable on ``scan_en``, and synchronizers are ``bimini_sync``.
+
+Verification
+------------
+
+A Python model of the engine (``model/bimini_model.py``) computes the expected
+output from the same rules. The self-checking testbench drives ``bimini_top``
+from files that the model writes into ``tests/cases``, and tests the slice where
+it stands. Its workload is a sustained propagation pass that prints
+``FIGURE tile_cycles``, the mean cycles a tile a slice in steady state at the
+output stream.
