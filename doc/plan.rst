@@ -325,6 +325,60 @@ pass. It differs between instances, while the netlist is one.
      - 1
      - initialization pass
 
+Slice ports and links
+---------------------
+
+Every slice input is registered at the pin inside the slice, and every slice
+output comes straight from a register, so no combinational path crosses the
+slice edge. ``scan_en`` alone goes unregistered to its buffer tree. The pins sit
+on the slice's east edge (the spine-facing edge of the unmirrored master).
+
+.. list-table::
+   :header-rows: 1
+
+   * - slice port
+     - dir
+     - width
+     - function
+   * - ``clk``, ``rst_n``
+     - in
+     - 1, 1
+     - core clock; reset, synchronous and low active, pipelined from the spine
+   * - ``feed_valid``, ``feed_data``, ``feed_credit``
+     - in, in, out
+     - 1, 128, 1
+     - feature link: one beat a cycle at most, one credit a freed beat slot
+   * - ``hin_valid``, ``hin_data``, ``hin_credit``
+     - in, in, out
+     - 1, 64, 1
+     - hypothesis input link: one entry a cycle at most, one credit an entry slot
+   * - ``hout_valid``, ``hout_data``, ``hout_credit``
+     - out, out, in
+     - 1, 64, 1
+     - winner link: one winner a cycle at most, one credit a merge buffer slot
+   * - ``cfg_*``
+     - in
+     - 50
+     - slice configuration, see Spine
+   * - ``ctl_start``, ``ctl_busy``
+     - in, out
+     - 1, 1
+     - one-cycle start of a pass; high from start until the band's last winner is sent
+   * - ``scan_en``, ``scan_in``, ``scan_out``
+     - in, in, out
+     - 1, 4, 4
+     - scan; ``scan_out`` is low in the RTL until the chains are stitched
+
+The three links are credit based: a sender sends only while it holds a credit,
+and a credit pulse is worth one slot. The feed buffer is 32 beats deep, and a
+slice grants those 32 credits, one a cycle, once its own reset ends. The spine's
+merge buffer is 4 winners deep for each slice, and the spine grants those 4
+credits, one a cycle, once its link stages leave reset. The hypothesis input
+credits are granted at each start, as Memories describes. The spine sends a
+slice only the beats of its active row steps and slots, so a slice sees just
+its own band: ``WIDTH`` x 16 feed beats and ``WIDTH`` input entries a row, and
+it sends one winner a tile.
+
 Clocks, resets and modes
 ------------------------
 
@@ -368,6 +422,97 @@ Flip-flops have synchronous resets, except in the reset synchronizers, because
 no ASAP7 scan flop has an asynchronous reset. The synchronizers stay off the
 chains. Clock gates are the kit's ICG behind ``bimini_clock_gate``, with their
 test enable on ``scan_en``, and synchronizers are ``bimini_sync``.
+
+Floorplan
+---------
+
+Slice. The standard cells are estimated at 27,000 x 0.14 um2, about 3,800 um2
+after scan. The clock tree, timing repair and hold buffers add about 1,200 um2,
+because each of the 1,075 SRAM inputs needs a few hold buffers, so the cells
+take about 5,000 um2. The twelve macros take 8 x 702.2 + 1,556.1 + 3 x 361.2
+= 8,257 um2. At a utilization of 56% the core is (5,000 + 8,257) / 0.56 =
+23,700 um2, which at 1:1.5 is about 126 um wide by 190 um tall. The outline is
+fixed at RTL freeze from the measured area.
+
+.. list-table::
+   :header-rows: 1
+
+   * - x from the west edge (um)
+     - contents
+   * - 0 to 17
+     - banks 0 to 3, mirrored (MY) so that their pins face east
+   * - 17 to 47
+     - read channel: aligner and interpolation, between the two bank faces
+   * - 47 to 64
+     - banks 4 to 7, pins facing west into the channel
+   * - 64 to 126
+     - differences, sums, selector, warp, loader and hypothesis logic; the left-tile SRAM and the three hypothesis SRAMs on the north and south edges with their pins toward the logic; port registers along the east edge
+
+The 512 bank output bits stay inside the read channel. The macros block M1 to
+M4 and M5 runs north-south, so M6 is the only layer that crosses the east bank
+column. Only the 256 interpolated operand bits, the 256-bit bank write bus and
+about 150 address and control wires cross it, about 30% of the M6 tracks left
+between the supply straps. The left-tile data and the differences stay east of
+the column. Each SRAM pin edge has a channel of at least 5 um for hold
+buffers.
+
+Top. Slices ``u_slice_0`` (south-west) and ``u_slice_1`` (north-west) stand in
+R0, and ``u_slice_2`` (south-east) and ``u_slice_3`` (north-east) are mirrored
+about the spine (MY), so that every slice's pin edge faces the spine. The plain
+channel between the two slices of a column is at most 10 um (6 um planned).
+The spine's width is set by its south edge, which carries about 870 signal
+pins on M5 and M7 at two-track spacing: 435 pins at 0.096 um on M5 and 435 at
+0.128 um on M7 need about 56 um, so the spine is 60 um wide. The die is then
+about 2 x 126 + 60 + margins = 318 um wide and 2 x 190 + 6 = 386 um tall.
+``feat_data`` bits for the west slices enter on the west half of the edge.
+
+The slice pins sit on a vertical edge on the horizontal layers (M2, M4, M6).
+Every instance's y origin therefore lies on the common grid of those pitches
+(36, 48 and 64 nm) and the 270 nm rows, which is 8.64 um, and every x origin
+and mirrored far edge on the common grid of the vertical pitches (36, 48 and
+64 nm), which is 0.576 um. The slice outline is sized to these grids.
+
+Power
+-----
+
+The slice grid is M1 and M2 rails with M5 and M6 straps, and its supply pins
+are the M6 straps. The top grid is wide M8 and M9 straps over the whole die,
+with stacks down to the slices' M6 straps and to the spine's rails. The top is
+fed from bumps on a 40 um pitch for each rail: each bump feeds the M9 straps
+under its 16 um pad, and the grid is never fed over all of its straps.
+
+The static drop limit of 3% is shared as 0.5% in the slice and 2.5% at the top,
+because the drops of the two levels add. The SRAM power for IR analysis is the
+specification's full-activity estimate (2.5 mW for a 256x64, 3.5 mW for the
+64x256 and 1.5 mW for a 128x64), added to what the SRAM Liberty gives, so the
+figure is conservative.
+
+Budgets
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - budget
+     - value
+   * - top inputs and outputs
+     - ``feat_*`` 470 ps, ``hyp_*`` and ``irq`` 425 ps, ``reg_*`` 1.6 ns of ``reg_clk``; minimum 0; driver ``BUFx4_ASAP7_75t_R``, load 4 fF
+   * - ``shift`` mode ports
+     - 4.0 ns of 10 ns
+   * - slice ports
+     - one set for all four instances, set by the far slices (see the constraints)
+   * - crossings
+     - at most 943 ps
+   * - static IR drop
+     - slice 0.5%, top 2.5%
+   * - SLVT
+     - at most 25% of the cells of each level
+   * - feature latency
+     - 4 cycles to every slice (at most 5, equal for all four)
+   * - winner loop
+     - at most 12 cycles from a tile's last bank read (9 planned)
+   * - propagation throughput
+     - 4 + 80/``LANES`` cycles a tile a slice, 24 at 4 lanes
 
 Verification
 ------------

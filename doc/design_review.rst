@@ -1,0 +1,118 @@
+Bimini-SDE design review
+========================
+
+The plan was reviewed against the requirements before design work, by reading
+concrete cases through it. Each row gives the failing case, its severity, the
+fix now in the plan or the interface document, and the testbench run
+(``+test=NAME``) or flow run that covers it. Rows R1 to R14 come from the first
+review of the plan, rows C1 to C6 from a second one.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 10 30 20
+
+   * - item
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - 90 tile rows give bands of 23, 23, 22 and 22 rows; at row step 22 the merge waits for slice 2 forever
+     - serious
+     - every slice runs ceil(rows / 4) row steps, with an active-slice mask for the feed, the hypothesis split and the merge
+     - ``tall`` (90 and 75 rows)
+   * - R2
+     - with ``hyp_out_ready`` low for 100 cycles a winner has no slot; after a gap in ``feat_valid`` a refill is short; an initialization tile of one candidate needs 16 cycles of feed
+     - serious
+     - a tile starts only with its refill, its hypothesis entries and an output credit, and never stalls; initialization tiles take max(4 + 4n, 16) cycles
+     - ``stalls``, ``init``
+   * - R3
+     - a neighbor's plane used without moving it to the current tile's center is evaluated about the wrong center, and the error adds up along the row
+     - serious
+     - candidates are re-centered (offsets of plus or minus 4a and 4b) and clamped to [0, ``dmax``]
+     - every run, model against RTL on sloped planes
+   * - R4
+     - columns left of 0 or right of W - 1 at the image borders
+     - serious
+     - the warp clamps the column to [0, W - 1], with f = 0 at the last column and the second operand equal to the first when f = 0
+     - ``borders_clamps``
+   * - R5
+     - a configuration write in mid-pass moves the row end and the ring offset
+     - serious
+     - shadow registers loaded at start; a write takes effect at the next start
+     - ``config_writes``
+   * - R6
+     - an SoC that updates the hypothesis map in place feeds band b updated lower neighbors
+     - moderate
+     - the interface document states that the input stream carries last-pass values from a buffer that the pass does not write
+     - interface document, Hypothesis streams
+   * - R7
+     - after a one-cycle ``rst_n`` pulse, credits and a winner from the aborted pass arrive after the spine's counters were cleared
+     - serious
+     - the spine's link stages stay in reset until every slice is out of reset, credit counters start at zero, and slices grant credits only after their own reset
+     - ``core_reset`` (one-cycle pulse, beat in the first cycle after)
+   * - R8
+     - a core reset clears the register crossing, so an executed write is repeated
+     - serious
+     - the crossing's core-side state is reset by ``reg_rst_n`` synchronized into ``clk``; outcomes stated in the interface document
+     - ``core_reset``, ``reg_reset``
+   * - R9
+     - at W = 256 and ``dmax`` = 255 a ring indexed by column overwrites a column still needed
+     - serious
+     - ring positions count columns since the band's start, modulo 480
+     - ``narrow`` (``dmax`` 255)
+   * - R10
+     - the throughput goal of 24 cycles holds only at 4 lanes
+     - moderate
+     - the goal is 4 + 80/``LANES``; the size is tracked against the estimate in the run records
+     - ``workload`` (``FIGURE tile_cycles``)
+   * - R11
+     - the top's IR share fails at realistic power with point feeds
+     - serious
+     - split of 0.5% in the slice and 2.5% at the top, bumps feeding the straps under their pads, wide straps
+     - IR estimate on the placed top (not run yet)
+   * - R12
+     - the area estimate left out hold buffers
+     - moderate
+     - first outline about 126 x 190 um, fixed from the measured area at RTL freeze
+     - slice placement run record
+   * - R13
+     - M5 can't cross the bank column, so east-west wires over it have only M6
+     - moderate
+     - differences and left-tile data stay east of the bank column; only operands, the write bus and control cross
+     - slice floorplan and global route (global route not run yet)
+   * - R14
+     - slice pins on a vertical edge put the north row's origin off the M4 and M6 tracks
+     - moderate
+     - origins and mirrored edges on the common grid of the pitches, held by the floorplan check
+     - floorplan check script
+   * - C1
+     - with 5 tile rows, beats of the next pass queued behind this pass's are accepted under the old mask and split wrongly
+     - serious
+     - the feature feed counts the pass's beats, closes ``feat_ready`` after the last one and opens it again only after the next start
+     - ``odd_packing`` (next pass queued behind)
+   * - C2
+     - the reset synchronizer's output changes at a ``clk`` edge and is sampled as data by logic that this reset does not clear
+     - serious
+     - two plain flip-flops of the destination clock follow each synchronizer, and all synchronous resets and the execution gate come from the last one
+     - structure, by the crossing check of the sign-off command (no simulation can show it)
+   * - C3
+     - ``irq`` raised when the slices finish, while the last hypotheses still wait in the spine
+     - serious
+     - a pass ends when its last output beat is accepted; ``BUSY``, ``DONE``, ``irq`` and a new start follow from that
+     - ``stalls`` (``hyp_out_ready`` held low at the end)
+   * - C4
+     - the streams run ahead of the tile walk, so one mask for a row step deals features and hypothesis rows to the wrong slices
+     - serious
+     - each splitter and the merge has its own counter and mask; the hypothesis input is organized in row slots
+     - ``odd_packing``, ``tall``
+   * - C5
+     - an odd number of hypotheses in a row step leaves a half beat with no rule
+     - moderate
+     - packing in tile order, then slice order over active slices; an odd last one alone in the low half, high half zero, on both streams
+     - ``odd_packing`` (119 tiles, 5 rows)
+   * - C6
+     - in an image one tile wide the upper candidate is read before the winner of the tile just finished is written
+     - serious
+     - candidate order own, right, lower, upper, left, which starts the upper warp 15 cycles after the last read
+     - ``narrow`` (one tile wide)
