@@ -127,6 +127,11 @@ of a tile holds two features, the lower column in bits [63:0]:
 Feature data of a beat reaches the input registers of all four slices exactly
 4 cycles after the beat is accepted.
 
+The three streams must be served independently of each other. The feature
+stream runs at most two tiles ahead of the tile walk, so a source that holds
+back the hypothesis input, or a sink that stops taking the output, until the
+feature stream is complete stops the pass.
+
 Hypothesis format
 -----------------
 
@@ -283,20 +288,26 @@ rises, then held for two more cycles of that clock.
 
 Core reset (``rst_n`` low). The pass in progress is aborted, and the slices,
 the spine, the configuration registers and ``irq`` return to their reset
-values. ``feat_ready``, ``hyp_in_ready`` and ``hyp_out_valid`` are low while
-the reset is asserted and stay low until a new pass starts. The register port
+values. ``feat_ready``, ``hyp_in_ready`` and ``hyp_out_valid`` fall at the
+third ``clk`` edge after ``rst_n`` falls, because the reset reaches the logic
+through synchronous stages, and stay low until a new pass starts. A beat
+transferred before they fall belongs to the aborted pass and is lost. The register port
 keeps working. An access that was executed before the reset is acknowledged
 once and never repeated. An access that arrives during the reset waits and is
 executed after the reset ends, so a read then returns the reset value.
 
 Register port reset (``reg_rst_n`` low). Only the register front end and the
 crossing into the core domain are cleared. ``reg_ack`` is low during the reset.
-An access that was not yet executed is dropped. The configuration registers,
+An access that was not yet executed is dropped. The reset reaches the core
+side of the crossing two ``clk`` cycles late, so an access can still be
+executed in that window, and it is then not acknowledged. The configuration registers,
 ``STATUS``, ``irq`` and a running pass are not affected. A request must not be
 raised until two ``reg_clk`` cycles after ``reg_rst_n`` rises.
 
 An access may start in the first ``reg_clk`` cycle in which the front end is
 out of reset, and a stream beat may be offered in the first cycle after a start.
+A start reaches the slices two cycles after the ``START`` write is executed,
+and the streams' ready signals rise from the cycle after that.
 
 Scan
 ----

@@ -46,7 +46,9 @@ The left and upper candidates are the winners already computed in this pass,
 except at the first row of a band. There the row above belongs to another
 slice, which updates it at the same time, so the upper candidate is the
 last-pass value streamed in with the band. A neighbor outside the image is
-replaced by the tile's own hypothesis, so the schedule never changes length.
+replaced by the tile's own candidate, unmoved, so the schedule never changes
+length. Such a candidate scores exactly as the own one and never wins, because
+a tie keeps the earlier candidate.
 
 The upper candidate comes fourth, not second, because in an image one tile
 wide it is the winner of the tile just finished. In fourth place its warp
@@ -157,7 +159,7 @@ Units and stages
      - 2
    * - read aligner
      - ``bimini_read_aligner``
-     - bank read, then rotation of the 8 x 64 read bits onto each lane's two right operands
+     - bank read, then rotation of the 8 x 64 read bits onto each lane's two right operands, with the channel differences A - B and A - L formed in the same stage
      - SRAM read, then 1
    * - cost array
      - ``bimini_cost_array``
@@ -247,6 +249,9 @@ reader is done: for the upper row, when tile x has read its upper candidate.
 At a start the slice grants one credit for each entry of its three buffers, 3
 ``WIDTH``, one a cycle. The spine clears its credit counters at a start.
 
+A buffer entry holds only ``d0``, ``a`` and ``b`` (bits [35:0]), since the
+cost and the descriptor are formed again for every winner.
+
 A slice whose band begins at image row 0 has no upper row, so its first input
 row is its current row. The tile controller counts the input rows against the
 tile rows to tell which buffer holds which role, and uses the own hypothesis in
@@ -289,7 +294,7 @@ Spine
      - configuration and status registers on ``clk``
    * - reset synchronizers
      - ``bimini_reset_sync``
-     - one for each clock, with two plain stages after it
+     - three: ``rst_n`` into ``clk``, ``reg_rst_n`` into ``reg_clk`` and ``reg_rst_n`` into ``clk`` for the crossing, each with two plain stages after it
 
 Each splitter and the merge keeps its own count of the row step or slot that it
 is at and applies that step's mask, because the streams run ahead of the tile
