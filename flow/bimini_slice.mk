@@ -1,0 +1,63 @@
+# Layout settings of the slice, by stage
+
+export DESIGN_NAME = bimini_slice
+export LEVEL_DIR = $(SLICE_DIR)
+export NETLIST = $(SLICE_NETLIST)
+export FLOW_SDC = $(SLICE_SDC)
+export MACRO_LEFS = $(MEMORY_LEFS)
+export LIB_FILES = $(CELL_LIBERTY) $(MEMORY_LIBERTY)
+export FAST_LIB_FILES = $(CELL_LIBERTY_FAST) $(MEMORY_LIBERTY)
+export TYPICAL_LIB_FILES = $(CELL_LIBERTY_TYPICAL) $(MEMORY_LIBERTY)
+
+# Floorplan
+export DIE_AREA = 0 0 126.72 190.08
+export CORE_AREA = 0.216 0.54 125.712 189.54
+export MACRO_HALO = 2.16
+export MACRO_PIN_CHANNEL = 5.0
+export MACRO_STACK_GAP = 0.48
+export READ_CHANNEL = 30.0
+export CORRIDOR = 5.4
+export PIN_LAYERS = M4 M6
+export PIN_PITCH = 0.288
+export TAP_DISTANCE = 25
+
+# Power grid
+export SUPPLY_PIN_LAYER = M6
+export M5_STRAP_WIDTH = 0.12
+export M5_STRAP_SPACING = 0.072
+export M5_STRAP_PITCH = 4.32
+export M5_STRAP_OFFSET = 1.08
+export M6_STRAP_WIDTH = 0.288
+export M6_STRAP_SPACING = 0.096
+export M6_STRAP_PITCH = 4.32
+export M6_STRAP_OFFSET = 1.08
+
+# Routing
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M6
+export MIN_CLOCK_ROUTING_LAYER = M4
+
+# Scan
+export SCAN_CHAINS = 4
+export SCAN_EXCLUDE =
+
+# Placement; scan_en is left free in the constraints, so that shift paths are repaired too
+export SCAN_EN_FREE = 1
+export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
+export PLACE_DENSITY = 0.62
+export MAX_FANOUT = 24
+
+# Clock tree and repair. Hold is repaired to a margin at both corners, since
+# hold inside the slice reads a few picoseconds worse in flat timing.
+export CLOCK_WIRE_LAYER = M5
+export CTS_MAX_SKEW = 30
+export MEMORY_MASTERS = fakeram*
+export MEMORY_CLOCK_PIN = clk
+export HOLD_MARGIN = 10
+
+# Detailed route starts only within these slacks at global route (ps)
+export ROUTE_SETUP_FLOOR = -20
+export ROUTE_HOLD_FLOOR = -5
+
+# Fill
+export FILL_CELLS = FILLERxp5_ASAP7_75t_* FILLER_ASAP7_75t_*

@@ -1,0 +1,72 @@
+# Layout settings of the top, by stage
+
+export DESIGN_NAME = bimini_top
+export LEVEL_DIR = $(TOP_DIR)
+export NETLIST = $(TOP_NETLIST)
+export FLOW_SDC = $(TOP_SDC)
+export MACRO_LEFS = $(SLICE_LEF)
+export LIB_FILES = $(CELL_LIBERTY) $(SLICE_LIB)
+export FAST_LIB_FILES = $(CELL_LIBERTY_FAST) $(SLICE_FAST_LIB)
+
+# Floorplan: two slices on each side of the spine, rows only in the spine
+export DIE_AREA = 0 0 318.528 388.8
+export CORE_AREA = 129.33 0.54 189.162 388.26
+export SLICE_MARGIN = 2.304
+export SLICE_CHANNEL = 6.0
+export MACRO_HALO = 0.27
+export PIN_LAYERS = M5 M7
+export PIN_PITCH = 0.064
+export TAP_DISTANCE = 25
+
+# Power grid: rails, M5 and M6 in the spine, M7 to M9 over the die
+export SUPPLY_PIN_LAYER = M9
+export M5_STRAP_WIDTH = 0.12
+export M5_STRAP_SPACING = 0.072
+export M5_STRAP_PITCH = 4.32
+export M5_STRAP_OFFSET = 1.08
+export M6_STRAP_WIDTH = 0.288
+export M6_STRAP_SPACING = 0.096
+export M6_STRAP_PITCH = 4.32
+export M6_STRAP_OFFSET = 1.08
+export M7_STRAP_WIDTH = 0.544
+export M7_STRAP_SPACING = 0.544
+export M7_STRAP_PITCH = 10.8
+export M7_STRAP_OFFSET = 2.16
+export M8_STRAP_WIDTH = 1.6
+export M8_STRAP_SPACING = 2.72
+export M8_STRAP_PITCH = 8.64
+export M8_STRAP_OFFSET = 2.16
+export M9_STRAP_WIDTH = 1.6
+export M9_STRAP_SPACING = 2.72
+export M9_STRAP_PITCH = 8.64
+export M9_STRAP_OFFSET = 2.16
+
+# Routing
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+export MIN_CLOCK_ROUTING_LAYER = M4
+
+# Scan: reset synchronizers and the crossing's synchronizers stay off the chains
+export SCAN_CHAINS = 4
+export SCAN_EXCLUDE = *_reset.* *_sync.*
+
+# Placement; scan_en is left free in the constraints, so that shift paths are repaired too
+export SCAN_EN_FREE = 1
+export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
+export PLACE_DENSITY = 0.62
+export MAX_FANOUT = 24
+
+# Clock tree and repair. The slices' clock pins stay on the tree, which
+# balances them by the insertion delay of their timing views.
+export CLOCK_WIRE_LAYER = M5
+export CTS_MAX_SKEW = 30
+export MEMORY_MASTERS =
+export MEMORY_CLOCK_PIN = clk
+export HOLD_MARGIN = 10
+
+# Detailed route starts only within these slacks at global route (ps)
+export ROUTE_SETUP_FLOOR = -20
+export ROUTE_HOLD_FLOOR = -5
+
+# Fill
+export FILL_CELLS = FILLERxp5_ASAP7_75t_* FILLER_ASAP7_75t_*

@@ -1,0 +1,120 @@
+# Clock tree, then timing repair at both corners against the built tree
+source flow/reports.tcl
+source flow/corners.tcl
+read_db $::env(LEVEL_DIR)/place.odb
+read_sdc $::env(FLOW_SDC)
+source $::env(PLATFORM_DIR)/setRC.tcl
+set_thread_count $::env(NUM_CORES)
+set_dont_use $::env(DONT_USE_CELLS)
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
+  -clock $::env(MIN_CLOCK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+set_max_fanout $::env(MAX_FANOUT) [current_design]
+
+# The platform prices clock wires at its average of all layers; the tree's
+# wires run on M5, which has less than half of that resistance.
+set_wire_rc -clock -layer $::env(CLOCK_WIRE_LAYER)
+
+# The tree builder would put the memories on a macro tree of their own and
+# clock them well before the registers. Their clock pins come off the clock
+# here and are hung on the register tree once it stands.
+set block [ord::get_db_block]
+set memory_clocks {}
+foreach inst [$block getInsts] {
+  set memory 0
+  foreach pattern $::env(MEMORY_MASTERS) {
+    if {[string match $pattern [[$inst getMaster] getName]]} {
+      set memory 1
+    }
+  }
+  if {!$memory} {
+    continue
+  }
+  set pin [$inst findITerm $::env(MEMORY_CLOCK_PIN)]
+  lappend memory_clocks [list $pin [$pin getNet]]
+  $pin disconnect
+}
+puts "memory clock pins taken off the tree: [llength $memory_clocks]"
+
+estimate_parasitics -placement
+clock_tree_synthesis -max_skew $::env(CTS_MAX_SKEW)
+
+# Each memory gets a buffer of its own beside its clock pin, fed from the
+# input of the nearest leaf buffer of the register tree and of that buffer's
+# master. The memory's 25 fF then sees the leaf's delay, and the leaf's own
+# registers keep theirs.
+proc pin_center {iterm} {
+  set box [$iterm getBBox]
+  list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+set leaves {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {![string match BUF* [$master getName]]} {
+    continue
+  }
+  set output [$inst findITerm Y]
+  set net [$output getNet]
+  if {$net eq "NULL"} {
+    continue
+  }
+  foreach iterm [$net getITerms] {
+    set load [[[$iterm getInst] getMaster] getName]
+    if {[[$iterm getMTerm] getSigType] eq "CLOCK" && ([string match DFF* $load] || [string match SDF* $load])} {
+      lappend leaves [list $inst {*}[pin_center $output]]
+      break
+    }
+  }
+}
+if {[llength $memory_clocks] > 0 && [llength $leaves] == 0} {
+  error "no leaf buffer of the register tree found"
+}
+foreach entry $memory_clocks {
+  lassign $entry pin old_net
+  lassign [pin_center $pin] x y
+  set nearest ""
+  set best 1e18
+  foreach leaf $leaves {
+    lassign $leaf inst leaf_x leaf_y
+    set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+    if {$distance < $best} {
+      set best $distance
+      set nearest $inst
+    }
+  }
+  set memory [$pin getInst]
+  set name [string map {. _ \\ "" [ _ ] _} [$memory getName]]
+  set buffer [odb::dbInst_create $block [$nearest getMaster] clkbuf_memory_$name]
+  [$buffer findITerm A] connect [[$nearest findITerm A] getNet]
+  set net [odb::dbNet_create $block clknet_memory_$name]
+  $net setSigType CLOCK
+  [$buffer findITerm Y] connect $net
+  $pin connect $net
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  if {[llength [$old_net getITerms]] == 0 && [llength [$old_net getBTerms]] == 0} {
+    odb::dbNet_destroy $old_net
+  }
+  puts [format "%s on %s, leaf %.1f um away" [$memory getName] [$nearest getName] \
+    [expr {$best / double([$block getDbUnitsPerMicron])}]]
+}
+detailed_placement
+
+# Port budgets count from the registers' mean clock arrival once the tree
+# is built, so the constraints are read again.
+set ::clock_tree_built 1
+read_sdc $::env(FLOW_SDC)
+estimate_parasitics -placement
+repair_timing -setup -hold -hold_margin $::env(HOLD_MARGIN)
+detailed_placement
+check_placement
+global_connect
+write_db $::env(LEVEL_DIR)/cts.odb
+write_def $::env(LEVEL_DIR)/cts.def
+
+functional_mode
+estimate_parasitics -placement
+file delete $::env(LEVEL_DIR)/cts_clock.rpt
+foreach corner {slow fast} {
+  report_clock_latency -scenes $corner >> $::env(LEVEL_DIR)/cts_clock.rpt
+}
+report_stage cts

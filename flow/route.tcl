@@ -1,0 +1,32 @@
+# Detailed route of a global route whose timing is nearly met
+source flow/reports.tcl
+source flow/corners.tcl
+read_db $::env(LEVEL_DIR)/groute.odb
+set ::clock_tree_built 1
+read_sdc $::env(FLOW_SDC)
+source $::env(PLATFORM_DIR)/setRC.tcl
+set_wire_rc -clock -layer $::env(CLOCK_WIRE_LAYER)
+set_thread_count $::env(NUM_CORES)
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
+  -clock $::env(MIN_CLOCK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+
+# A route that misses by more than a few picoseconds at global route is
+# not worth its run time: setup rarely gains more than that from it.
+estimate_parasitics -global_routing
+foreach scene [get_scenes] {
+  foreach side {max min} floor [list $::env(ROUTE_SETUP_FLOOR) $::env(ROUTE_HOLD_FLOOR)] {
+    set worst [sta::format_time [sta::worst_slack_scene $scene $side] 3]
+    if {$worst < $floor} {
+      error "[$scene name] corner, $side: worst slack $worst ps at global route, under $floor ps"
+    }
+  }
+}
+
+detailed_route -output_drc $::env(LEVEL_DIR)/route_drc.rpt -verbose 1
+set violations [drt::detailed_route_num_drvs]
+write_db $::env(LEVEL_DIR)/route.odb
+write_def $::env(LEVEL_DIR)/route.def
+
+functional_mode
+extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules -for_timing
+report_stage route route_violations $violations
