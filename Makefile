@@ -1,0 +1,222 @@
+# Bimini-SDE: synthesis, checks and sign-off of the slice and the top
+
+include tools/tools.mk
+include tests/checks.mk
+
+SHELL := bash
+.SHELLFLAGS := -eu -o pipefail -c
+.DELETE_ON_ERROR:
+.SUFFIXES:
+
+SIGNOFF ?= signoff
+PYTHON ?= python3
+
+# Sources, as each level's design description lists them
+json_files = $(shell $(PYTHON) -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(1))
+TOP_RTL := $(call json_files,design.json)
+SLICE_RTL := $(call json_files,designs/bimini_slice.json)
+SRAM_MODELS := $(wildcard rtl/models/*.sv)
+
+# Synthesis reads the RTL; the SRAM models stand in for library cells
+synth_rtl = $(filter-out rtl/models/%,$(1))
+
+shell_quote = '$(subst ','\'',$(1))'
+
+# A stage's stamp is rewritten only when the content of its inputs, its command
+# or the tool's version changes, and the stage's results depend on the stamp.
+# The stamp's own rule runs at every call.
+# $(call stamp,INPUT_FILES,COMMAND_TEXT,VERSION_COMMAND)
+define stamp
+	@mkdir -p $(@D)
+	@{ printf '%s\n' $(call shell_quote,$(2)); $(3); sha256sum $(1); } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+.PHONY: FORCE
+FORCE:
+
+# Real folder behind the build link, for the equivalence checker
+BUILD_REAL = $(shell mkdir -p build && cd build && pwd -P)
+
+.PHONY: all
+all: synth
+
+# Lint
+
+.PHONY: lint lint-slice lint-top
+lint: lint-slice lint-top
+
+lint-slice:
+	$(call lint,bimini_slice,$(call synth_rtl,$(SLICE_RTL)),tools/kit_cells.sv $(SRAM_MODELS))
+
+lint-top:
+	$(call lint,bimini_top,$(call synth_rtl,$(TOP_RTL)),tools/kit_cells.sv $(SRAM_MODELS))
+
+# Test cases written by the model
+
+.PHONY: cases-check
+cases-check:
+	$(PYTHON) tests/gen_cases.py --check
+
+# Testbench on the RTL, at both levels. A run empties its folder, so each
+# level has its own.
+
+.PHONY: bench bench-slice bench-top
+bench: bench-slice bench-top
+
+bench-slice:
+	$(SIGNOFF) run signoff/bimini_slice.toml --only lock,design,bench -j $(TOOL_THREADS) --out build/signoff/bench-bimini_slice
+
+bench-top:
+	$(SIGNOFF) run signoff/bimini_top.toml --only lock,design,bench -j $(TOOL_THREADS) --out build/signoff/bench-bimini_top
+
+# Synthesis. The top holds the slices as hardened blocks. Its synthesis reads
+# no view of the slice, so that its netlist does not depend on the slice's
+# layout; every slice input and output is registered at the slice's edge.
+
+SLICE_SYNTH := build/bimini_slice/synth
+TOP_SYNTH := build/bimini_top/synth
+SLICE_NETLIST := $(SLICE_SYNTH)/bimini_slice.v
+TOP_NETLIST := $(TOP_SYNTH)/bimini_top.v
+
+SLICE_SYNTH_INPUTS = $(call synth_rtl,$(SLICE_RTL)) constraints/bimini_slice.func.sdc tools/synthesis.tcl
+SLICE_SYNTH_COMMAND = $(call synthesize,bimini_slice,$(SLICE_SYNTH),constraints/bimini_slice.func.sdc,$(call synth_rtl,$(SLICE_RTL)),,rst_n)
+TOP_SYNTH_INPUTS = $(call synth_rtl,$(TOP_RTL)) constraints/bimini_top.func.sdc tools/synthesis.tcl
+TOP_SYNTH_COMMAND = $(call synthesize,bimini_top,$(TOP_SYNTH),constraints/bimini_top.func.sdc,$(call synth_rtl,$(TOP_RTL)),bimini_slice,rst_n reg_rst_n)
+
+.PHONY: synth synth-slice synth-top cells
+synth: synth-slice synth-top cells
+
+synth-slice: $(SLICE_NETLIST)
+
+synth-top: $(TOP_NETLIST)
+
+$(SLICE_SYNTH)/inputs.sha256: FORCE
+	$(call stamp,$(SLICE_SYNTH_INPUTS),$(SLICE_SYNTH_COMMAND),$(SYNTHESIS_VERSION))
+
+$(TOP_SYNTH)/inputs.sha256: FORCE
+	$(call stamp,$(TOP_SYNTH_INPUTS),$(TOP_SYNTH_COMMAND),$(SYNTHESIS_VERSION))
+
+$(SLICE_NETLIST): $(SLICE_SYNTH)/inputs.sha256
+	@echo "synthesis of bimini_slice, log in $(SLICE_SYNTH)/synth.log"
+	@rm -rf $(SLICE_SYNTH)/stages
+	@$(SLICE_SYNTH_COMMAND) 2> $(SLICE_SYNTH)/synth.log || { tail -20 $(SLICE_SYNTH)/synth.log; exit 1; }
+	@grep -E 'FLOW-04[0-2]|PROOF-001' $(SLICE_SYNTH)/synth.log || true
+
+$(TOP_NETLIST): $(TOP_SYNTH)/inputs.sha256
+	@echo "synthesis of bimini_top, log in $(TOP_SYNTH)/synth.log"
+	@rm -rf $(TOP_SYNTH)/stages
+	@$(TOP_SYNTH_COMMAND) 2> $(TOP_SYNTH)/synth.log || { tail -20 $(TOP_SYNTH)/synth.log; exit 1; }
+	@grep -E 'FLOW-04[0-2]|PROOF-001' $(TOP_SYNTH)/synth.log || true
+
+# Cells at synthesis: the slice, the spine (the top without its slices), the
+# unique logic and all that is placed
+cells: $(SLICE_NETLIST) $(TOP_NETLIST)
+	@slice=$$(awk '$$1 == "cells" {print $$2}' $(SLICE_SYNTH)/figures.txt); \
+	spine=$$(awk '$$1 == "cells" {print $$2}' $(TOP_SYNTH)/figures.txt); \
+	printf '%-8s %8s\n' level cells slice $$slice spine $$spine unique $$((slice + spine)) placed $$((4 * slice + spine)); \
+	printf 'SLVT: slice %s%%, spine %s%%\n' $$(awk '$$1 == "slvt_pct" {print $$2}' $(SLICE_SYNTH)/figures.txt) $$(awk '$$1 == "slvt_pct" {print $$2}' $(TOP_SYNTH)/figures.txt)
+
+# Equivalence of a slice netlist with the RTL. The scan ports that layout
+# rewires are taken off both sides, and scan_en is held low.
+# EQUIVALENCE_NETLIST is the synthesized netlist unless a later one is named.
+
+EQUIVALENCE_NETLIST ?= $(SLICE_NETLIST)
+EQUIVALENCE_DIR = $(BUILD_REAL)/bimini_slice/equivalence
+EQUIVALENCE_STAMP_INPUTS = $(call synth_rtl,$(SLICE_RTL)) $(EQUIVALENCE_NETLIST) $(SLICE_NETLIST) $(EQUIVALENCE_INPUTS)
+
+.PHONY: equivalence
+equivalence: build/bimini_slice/equivalence/pass
+
+build/bimini_slice/equivalence.sha256: FORCE
+	$(call stamp,$(EQUIVALENCE_STAMP_INPUTS),$(EQUIVALENCE_NETLIST) $(call reference,bimini_slice,in/reference.v,,scan_out),$(EQUIVALENCE_VERSION))
+
+build/bimini_slice/equivalence/pass: build/bimini_slice/equivalence.sha256 $(SLICE_NETLIST)
+	@echo "equivalence of $(EQUIVALENCE_NETLIST) with the RTL, in $(EQUIVALENCE_DIR)"
+	@rm -rf $(EQUIVALENCE_DIR)
+	@mkdir -p $(EQUIVALENCE_DIR)/in
+	@$(call reference,bimini_slice,$(EQUIVALENCE_DIR)/in/reference.v,$(call synth_rtl,$(SLICE_RTL)),scan_out) \
+	  2> $(EQUIVALENCE_DIR)/reference.log || { tail -20 $(EQUIVALENCE_DIR)/reference.log; exit 1; }
+	@$(call drop_ports,scan_out) < $(EQUIVALENCE_NETLIST) > $(EQUIVALENCE_DIR)/in/netlist.v
+	@cp -r $(SLICE_SYNTH)/stages $(EQUIVALENCE_DIR)/in/stages
+	@$(call equivalence_job,$(EQUIVALENCE_DIR)/job.yaml)
+	@cd $(EQUIVALENCE_DIR) && $(call equivalence,job.yaml) > run.log 2>&1 || { tail -20 run.log; exit 1; }
+	@grep Verdict $(EQUIVALENCE_DIR)/run.log
+	@touch $@
+
+# Placement and layout are the physical flow's, under flow/. It takes each
+# level's folder, synthesized netlist and functional constraints from here.
+
+export SLICE_DIR := build/bimini_slice
+export SLICE_NETLIST
+export SLICE_SDC := constraints/bimini_slice.func.sdc
+export TOP_DIR := build/bimini_top
+export TOP_NETLIST
+export TOP_SDC := constraints/bimini_top.func.sdc
+FLOW_MAKE = $(MAKE) -f flow/Makefile
+
+.PHONY: place-slice place-top layout-slice layout-top floorplan-check
+place-slice: $(SLICE_NETLIST)
+	$(FLOW_MAKE) place-slice
+
+place-top: $(TOP_NETLIST)
+	$(FLOW_MAKE) place-top
+
+layout-slice: $(SLICE_NETLIST)
+	$(FLOW_MAKE) layout-slice
+
+layout-top: $(TOP_NETLIST) layout-slice
+	$(FLOW_MAKE) layout-top
+
+floorplan-check:
+	$(FLOW_MAKE) floorplan-check
+
+# Early sign-off of each level's constraints, on its placed DEF where the
+# physical flow has written one, else on its synthesized netlist
+
+SLICE_PLACED_DEF ?= build/bimini_slice/place.def
+TOP_PLACED_DEF ?= build/bimini_top/place.def
+early_input = $(if $(wildcard $(1)),$(1),$(2))
+
+.PHONY: early early-slice early-top
+early: early-slice early-top
+
+early-slice: $(SLICE_NETLIST)
+	$(SIGNOFF) run signoff/bimini_slice.toml --early $(call early_input,$(SLICE_PLACED_DEF),$(SLICE_NETLIST)) -j $(TOOL_THREADS)
+
+early-top: $(TOP_NETLIST)
+	$(SIGNOFF) run signoff/bimini_top.toml --early $(call early_input,$(TOP_PLACED_DEF),$(TOP_NETLIST)) -j $(TOOL_THREADS)
+
+# Continuous integration: every step runs, and the last line counts them
+
+SLICE_PLACED_NETLIST ?= build/bimini_slice/place.v
+CI_STEPS = bench cases-check synth-slice place-slice equivalence-placed synth-top early floorplan-check
+
+.PHONY: ci equivalence-placed
+equivalence-placed:
+	$(MAKE) --no-print-directory equivalence EQUIVALENCE_NETLIST=$(SLICE_PLACED_NETLIST)
+
+ci:
+	@passed=0; failed=0; \
+	for step in $(CI_STEPS); do \
+	  echo "=== $$step"; \
+	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); else failed=$$((failed + 1)); echo "FAILED: $$step"; fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+
+# Sign-off of every level from the committed files: the slice first, since the
+# top's check of its levels reads the slice's run
+
+.PHONY: signoff signoff-slice signoff-top
+signoff: signoff-slice signoff-top checks
+
+signoff-slice: layout-slice
+	$(SIGNOFF) run signoff/bimini_slice.toml -j $(TOOL_THREADS)
+
+signoff-top: layout-top signoff-slice
+	$(SIGNOFF) run signoff/bimini_top.toml -j $(TOOL_THREADS)
+
+.PHONY: clean
+clean:
+	rm -rf build/bimini_slice/synth build/bimini_top/synth build/bimini_slice/equivalence* build/signoff
