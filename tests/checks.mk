@@ -1,0 +1,93 @@
+# The project's own simulation checks: four-state reset, latencies, scan shift
+
+include tools/simulation.mk
+
+PYTHON ?= python3
+FLOW_HOME ?= /opt/orfs/flow
+CHECKS_DIR := build/checks
+CHECK_SECONDS ?= 1800
+
+# The file lists name the kit's models through FLOW_HOME
+export FLOW_HOME
+
+# Kit cell models for netlist runs; the sequential cells and the SRAMs come
+# with the RTL's models
+CELL_MODEL_DIR = $(FLOW_HOME)/platforms/asap7/verilog/stdcell
+CELL_MODELS = $(addprefix $(CELL_MODEL_DIR)/,asap7sc7p5t_AO_RVT_TT_201020.v asap7sc7p5t_INVBUF_RVT_TT_201020.v \
+  asap7sc7p5t_OA_RVT_TT_201020.v asap7sc7p5t_SIMPLE_RVT_TT_201020.v empty.v)
+
+# $(call cell_twins,OUT,NETLISTS)
+cell_twins = PYTHONDONTWRITEBYTECODE=1 $(PYTHON) tests/scan_shift/cell_twins.py --model-list rtl/models.f \
+  $(foreach m,$(CELL_MODELS),--model $(m)) --out $(1) $(2)
+
+.PHONY: checks reset-x latency scan-shift scan-shift-cases
+checks: reset-x latency scan-shift
+
+# Four-state reset, on the RTL or on the netlists that RESET_X_NETLISTS names
+
+RESET_X_NETLISTS ?=
+RESET_X_SEED ?= 1
+RESET_X_DIR = $(CHECKS_DIR)/reset_x
+RESET_X_LISTS = rtl/models.f $(if $(RESET_X_NETLISTS),,rtl/top.f)
+RESET_X_FILES = $(if $(RESET_X_NETLISTS),$(CELL_MODELS) $(RESET_X_DIR)/cell_twins.sv $(RESET_X_NETLISTS))
+
+reset-x:
+	rm -rf $(RESET_X_DIR)
+	mkdir -p $(RESET_X_DIR)
+	$(if $(RESET_X_NETLISTS),$(call cell_twins,$(RESET_X_DIR)/cell_twins.sv,$(RESET_X_NETLISTS)))
+	timeout $(CHECK_SECONDS) $(call simulate_four_state,$(RESET_X_LISTS),$(RESET_X_FILES) tests/reset_x/reset_x_tb.sv,reset_x_tb,$(RESET_X_SEED)) \
+	  > $(RESET_X_DIR)/run.log 2>&1 || { grep -i -m 30 error $(RESET_X_DIR)/run.log; tail -3 $(RESET_X_DIR)/run.log; exit 1; }
+	grep -qx 'RESET-X PASS' $(RESET_X_DIR)/run.log || { tail -40 $(RESET_X_DIR)/run.log; exit 1; }
+	grep -E '^(checked|RESET-X)' $(RESET_X_DIR)/run.log
+
+# Feature latency and winner loop, on the RTL
+
+LATENCY_LISTS ?= rtl/models.f rtl/top.f
+LATENCY_DIR = $(CHECKS_DIR)/latency
+
+latency:
+	rm -rf $(LATENCY_DIR)
+	mkdir -p $(LATENCY_DIR)
+	timeout $(CHECK_SECONDS) $(call build_two_state,$(LATENCY_LISTS),tests/latency/latency_tb.sv,latency_tb,$(LATENCY_DIR)/build) \
+	  > $(LATENCY_DIR)/build.log 2>&1 || { tail -20 $(LATENCY_DIR)/build.log; exit 1; }
+	timeout $(CHECK_SECONDS) $(LATENCY_DIR)/build/latency_tb > $(LATENCY_DIR)/run.log 2>&1 || { tail -40 $(LATENCY_DIR)/run.log; exit 1; }
+	grep -qx 'LATENCY PASS' $(LATENCY_DIR)/run.log || { tail -40 $(LATENCY_DIR)/run.log; exit 1; }
+	grep -E '^(FIGURE|LATENCY)' $(LATENCY_DIR)/run.log
+
+# Scan shift through the chains of stitched netlists. A run traces the chains,
+# then shifts a pattern through each; it stops at the first step that fails.
+# $(call scan_shift_run,NAME,TOP,NETLISTS,CLOCKS,HELD_HIGH)
+scan_shift_run = d=$(CHECKS_DIR)/scan_shift/$(1); rm -rf $$d && mkdir -p $$d \
+  && $(PYTHON) tests/scan_shift/trace_chains.py --top $(2) $(foreach c,$(4),--clock $(c)) \
+       $(foreach h,$(5),--hold-high $(h)) --out $$d $(3) > $$d/trace.log 2>&1 \
+  && $(call cell_twins,$$d/cell_twins.sv,$(3)) \
+  && timeout $(CHECK_SECONDS) $(call simulate_four_state,rtl/models.f,$(CELL_MODELS) $$d/cell_twins.sv $(3) \
+       $$d/scan_chains_pkg.sv $$d/scan_dut.sv tests/scan_shift/scan_shift_tb.sv,scan_shift_tb,1) > $$d/run.log 2>&1 \
+  && grep -q '^SCAN-SHIFT PASS' $$d/run.log
+
+# $(call scan_shift_check,NAME,TOP,NETLISTS,CLOCKS,HELD_HIGH)
+scan_shift_check = $(call scan_shift_run,$(1),$(2),$(3),$(4),$(5)) \
+  && { echo "$(1):"; cat $$d/trace.log; grep '^SCAN-SHIFT' $$d/run.log; } \
+  || { echo "scan-shift: $(1) failed"; cat $$d/trace.log; tail -30 $$d/run.log 2> /dev/null; exit 1; }
+
+SCAN_CASES = tests/cases/scan_shift
+SCAN_SLICE_NETLIST ?= build/bimini_slice/place.v
+SCAN_TOP_NETLIST ?= build/bimini_top/place.v
+
+# The hand-made netlists at both levels, then two bad inputs that must fail:
+# a cut chain at the trace and a flop without scan enable in the shift
+scan-shift-cases:
+	@$(call scan_shift_check,scan_block,scan_block,$(SCAN_CASES)/scan_block.v,clk,rst_n)
+	@$(call scan_shift_check,scan_top,scan_top,$(SCAN_CASES)/scan_block.v $(SCAN_CASES)/scan_top.v,clk reg_clk,rst_n reg_rst_n)
+	@if ( $(call scan_shift_run,scan_block_cut,scan_block,$(SCAN_CASES)/scan_block_cut.v,clk,rst_n) ); then \
+	  echo "scan-shift: the cut chain passed"; exit 1; fi
+	grep 'stops at' $(CHECKS_DIR)/scan_shift/scan_block_cut/trace.log
+	@if ( $(call scan_shift_run,scan_block_no_enable,scan_block,$(SCAN_CASES)/scan_block_no_enable.v,clk,rst_n) ); then \
+	  echo "scan-shift: the flop without scan enable passed"; exit 1; fi
+	grep '^SCAN-SHIFT FAIL' $(CHECKS_DIR)/scan_shift/scan_block_no_enable/run.log
+
+scan-shift: scan-shift-cases
+	test -f $(SCAN_SLICE_NETLIST) || { echo "scan-shift: no stitched slice netlist $(SCAN_SLICE_NETLIST)"; exit 1; }
+	@$(call scan_shift_check,bimini_slice,bimini_slice,$(SCAN_SLICE_NETLIST),clk,rst_n)
+	test -f $(SCAN_TOP_NETLIST) || { echo "scan-shift: no stitched top netlist $(SCAN_TOP_NETLIST)"; exit 1; }
+	@$(call scan_shift_check,bimini_top,bimini_top,$(SCAN_SLICE_NETLIST) $(SCAN_TOP_NETLIST),clk reg_clk,rst_n reg_rst_n)
