@@ -141,7 +141,7 @@ credit is reserved for its winner. Once started, a tile never stalls.
 Winner loop. The last bank read of a tile is its cycle 23. The winner must reach
 the warp input of the next tile's left candidate at most 12 cycles later, and
 that warp starts at the next tile's cycle 18, 19 cycles after the read. The
-stages below give 9 cycles.
+stages below give 10 cycles.
 
 Units and stages
 ----------------
@@ -160,7 +160,7 @@ Units and stages
    * - read aligner
      - ``bimini_read_aligner``
      - bank read, then rotation of the 8 x 64 read bits onto each lane's two right operands, with the channel differences A - B and A - L formed in the same stage
-     - SRAM read, then 1
+     - SRAM read, then 2 (output register, rotation)
    * - cost array
      - ``bimini_cost_array``
      - interpolation, absolute difference and channel sum per lane, lane sum, tile sum
@@ -187,10 +187,10 @@ Units and stages
      - 1 each way
 
 From the last bank read, the winner loop counts one cycle for the SRAM read,
-one for the aligner, three for the cost array, one for the last tile-sum cycle,
-one for the selector and two for the winner's path to the warp input, 9 in all.
-A stage added for timing comes out of the 3 cycles of margin, and this table is
-updated with it.
+two for the aligner, three for the cost array, one for the last tile-sum cycle,
+one for the selector and two for the winner's path to the warp input, 10 in
+all. A stage added for timing comes out of the 2 cycles of margin, and this
+table is updated with it.
 
 Memories
 --------
@@ -515,7 +515,7 @@ Budgets
    * - feature latency
      - 4 cycles to every slice (at most 5, equal for all four)
    * - winner loop
-     - at most 12 cycles from a tile's last bank read (9 planned)
+     - at most 12 cycles from a tile's last bank read (10 built)
    * - propagation throughput
      - 4 + 80/``LANES`` cycles a tile a slice, 24 at 4 lanes
 

@@ -181,6 +181,6 @@ module bimini_hypothesis_rows
   end
 
   // The credits bound the queue
-  assert property (@(posedge clk) disable iff (!rst_n) !(entry_valid && hold_count == 3'(HOLD_DEPTH) && !pop));
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(entry_valid && hold_count == 3'(HOLD_DEPTH) && !pop));
 
 endmodule

@@ -421,7 +421,7 @@ module bimini_tile_control
   assign busy = busy_q;
 
   // Schedule checks
-  assert property (@(posedge clk) disable iff (!rst_n) !(read_request && write_request));
-  assert property (@(posedge clk) disable iff (!rst_n) !(own_read && issuing));
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(read_request && write_request));
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(own_read && issuing));
 
 endmodule

@@ -384,6 +384,6 @@ module bimini_warp
   end
 
   // The refill slot never meets a bank read
-  assert property (@(posedge clk) disable iff (!rst_n) !(refill_valid && offset_valid));
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(refill_valid && offset_valid));
 
 endmodule
