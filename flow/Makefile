@@ -36,9 +36,6 @@ CELL_LEFS = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
   $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
 MEMORY_LEFS = $(foreach m,fakeram_256x64 fakeram7_64x256 fakeram7_128x64,$(PLATFORM_DIR)/lef/$(m).lef)
 
-# A stage runs in a session of its own with its level's settings, and leaves
-# a database, a DEF and a log. It is redone when the content of its inputs
-# changes: the stamp is rewritten only then.
 CELL_GDS = $(foreach vt,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 KLAYOUT_TECH = $(PLATFORM_DIR)/KLayout/asap7.lyt
 
@@ -55,6 +52,9 @@ endif
 SLICE_FAST_LIB = $(SLICE_VIEWS)/bimini_slice_FF.lib
 export SLICE_LEF SLICE_LIB SLICE_FAST_LIB
 
+# A stage runs in a session of its own with its level's settings, and leaves
+# a database, a DEF and a log. It is redone when the content of its inputs
+# changes: the stamp is rewritten only then.
 ifdef LEVEL
 include flow/$(LEVEL).mk
 endif
@@ -82,7 +82,7 @@ define stamp
 endef
 
 COMMON = flow/Makefile tools/place.mk flow/read_lef.tcl flow/libraries.tcl
-LAYOUT = tools/stage.tcl flow/corners.tcl flow/reports.tcl
+LAYOUT = tools/stage.tcl flow/corners.tcl flow/timing.tcl
 
 # Slice
 

@@ -47,12 +47,14 @@ export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 export PLACE_DENSITY = 0.62
 export MAX_FANOUT = 24
 
-# Clock tree and repair. Hold is repaired to a margin at both corners, since
-# hold inside the slice reads a few picoseconds worse in flat timing.
+# Clock tree and repair. Setup and hold are repaired to margins at both
+# corners: setup for what the routes and extraction may still take, hold
+# because inside the slice it reads a few picoseconds worse in flat timing.
 export CLOCK_WIRE_LAYER = M5
 export CTS_MAX_SKEW = 30
 export MEMORY_MASTERS = fakeram*
 export MEMORY_CLOCK_PIN = clk
+export SETUP_MARGIN = 20
 export HOLD_MARGIN = 10
 
 # Detailed route starts only within these slacks at global route (ps)

@@ -1,5 +1,5 @@
 # Clock tree, then timing repair at both corners against the built tree
-source flow/reports.tcl
+source flow/timing.tcl
 source flow/corners.tcl
 read_db $::env(LEVEL_DIR)/place.odb
 read_sdc $::env(FLOW_SDC)
@@ -30,7 +30,7 @@ foreach inst [$block getInsts] {
     continue
   }
   set pin [$inst findITerm $::env(MEMORY_CLOCK_PIN)]
-  lappend memory_clocks [list $pin [$pin getNet]]
+  lappend memory_clocks $pin
   $pin disconnect
 }
 puts "memory clock pins taken off the tree: [llength $memory_clocks]"
@@ -68,8 +68,7 @@ foreach inst [$block getInsts] {
 if {[llength $memory_clocks] > 0 && [llength $leaves] == 0} {
   error "no leaf buffer of the register tree found"
 }
-foreach entry $memory_clocks {
-  lassign $entry pin old_net
+foreach pin $memory_clocks {
   lassign [pin_center $pin] x y
   set nearest ""
   set best 1e18
@@ -91,9 +90,6 @@ foreach entry $memory_clocks {
   $pin connect $net
   $buffer setLocation $x $y
   $buffer setPlacementStatus PLACED
-  if {[llength [$old_net getITerms]] == 0 && [llength [$old_net getBTerms]] == 0} {
-    odb::dbNet_destroy $old_net
-  }
   puts [format "%s on %s, leaf %.1f um away" [$memory getName] [$nearest getName] \
     [expr {$best / double([$block getDbUnitsPerMicron])}]]
 }
@@ -101,10 +97,9 @@ detailed_placement
 
 # Port budgets count from the registers' mean clock arrival once the tree
 # is built, so the constraints are read again.
-set ::clock_tree_built 1
-read_sdc $::env(FLOW_SDC)
+read_constraints
 estimate_parasitics -placement
-repair_timing -setup -hold -hold_margin $::env(HOLD_MARGIN)
+repair_timing -setup -hold -setup_margin $::env(SETUP_MARGIN) -hold_margin $::env(HOLD_MARGIN)
 detailed_placement
 check_placement
 global_connect
@@ -117,4 +112,27 @@ file delete $::env(LEVEL_DIR)/cts_clock.rpt
 foreach corner {slow fast} {
   report_clock_latency -scenes $corner >> $::env(LEVEL_DIR)/cts_clock.rpt
 }
+
+# Clock arrivals at the macros (early and late) beside the registers' mean.
+# A hardened block's own tree comes on top of its pin's arrival.
+set report [open $::env(LEVEL_DIR)/cts_clock.rpt a]
+foreach corner {slow fast} {
+  puts $report [format "mean register arrival of clk at the %s corner: %.1f ps" $corner [mean_clock_arrival clk $corner]]
+}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  set line [format "%-48s" [$inst getName]]
+  foreach corner {slow fast} {
+    with_output_to_variable text [list report_arrival -scene $corner -digits 1 \
+      [get_pins [$inst getName]/$::env(MEMORY_CLOCK_PIN)]]
+    if {![regexp {\(clk \^\) r (\S+)} $text -> arrival]} {
+      error "no clock arrival at [$inst getName]"
+    }
+    append line " $corner $arrival"
+  }
+  puts $report $line
+}
+close $report
 report_stage cts

@@ -1,5 +1,5 @@
 # Fill, supply connections, the final database and its parasitics
-source flow/reports.tcl
+source flow/timing.tcl
 source flow/corners.tcl
 read_db $::env(LEVEL_DIR)/route.odb
 source $::env(PLATFORM_DIR)/setRC.tcl
@@ -48,7 +48,6 @@ write_verilog $::env(LEVEL_DIR)/final.v
 extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
 write_spef $::env(LEVEL_DIR)/final.spef
 read_spef $::env(LEVEL_DIR)/final.spef
-set ::clock_tree_built 1
 functional_mode
 read_spef $::env(LEVEL_DIR)/final.spef
 write_sdc $::env(LEVEL_DIR)/final.sdc

@@ -17,9 +17,20 @@ def main():
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
 
+    design = None
+    with open(args.def_file) as text:
+        for line in text:
+            words = line.split()
+            if len(words) >= 2 and words[0] == "DESIGN":
+                design = words[1]
+                break
+    if design is None:
+        sys.exit("%s names no design" % args.def_file)
+
     # The technology's LEF/DEF options carry the platform's layer map. Each
     # component becomes an instance of its cell, whose layout comes from the
-    # cell files and never from the LEF's abstract.
+    # cell files and never from the LEF's abstract. Via cells take the
+    # design's name, since a block's GDS read in brings its own.
     technology = db.Technology()
     technology.load(args.tech)
     options = technology.load_layout_options
@@ -29,6 +40,7 @@ def main():
     config.lef_files = args.lef
     config.macro_resolution_mode = 2
     config.macro_layout_files = args.cells
+    config.via_cellname_prefix = design + "_VIA_"
     options.lefdef_config = config
 
     layout = db.Layout()

@@ -1,17 +1,17 @@
 # Detailed route of a global route whose timing is nearly met
-source flow/reports.tcl
+source flow/timing.tcl
 source flow/corners.tcl
 read_db $::env(LEVEL_DIR)/groute.odb
-set ::clock_tree_built 1
-read_sdc $::env(FLOW_SDC)
 source $::env(PLATFORM_DIR)/setRC.tcl
 set_wire_rc -clock -layer $::env(CLOCK_WIRE_LAYER)
 set_thread_count $::env(NUM_CORES)
+read_constraints
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
   -clock $::env(MIN_CLOCK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 
-# A route that misses by more than a few picoseconds at global route is
-# not worth its run time: setup rarely gains more than that from it.
+# Detailed route starts only where global route nearly meets timing at both
+# corners. A larger miss is mended in the tree or the placement, where a
+# change does not cost a new route.
 estimate_parasitics -global_routing
 foreach scene [get_scenes] {
   foreach side {max min} floor [list $::env(ROUTE_SETUP_FLOOR) $::env(ROUTE_HOLD_FLOOR)] {

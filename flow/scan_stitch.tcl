@@ -53,7 +53,9 @@ foreach inst [$block getInsts] {
 }
 
 # The clock with the most flops fills the chains; the flops of any other
-# clock lead chain 0, each clock's group closed by a lockup latch.
+# clock close chain 0, each clock's group behind a lockup latch on the clock
+# before it. The chain's input then meets a flop of the main clock, on which
+# its port is timed.
 set main ""
 dict for {root members} $domains {
   puts "scan flops on $root: [llength $members]"
@@ -181,14 +183,18 @@ for {set chain 0} {$chain < $chains} {incr chain} {
   set path [concat [snake [lrange $band 0 [expr {$split - 1}]] -1] \
     [snake [lrange $band $split end] 1]]
 
-  # Flops of the other clocks, in order of x, then a lockup latch on that
-  # clock, which holds the last bit for half a period
-  set head {}
+  # Flops of the other clocks, in order of x, each group behind a lockup
+  # latch, which holds the last bit of the clock before it for half a period,
+  # and one more latch after the last group
+  set tail {}
   if {$chain == 0} {
     dict for {root members} $domains {
       if {$root ne $main} {
-        lappend head {*}[lsort -real -index 1 $members] [list latch $root]
+        lappend tail latch {*}[lsort -real -index 1 $members]
       }
+    }
+    if {[llength $tail] > 0} {
+      lappend tail latch
     }
   }
 
@@ -198,13 +204,13 @@ for {set chain 0} {$chain < $chains} {incr chain} {
   set previous $in_net
   set flops 0
   set latches 0
-  foreach member [concat $head $path] {
-    lassign $member flop root
+  foreach member [concat $path $tail] {
+    lassign $member flop
     if {$flop eq "latch"} {
-      set latch [odb::dbInst_create $block $lockup scan_lockup_$root]
+      set latch [odb::dbInst_create $block $lockup scan_lockup_${chain}_$latches]
       [$latch findITerm D] connect $previous
       [$latch findITerm CLK] connect $last_clock
-      set previous [odb::dbNet_create $block scan_lockup_net_$root]
+      set previous [odb::dbNet_create $block scan_lockup_net_${chain}_$latches]
       [$latch findITerm Q] connect $previous
       $latch setDoNotTouch 1
       incr latches
