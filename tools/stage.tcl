@@ -1,6 +1,9 @@
-# A layout stage of flow/ under the router's end checks. The placement ends by
-# legal cells, a connected grid, clocked registers and timed endpoints; hold,
-# limits and setup are left to the later stages and to sign-off.
+# A layout stage of flow/ under the router's end checks. Placement, the clock
+# tree and global route end by legal cells, a connected grid, clocked
+# registers and timed endpoints, and the routed stages by complete routes
+# without violations too. Setup, hold and limits are left to the stage
+# reports and to sign-off. The kit states no antenna rule, and a check of
+# antennas would stop at that (ANT-9700).
 switch [file tail $::env(STAGE_SCRIPT)] {
   place.tcl -
   cts.tcl -
