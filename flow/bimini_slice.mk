@@ -54,6 +54,7 @@ export CLOCK_WIRE_LAYER = M5
 export CTS_MAX_SKEW = 30
 export MEMORY_MASTERS = fakeram*
 export MEMORY_CLOCK_PIN = clk
+export CLOCK_PORT = clk
 export SETUP_MARGIN = 20
 export HOLD_MARGIN = 10
 

@@ -46,10 +46,34 @@ proc pin_center {iterm} {
   set box [$iterm getBBox]
   list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
 }
+# A leaf counts only if buffers alone lead back to the clock port. A leaf
+# behind a clock gate would clock the memory with that gate's enable.
+proc ungated {net} {
+  while {1} {
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getName] eq $::env(CLOCK_PORT)} {
+        return 1
+      }
+    }
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} {
+      return 0
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+}
 set leaves {}
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   if {![string match BUF* [$master getName]]} {
+    continue
+  }
+  if {![ungated [[$inst findITerm A] getNet]]} {
     continue
   }
   set output [$inst findITerm Y]
