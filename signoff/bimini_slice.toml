@@ -33,6 +33,12 @@ name = ["*"]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 4.0
 
+# Entries carry d0, a and b alone; cost and descriptor are formed again for every winner
+[[allow]]
+what = "unread_input"
+names = ["hin_data[36]", "hin_data[37]", "hin_data[38]", "hin_data[39]", "hin_data[40]", "hin_data[41]", "hin_data[42]", "hin_data[43]", "hin_data[44]", "hin_data[45]", "hin_data[46]", "hin_data[47]", "hin_data[48]", "hin_data[49]", "hin_data[50]", "hin_data[51]", "hin_data[52]", "hin_data[53]", "hin_data[54]", "hin_data[55]", "hin_data[56]", "hin_data[57]", "hin_data[58]", "hin_data[59]", "hin_data[60]", "hin_data[61]", "hin_data[62]", "hin_data[63]"]
+reason = "the slice scores every candidate again, so an input's cost and descriptor bits are never read"
+
 [[macro]]
 name = "fakeram_256x64"
 
