@@ -76,7 +76,8 @@
       "+test=odd_packing",
       "+test=registers",
       "+test=extremes"
-    ]
+    ],
+    "timescale": "1ns/1ps"
   },
   "spec": "doc/plan.rst",
   "model": "model/bimini_model.py",

@@ -1,0 +1,1302 @@
+// Self-checking testbench of bimini_top
+module bimini_tb;
+  timeunit 1ns;
+  timeprecision 1ps;
+
+  import bimini_scene_pkg::*;
+
+  localparam int MAX_PASSES = 32;
+  localparam int PASS_WORDS = 15;
+  localparam int MAX_BEATS = 4096;
+  localparam int WATCHDOG_CYCLES = 5000;
+  localparam realtime RUN_LIMIT_NS = 500000.0;
+  localparam realtime REG_PERIOD_NS = 4.0;
+  localparam realtime CLK_FIRST_EDGE_NS = 1.0;
+
+  // per-pass words of the .param file
+  localparam int P_WIDTH = 0;
+  localparam int P_HEIGHT = 1;
+  localparam int P_DMIN = 2;
+  localparam int P_DMAX = 3;
+  localparam int P_DSTEP = 4;
+  localparam int P_MODE = 5;
+  localparam int P_SEED = 6;
+  localparam int P_BASE = 7;
+  localparam int P_SLOPE_A = 8;
+  localparam int P_SLOPE_B = 9;
+  localparam int P_HIN_OFFSET = 10;
+  localparam int P_HIN_BEATS = 11;
+  localparam int P_HOUT_OFFSET = 12;
+  localparam int P_HOUT_BEATS = 13;
+  localparam int P_CHECKSUM = 14;
+
+  localparam logic [11:0] CONTROL = 12'h000;
+  localparam logic [11:0] STATUS = 12'h004;
+  localparam logic [11:0] WIDTH = 12'h008;
+  localparam logic [11:0] HEIGHT = 12'h00C;
+  localparam logic [11:0] DISPARITY = 12'h010;
+  localparam logic [11:0] MODE = 12'h014;
+
+  localparam logic [31:0] BUSY = 32'h1;
+  localparam logic [31:0] DONE = 32'h2;
+  localparam logic [31:0] ERROR = 32'h4;
+
+  // DUT ports
+  logic clk;
+  logic rst_n;
+  logic reg_clk;
+  logic reg_rst_n;
+  logic feat_valid;
+  logic feat_ready;
+  logic [511:0] feat_data;
+  logic hyp_in_valid;
+  logic hyp_in_ready;
+  logic [127:0] hyp_in_data;
+  logic hyp_out_valid;
+  logic hyp_out_ready;
+  logic [127:0] hyp_out_data;
+  logic reg_req;
+  logic reg_write;
+  logic [11:0] reg_addr;
+  logic [31:0] reg_wdata;
+  logic reg_ack;
+  logic [31:0] reg_rdata;
+  logic irq;
+  logic scan_en;
+  logic [3:0] scan_in;
+  logic [3:0] scan_out;
+
+  bimini_top dut (
+    .clk(clk),
+    .rst_n(rst_n),
+    .reg_clk(reg_clk),
+    .reg_rst_n(reg_rst_n),
+    .feat_valid(feat_valid),
+    .feat_ready(feat_ready),
+    .feat_data(feat_data),
+    .hyp_in_valid(hyp_in_valid),
+    .hyp_in_ready(hyp_in_ready),
+    .hyp_in_data(hyp_in_data),
+    .hyp_out_valid(hyp_out_valid),
+    .hyp_out_ready(hyp_out_ready),
+    .hyp_out_data(hyp_out_data),
+    .reg_req(reg_req),
+    .reg_write(reg_write),
+    .reg_addr(reg_addr),
+    .reg_wdata(reg_wdata),
+    .reg_ack(reg_ack),
+    .reg_rdata(reg_rdata),
+    .irq(irq),
+    .scan_en(scan_en),
+    .scan_in(scan_in),
+    .scan_out(scan_out)
+  );
+
+  // Cases
+  string test_name;
+  real period_ns;
+  logic [31:0] param_mem [0:1 + PASS_WORDS * MAX_PASSES - 1];
+  logic [127:0] hin_mem [0:MAX_BEATS - 1];
+  logic [127:0] hout_mem [0:MAX_BEATS - 1];
+  int pass_count;
+
+  function automatic int par(input int p, input int word);
+    return int'(param_mem[1 + PASS_WORDS * p + word]);
+  endfunction
+
+  function automatic int feature_beats(input int p);
+    return row_steps(par(p, P_HEIGHT)) * par(p, P_WIDTH) * 16;
+  endfunction
+
+  function automatic int active_slices(input int height, input int step);
+    int count;
+    count = 0;
+    for (int s = 0; s < 4; s++) begin
+      if (step < band_rows(height, s)) begin
+        count++;
+      end
+    end
+    return count;
+  endfunction
+
+  function automatic logic [511:0] feature_beat(input int p, input int n);
+    int width;
+    int height;
+    int step;
+    int tx;
+    int b;
+    int ty;
+    int line;
+    int x;
+    int seed;
+    logic [511:0] beat;
+    width = par(p, P_WIDTH);
+    height = par(p, P_HEIGHT);
+    seed = par(p, P_SEED);
+    step = n / (16 * width);
+    tx = (n / 16) % width;
+    b = n % 16;
+    for (int s = 0; s < 4; s++) begin
+      if (step < band_rows(height, s)) begin
+        ty = band_first(height, s) + step;
+        line = 4 * ty + (b % 8) / 2;
+        x = 4 * tx + 2 * (b % 2);
+        if (b < 8) begin
+          beat[128*s +: 64] = right_feature(x, line, seed);
+          beat[128*s + 64 +: 64] = right_feature(x + 1, line, seed);
+        end else begin
+          beat[128*s +: 64] = left_feature(x, line, 4 * width, seed, par(p, P_BASE), par(p, P_SLOPE_A),
+                                           par(p, P_SLOPE_B));
+          beat[128*s + 64 +: 64] = left_feature(x + 1, line, 4 * width, seed, par(p, P_BASE),
+                                                par(p, P_SLOPE_A), par(p, P_SLOPE_B));
+        end
+      end else begin
+        beat[128*s +: 128] = filler(n, s, seed);
+      end
+    end
+    return beat;
+  endfunction
+
+  function automatic logic [31:0] fold(input logic [511:0] beat);
+    logic [31:0] value;
+    value = 0;
+    for (int word = 0; word < 16; word++) begin
+      value ^= beat[32*word +: 32];
+    end
+    return value;
+  endfunction
+
+  // Errors and the end of a run
+  int errors;
+
+  task automatic fail(input string message);
+    errors++;
+    if (errors <= 20) begin
+      $display("%0.3f ns ERROR %s", $realtime, message);
+    end
+  endtask
+
+  task automatic finish_run();
+    $display("run %s: %0d passes, %0d errors", test_name, pass_count, errors);
+    if (errors == 0) begin
+      $display("BENCH PASS");
+      $finish(0);
+    end else begin
+      $display("BENCH FAIL");
+      $fatal(1, "%0d errors", errors);
+    end
+  endtask
+
+  task automatic fatal(input string message);
+    fail(message);
+    finish_run();
+  endtask
+
+  // Clocks
+  real clk_high_ns;
+
+  initial begin
+    clk = 1'b0;
+    if (!$value$plusargs("period_ns=%f", period_ns)) begin
+      period_ns = 0.943;
+    end
+    clk_high_ns = $floor(period_ns * 500.0 + 0.5) / 1000.0;
+    #(CLK_FIRST_EDGE_NS);
+    forever begin
+      clk = 1'b1;
+      #(clk_high_ns);
+      clk = 1'b0;
+      #(period_ns - clk_high_ns);
+    end
+  end
+
+  // reg_clk starts off the core clock's edges
+  initial begin
+    reg_clk = 1'b0;
+    #(1.3);
+    forever begin
+      reg_clk = 1'b1;
+      #(REG_PERIOD_NS / 2);
+      reg_clk = 1'b0;
+      #(REG_PERIOD_NS / 2);
+    end
+  end
+
+  // Stream and pass state of the drivers, the monitors and the runs
+  int feat_pass;
+  int feat_beat;
+  int feat_armed;
+  int feat_gap;
+  logic [31:0] feat_sum;
+  int hin_pass;
+  int hin_beat;
+  int hin_gap;
+  int out_pass;
+  int out_beat;
+  int ready_low;
+  int started_upto;
+  bit start_requested [MAX_PASSES];
+  bit pass_started [MAX_PASSES];
+  realtime first_feat_time [MAX_PASSES];
+  realtime pass_end_time [MAX_PASSES];
+  realtime out_time [MAX_BEATS];
+  bit quiet;
+  bit judge;
+  bit expect_idle;
+  bit stall;
+  bit hold_last;
+  int released_pass;
+  int hold_last_cycles;
+  int extra_reports;
+
+  function automatic bit output_expected();
+    return out_pass < pass_count && out_pass <= started_upto;
+  endfunction
+
+  function automatic bit pass_running(input realtime grace);
+    return out_pass < pass_count && pass_started[out_pass] && $realtime - first_feat_time[out_pass] > grace;
+  endfunction
+
+  // Feature stream
+  always @(posedge clk) begin
+    if (quiet) begin
+      feat_valid <= 1'b0;
+      feat_gap = 0;
+    end else begin
+      if (feat_valid && feat_ready) begin
+        if (!start_requested[feat_pass]) begin
+          fail($sformatf("feature beat %0d of pass %0d accepted before its START", feat_beat, feat_pass));
+        end
+        if (!pass_started[feat_pass]) begin
+          pass_started[feat_pass] = 1'b1;
+          first_feat_time[feat_pass] = $realtime;
+        end
+        feat_sum = {feat_sum[30:0], feat_sum[31]} ^ fold(feat_data);
+        feat_beat++;
+        if (feat_beat == feature_beats(feat_pass)) begin
+          if (feat_sum != param_mem[1 + PASS_WORDS * feat_pass + P_CHECKSUM]) begin
+            fail($sformatf("bench feature stream of pass %0d differs from the model's (sum %h)", feat_pass,
+                           feat_sum));
+          end
+          feat_sum = 0;
+          feat_beat = 0;
+          feat_pass++;
+        end
+      end
+      if (!feat_valid || feat_ready) begin
+        if (feat_gap > 0) begin
+          feat_gap--;
+          feat_valid <= 1'b0;
+        end else if (feat_pass < pass_count && feat_pass <= feat_armed) begin
+          feat_data <= feature_beat(feat_pass, feat_beat);
+          feat_valid <= 1'b1;
+          if (stall) begin
+            feat_gap = draw_gap(2, 20, 60, 28, 1, 4);
+          end
+        end else begin
+          feat_valid <= 1'b0;
+        end
+      end
+    end
+  end
+
+  function automatic int draw_gap(input int long_percent, input int long_low, input int long_high,
+                                  input int short_percent, input int short_low, input int short_high);
+    int roll;
+    roll = $urandom_range(99, 0);
+    if (roll < long_percent) begin
+      return $urandom_range(long_high, long_low);
+    end
+    if (roll < long_percent + short_percent) begin
+      return $urandom_range(short_high, short_low);
+    end
+    return 0;
+  endfunction
+
+  // Hypothesis input stream, offered once its pass has taken a feature beat
+  always @(posedge clk) begin
+    if (quiet) begin
+      hyp_in_valid <= 1'b0;
+      hin_gap = 0;
+    end else begin
+      if (hyp_in_valid && hyp_in_ready) begin
+        hin_beat++;
+        if (hin_beat == par(hin_pass, P_HIN_BEATS)) begin
+          hin_beat = 0;
+          hin_pass++;
+        end
+      end
+      while (hin_pass < pass_count && par(hin_pass, P_HIN_BEATS) == 0) begin
+        hin_pass++;
+      end
+      if (!hyp_in_valid || hyp_in_ready) begin
+        if (hin_gap > 0) begin
+          hin_gap--;
+          hyp_in_valid <= 1'b0;
+        end else if (hin_pass < pass_count && pass_started[hin_pass]) begin
+          hyp_in_data <= hin_mem[par(hin_pass, P_HIN_OFFSET) + hin_beat];
+          hyp_in_valid <= 1'b1;
+          if (stall) begin
+            hin_gap = draw_gap(2, 30, 80, 33, 1, 6);
+          end
+        end else begin
+          hyp_in_valid <= 1'b0;
+        end
+      end
+    end
+  end
+
+  // Output stream
+  function automatic string fields(input logic [63:0] word);
+    return $sformatf("d0 %0d a %0d b %0d cost %0d source %0d row %0d rsv %0d", word[11:0],
+                     $signed(word[23:12]), $signed(word[35:24]), word[50:36], word[53:51], word[61:54],
+                     word[63:62]);
+  endfunction
+
+  task automatic accept_output();
+    int index;
+    logic [127:0] expected;
+    if (!output_expected()) begin
+      fail($sformatf("extra output beat %h", hyp_out_data));
+      return;
+    end
+    index = par(out_pass, P_HOUT_OFFSET) + out_beat;
+    expected = hout_mem[index];
+    if (hyp_out_data !== expected) begin
+      fail($sformatf("pass %0d output beat %0d: got %h expected %h", out_pass, out_beat, hyp_out_data, expected));
+      for (int half = 0; half < 2; half++) begin
+        if (hyp_out_data[64*half +: 64] !== expected[64*half +: 64] && errors <= 20) begin
+          $display("    half %0d got      %s", half, fields(hyp_out_data[64*half +: 64]));
+          $display("    half %0d expected %s", half, fields(expected[64*half +: 64]));
+        end
+      end
+    end
+    out_time[index] = $realtime;
+    out_beat++;
+    if (out_beat == par(out_pass, P_HOUT_BEATS)) begin
+      pass_end_time[out_pass] = $realtime;
+      out_pass++;
+      out_beat = 0;
+    end
+  endtask
+
+  function automatic bit at_held_beat();
+    return out_pass < pass_count && out_beat == par(out_pass, P_HOUT_BEATS) - 1 &&
+           ((hold_last && out_pass != released_pass) || hold_last_cycles > 0);
+  endfunction
+
+  always @(posedge clk) begin
+    if (judge) begin
+      if (hyp_out_valid === 1'b1 && hyp_out_ready) begin
+        accept_output();
+      end else if (hyp_out_valid === 1'b1 && !output_expected()) begin
+        extra_reports++;
+        if (extra_reports <= 3) begin
+          fail("hyp_out_valid high with no output expected");
+        end
+      end
+    end
+    if (at_held_beat()) begin
+      if (hold_last_cycles > 0) begin
+        hold_last_cycles--;
+      end
+      hyp_out_ready <= 1'b0;
+    end else if (stall && ready_low > 0) begin
+      ready_low--;
+      hyp_out_ready <= 1'b0;
+    end else if (stall) begin
+      ready_low = draw_gap(2, 50, 150, 0, 0, 0);
+      hyp_out_ready <= $urandom_range(99, 0) >= 35;
+    end else begin
+      hyp_out_ready <= 1'b1;
+    end
+  end
+
+  // Port checks after reset
+  bit ports_judged;
+  logic irq_seen;
+  realtime irq_rise_time;
+  realtime irq_fall_time;
+
+  always @(posedge clk) begin
+    if (ports_judged) begin
+      if ($isunknown({feat_ready, hyp_in_ready, hyp_out_valid, irq})) begin
+        fail("unknown value on feat_ready, hyp_in_ready, hyp_out_valid or irq");
+      end
+      if (scan_out !== 4'b0) begin
+        fail($sformatf("scan_out %b in functional mode", scan_out));
+      end
+      if (expect_idle && (feat_ready !== 1'b0 || hyp_in_ready !== 1'b0 || hyp_out_valid !== 1'b0)) begin
+        fail($sformatf("ready %b/%b or hyp_out_valid %b high after a core reset, before a start", feat_ready,
+                       hyp_in_ready, hyp_out_valid));
+      end
+      if (judge && irq !== 1'b0 && pass_running(4.5 * period_ns)) begin
+        fail($sformatf("irq high during pass %0d", out_pass));
+      end
+      if (judge && hyp_in_ready !== 1'b0 && pass_running(4.5 * period_ns) && par(out_pass, P_MODE) == 1) begin
+        fail($sformatf("hyp_in_ready high during initialization pass %0d", out_pass));
+      end
+      if (irq === 1'b1 && irq_seen !== 1'b1) begin
+        irq_rise_time = $realtime;
+      end
+      if (irq === 1'b0 && irq_seen !== 1'b0) begin
+        irq_fall_time = $realtime;
+      end
+    end
+    irq_seen = irq;
+  end
+
+  // Progress watchdog and run limit
+  int idle_cycles;
+  logic ack_seen;
+
+  always @(posedge clk) begin
+    if (feat_valid && feat_ready || hyp_in_valid && hyp_in_ready || hyp_out_valid && hyp_out_ready ||
+        reg_ack !== ack_seen) begin
+      idle_cycles = 0;
+    end else begin
+      idle_cycles++;
+    end
+    ack_seen = reg_ack;
+    if (idle_cycles > WATCHDOG_CYCLES) begin
+      fatal($sformatf("watchdog: no transfer for %0d cycles (feature pass %0d beat %0d, input pass %0d beat %0d, output pass %0d beat %0d)",
+                      WATCHDOG_CYCLES, feat_pass, feat_beat, hin_pass, hin_beat, out_pass, out_beat));
+    end
+  end
+
+  initial begin
+    #(RUN_LIMIT_NS);
+    fatal("watchdog: run time limit");
+  end
+
+  // Register port
+  bit request_open;
+  realtime request_time;
+  int reg_reset_edges;
+  logic ack_last;
+
+  always @(posedge reg_clk) begin
+    if (reg_rst_n === 1'b0) begin
+      reg_reset_edges++;
+    end else begin
+      reg_reset_edges = 0;
+    end
+    if (ports_judged) begin
+      if (reg_reset_edges > 4 && reg_ack !== 1'b0) begin
+        fail("reg_ack high during a register port reset");
+      end
+      if (reg_rst_n === 1'b1 && $isunknown(reg_ack)) begin
+        fail("unknown value on reg_ack");
+      end
+      if (reg_ack === 1'b1 && ack_last !== 1'b1 && !request_open) begin
+        fail("reg_ack raised with no request");
+      end
+      if (reg_ack === 1'b0 && ack_last === 1'b1 && reg_req === 1'b1 && reg_rst_n === 1'b1) begin
+        fail("reg_ack fell while reg_req was high");
+      end
+    end
+    ack_last = reg_ack;
+  end
+
+  // The register port is driven and sampled on reg_clk's falling edge, away
+  // from the edge on which the block samples and updates it.
+  task automatic wait_ack(input logic level);
+    int cycles;
+    cycles = 0;
+    do begin
+      @(negedge reg_clk);
+      cycles++;
+      if (cycles > 400) begin
+        fatal($sformatf("register access to %h: reg_ack did not go to %b", reg_addr, level));
+      end
+    end while (reg_ack !== level);
+  endtask
+
+  // request_time is the first rising edge that samples the request
+  task automatic reg_raise(input logic write, input logic [11:0] address, input logic [31:0] data);
+    @(negedge reg_clk);
+    reg_write = write;
+    reg_addr = address;
+    reg_wdata = data;
+    reg_req = 1'b1;
+    request_time = $realtime + REG_PERIOD_NS / 2;
+    request_open = 1'b1;
+  endtask
+
+  task automatic reg_finish(output logic [31:0] read_data);
+    wait_ack(1'b1);
+    read_data = reg_rdata;
+    @(negedge reg_clk);
+    reg_req = 1'b0;
+    wait_ack(1'b0);
+    request_open = 1'b0;
+  endtask
+
+  task automatic reg_access(input logic write, input logic [11:0] address, input logic [31:0] data,
+                            output logic [31:0] read_data);
+    reg_raise(write, address, data);
+    reg_finish(read_data);
+  endtask
+
+  task automatic write_reg(input logic [11:0] address, input logic [31:0] data);
+    logic [31:0] read_data;
+    reg_access(1'b1, address, data, read_data);
+    if (read_data !== 32'h0) begin
+      fail($sformatf("write to %h returned read data %h", address, read_data));
+    end
+  endtask
+
+  task automatic read_reg(input logic [11:0] address, output logic [31:0] data);
+    reg_access(1'b0, address, 32'h0, data);
+  endtask
+
+  task automatic expect_reg(input logic [11:0] address, input logic [31:0] expected, input string what);
+    logic [31:0] data;
+    read_reg(address, data);
+    if (data !== expected) begin
+      fail($sformatf("%s: read %h from %h, expected %h", what, data, address, expected));
+    end
+  endtask
+
+  // Passes
+  function automatic logic [31:0] disparity_word(input int p);
+    return {8'h0, 8'(par(p, P_DSTEP)), 8'(par(p, P_DMAX)), 8'(par(p, P_DMIN))};
+  endfunction
+
+  task automatic configure(input int p);
+    write_reg(WIDTH, par(p, P_WIDTH));
+    write_reg(HEIGHT, par(p, P_HEIGHT));
+    write_reg(DISPARITY, disparity_word(p));
+    write_reg(MODE, par(p, P_MODE));
+  endtask
+
+  task automatic expect_config(input int p, input string what);
+    expect_reg(WIDTH, par(p, P_WIDTH), what);
+    expect_reg(HEIGHT, par(p, P_HEIGHT), what);
+    expect_reg(DISPARITY, disparity_word(p), what);
+    expect_reg(MODE, par(p, P_MODE), what);
+  endtask
+
+  task automatic arm(input int p);
+    if (p > feat_armed) begin
+      feat_armed = p;
+    end
+  endtask
+
+  function automatic void mark_start(input int p);
+    start_requested[p] = 1'b1;
+    started_upto = p;
+    expect_idle = 1'b0;
+  endfunction
+
+  task automatic start(input int p);
+    mark_start(p);
+    write_reg(CONTROL, 32'h1);
+  endtask
+
+  task automatic wait_end(input int p);
+    while (out_pass <= p) begin
+      @(posedge clk);
+    end
+  endtask
+
+  realtime end_to_irq;
+
+  task automatic check_end(input int p);
+    int cycles;
+    cycles = 0;
+    while (irq_seen !== 1'b1 && cycles < 8) begin
+      @(posedge clk);
+      cycles++;
+    end
+    if (irq_seen !== 1'b1) begin
+      fail($sformatf("irq did not rise within 8 cycles of the last output beat of pass %0d", p));
+    end else begin
+      end_to_irq = irq_rise_time - pass_end_time[p];
+    end
+    expect_reg(STATUS, DONE, $sformatf("STATUS after pass %0d", p));
+    if (feat_pass <= p || feat_beat != 0) begin
+      fail($sformatf("pass %0d ended before taking all its feature beats", p));
+    end
+    if (par(p, P_HIN_BEATS) != 0 && hin_pass <= p) begin
+      fail($sformatf("pass %0d ended before taking all its hypothesis input", p));
+    end
+    $display("%0.3f ns pass %0d done: %0dx%0d %s, %0d output beats, irq %0.0f cycles after the last",
+             $realtime, p, par(p, P_WIDTH), par(p, P_HEIGHT), par(p, P_MODE) != 0 ? "init" : "prop",
+             par(p, P_HOUT_BEATS), end_to_irq / period_ns);
+  endtask
+
+  task automatic run_pass(input int p);
+    configure(p);
+    arm(p);
+    start(p);
+    wait_end(p);
+    check_end(p);
+  endtask
+
+  task automatic wait_output(input int p, input int beat);
+    while (out_pass < p || out_pass == p && out_beat < beat) begin
+      @(posedge clk);
+    end
+  endtask
+
+  task automatic abort_pass(input int p);
+    feat_pass = p + 1;
+    feat_beat = 0;
+    feat_sum = 0;
+    hin_pass = p + 1;
+    hin_beat = 0;
+    out_pass = p + 1;
+    out_beat = 0;
+  endtask
+
+  // Core reset of the given length in clk cycles, aborting pass p. Ports are
+  // judged from the fifth edge after assertion, because the reset reaches the
+  // logic through two plain stages and acts at the next edge.
+  task automatic core_reset(input int cycles, input int p);
+    @(negedge clk);
+    rst_n = 1'b0;
+    quiet = 1'b1;
+    judge = 1'b0;
+    fork
+      begin
+        repeat (cycles) @(negedge clk);
+        rst_n = 1'b1;
+      end
+      begin
+        repeat (4) @(posedge clk);
+        abort_pass(p);
+        judge = 1'b1;
+        expect_idle = 1'b1;
+      end
+    join
+    quiet = 1'b0;
+  endtask
+
+  // Returns so that the next request is raised two reg_clk cycles after the
+  // reset input rises, the earliest that the interface allows. The request is
+  // then pending in the first cycle in which the front end is out of reset.
+  task automatic reg_reset(input int cycles);
+    @(negedge reg_clk);
+    reg_rst_n = 1'b0;
+    reg_req = 1'b0;
+    request_open = 1'b0;
+    repeat (cycles) @(negedge reg_clk);
+    reg_rst_n = 1'b1;
+    @(negedge reg_clk);
+  endtask
+
+  // Reset values
+  task automatic expect_reset_values(input string what);
+    expect_reg(CONTROL, 32'h0, what);
+    expect_reg(STATUS, 32'h0, what);
+    expect_reg(WIDTH, 32'd120, what);
+    expect_reg(HEIGHT, 32'd90, what);
+    expect_reg(DISPARITY, 32'h01FF00, what);
+    expect_reg(MODE, 32'h0, what);
+  endtask
+
+  // Runs
+
+  task automatic run_workload();
+    int width;
+    int height;
+    int step_start;
+    int active;
+    int first_tile;
+    int last_tile;
+    realtime first_time;
+    realtime last_time;
+    realtime pass_first_time;
+    real tile_cycles;
+    real pass_cycles;
+    run_pass(0);
+    width = par(0, P_WIDTH);
+    height = par(0, P_HEIGHT);
+    if (row_steps(height) < 2 || width < 40) begin
+      fatal("workload case too small for a steady state");
+    end
+    // slice 0's winners of row step 1, tile columns 10 to WIDTH - 10
+    step_start = (width * active_slices(height, 0) + 1) / 2;
+    active = active_slices(height, 1);
+    first_tile = 10;
+    last_tile = width - 10;
+    first_time = out_time[par(0, P_HOUT_OFFSET) + step_start + first_tile * active / 2];
+    last_time = out_time[par(0, P_HOUT_OFFSET) + step_start + last_tile * active / 2];
+    tile_cycles = (last_time - first_time) / period_ns / (last_tile - first_tile);
+    pass_first_time = out_time[par(0, P_HOUT_OFFSET) + first_tile * active_slices(height, 0) / 2];
+    pass_cycles = (last_time - pass_first_time) / period_ns / (width - first_tile + last_tile);
+    $display("workload: %0.3f cycles a tile over row steps 0 and 1, including the change of row", pass_cycles);
+    $display("FIGURE tile_cycles %0.3f", tile_cycles);
+    $display("FIGURE workload_start_ns %0.3f", first_time);
+    $display("FIGURE workload_end_ns %0.3f", last_time);
+    if (tile_cycles > 24.5) begin
+      fail($sformatf("tile_cycles %0.3f above 24.5", tile_cycles));
+    end
+  endtask
+
+  task automatic run_init();
+    for (int p = 0; p < pass_count; p++) begin
+      run_pass(p);
+    end
+  endtask
+
+  task automatic run_stalls();
+    logic [31:0] status;
+    stall = 1'b1;
+    for (int p = 0; p < pass_count; p++) begin
+      configure(p);
+      arm(p);
+      hold_last_cycles = 300;
+      start(p);
+      // the last beat is held 300 cycles: the pass must not end before it
+      wait_output(p, par(p, P_HOUT_BEATS) - 1);
+      repeat (20) @(posedge clk);
+      read_reg(STATUS, status);
+      if (out_pass == p && status !== BUSY) begin
+        fail($sformatf("STATUS %h while the last output beat of pass %0d is held", status, p));
+      end
+      wait_end(p);
+      check_end(p);
+    end
+  endtask
+
+  task automatic run_core_reset();
+    logic [31:0] data;
+    expect_reset_values("reset values");
+
+    // a write acknowledged before the reset, with reg_req held until after it
+    run_start(0);
+    wait_output(0, 20);
+    reg_raise(1'b1, WIDTH, 32'd37);
+    wait_ack(1'b1);
+    core_reset(20, 0);
+    arm(1);
+    repeat (30) @(posedge clk);
+    reg_finish(data);
+    expect_reg(WIDTH, 32'd120, "WIDTH after a core reset that met an acknowledged write");
+    expect_reset_values("after a core reset");
+    if (irq !== 1'b0) begin
+      fail("irq high after a core reset");
+    end
+
+    // a read raised during the reset waits for its end and returns the reset value
+    configure(1);
+    start(1);
+    wait_output(1, 8);
+    fork
+      core_reset(60, 1);
+      begin
+        repeat (10) @(posedge clk);
+        reg_raise(1'b0, WIDTH, 32'h0);
+        while (rst_n === 1'b0) begin
+          @(negedge reg_clk);
+          if (reg_ack === 1'b1) begin
+            fail("a read raised during a core reset was executed before the reset ended");
+          end
+        end
+      end
+    join
+    arm(2);
+    reg_finish(data);
+    if (data !== 32'd120) begin
+      fail($sformatf("WIDTH read raised during a core reset returned %0d", data));
+    end
+
+    // one-cycle pulse, then a pass configured from the first possible cycle
+    configure(2);
+    start(2);
+    wait_output(2, 8);
+    core_reset(1, 2);
+    arm(3);
+    repeat (2) @(posedge clk);
+    configure(3);
+    expect_reg(STATUS, 32'h0, "STATUS after a one-cycle core reset");
+    start(3);
+    wait_end(3);
+    check_end(3);
+  endtask
+
+  task automatic run_start(input int p);
+    configure(p);
+    arm(p);
+    start(p);
+  endtask
+
+  task automatic run_reg_reset();
+    logic [31:0] data;
+    logic [31:0] old_disparity;
+    run_start(0);
+    old_disparity = disparity_word(0);
+
+    // reset during a write not yet acknowledged: it is executed or dropped
+    wait_output(0, 10);
+    reg_raise(1'b1, DISPARITY, 32'h00070503);
+    reg_reset(6);
+    read_reg(DISPARITY, data);
+    if (data !== old_disparity && data !== 32'h00070503) begin
+      fail($sformatf("DISPARITY %h after a register port reset during its write", data));
+    end
+    write_reg(DISPARITY, old_disparity);
+
+    // reset after an executed read, with reg_req still high
+    reg_raise(1'b0, STATUS, 32'h0);
+    wait_ack(1'b1);
+    reg_reset(3);
+    expect_reg(WIDTH, par(0, P_WIDTH), "WIDTH after a register port reset");
+    expect_reg(HEIGHT, par(0, P_HEIGHT), "HEIGHT after a register port reset");
+    expect_reg(MODE, par(0, P_MODE), "MODE after a register port reset");
+    expect_reg(STATUS, BUSY, "STATUS after a register port reset in a pass");
+    wait_end(0);
+    check_end(0);
+
+    // reset while DONE is set
+    reg_reset(5);
+    if (irq !== 1'b1) begin
+      fail("irq fell in a register port reset");
+    end
+    configure(1);
+    expect_reg(STATUS, DONE, "STATUS after a register port reset with DONE set");
+    arm(1);
+    start(1);
+    wait_end(1);
+    check_end(1);
+  endtask
+
+  task automatic run_config_writes();
+    run_start(0);
+    for (int p = 0; p < pass_count; p++) begin
+      if (p + 1 < pass_count) begin
+        wait (pass_started[p]);
+        configure(p + 1);
+        expect_config(p + 1, $sformatf("configuration written in pass %0d", p));
+        expect_reg(STATUS, BUSY, $sformatf("STATUS in pass %0d", p));
+      end
+      wait_end(p);
+      check_end(p);
+      if (p + 1 < pass_count) begin
+        arm(p + 1);
+        start(p + 1);
+      end
+    end
+  endtask
+
+  task automatic run_each_pass();
+    for (int p = 0; p < pass_count; p++) begin
+      run_pass(p);
+    end
+  endtask
+
+  task automatic run_odd_packing();
+    // every pass's feature beats are offered behind the previous pass's
+    arm(pass_count - 1);
+    for (int p = 0; p < pass_count; p++) begin
+      configure(p);
+      start(p);
+      wait_end(p);
+      check_end(p);
+    end
+  endtask
+
+  // Registers and accesses meeting the end of a pass
+
+  task automatic refused_start(input string what);
+    logic [31:0] status;
+    logic [31:0] earlier;
+    read_reg(STATUS, earlier);
+    write_reg(CONTROL, 32'h1);
+    repeat (10) @(posedge clk);
+    read_reg(STATUS, status);
+    if (status !== ((earlier & DONE) | ERROR)) begin
+      fail($sformatf("refused start (%s): STATUS %h, expected %h", what, status, (earlier & DONE) | ERROR));
+    end
+  endtask
+
+  task automatic wait_held_beat(input int p);
+    while (!(out_pass == p && at_held_beat() && hyp_out_valid === 1'b1)) begin
+      @(posedge clk);
+    end
+    repeat (4) @(posedge clk);
+  endtask
+
+  realtime clear_latency;
+  realtime start_latency;
+
+  // Returns on a falling reg_clk edge such that a request raised on the next
+  // one is first sampled mid-way between two clk edges. Requests of one phase
+  // cross in the same number of clk cycles, which makes the latencies
+  // measured below exact.
+  task automatic wait_request_phase();
+    real cycles;
+    real phase;
+    do begin
+      @(negedge reg_clk);
+      cycles = ($realtime + 1.5 * REG_PERIOD_NS - CLK_FIRST_EDGE_NS) / period_ns;
+      phase = (cycles - $floor(cycles)) * period_ns;
+    end while (phase < 0.40 * period_ns || phase > 0.60 * period_ns);
+  endtask
+
+  // Latency from a request to the fall of irq, with DONE set and the engine idle
+  task automatic measure_clear(input logic [31:0] address, input logic [31:0] data, output realtime latency);
+    logic [31:0] read_data;
+    if (irq_seen !== 1'b1) begin
+      fail($sformatf("irq low before the latency measurement of a write to %h", address));
+    end
+    wait_request_phase();
+    reg_raise(1'b1, address, data);
+    wait (irq_seen === 1'b0);
+    latency = irq_fall_time - request_time;
+    reg_finish(read_data);
+  endtask
+
+  // Aims the acceptance of pass p's held last beat at the execution of a
+  // register access: kind 0 clears DONE, kind 1 starts pass p + 1, kind 2
+  // reads STATUS. At offset 0 both change DONE on the same edge, as measured
+  // on their own, which is the spec's same cycle; -1 ends the pass a cycle
+  // earlier and +1 a cycle later. A START just after the end may take a
+  // cycle longer to clear DONE, so only the order of the two is judged.
+  task automatic meet_end(input int kind, input int p, input int offset);
+    logic [31:0] data;
+    realtime request_edge;
+    realtime target;
+    realtime end_time;
+    bit rose;
+    bit fell;
+    int high_cycles;
+    string outcome;
+    wait_held_beat(p);
+    wait_request_phase();
+    request_edge = $realtime + 1.5 * REG_PERIOD_NS;
+    if (kind == 1) begin
+      target = request_edge + start_latency - end_to_irq + offset * period_ns;
+    end else begin
+      target = request_edge + clear_latency - end_to_irq + offset * period_ns;
+    end
+    fork
+      begin
+        if (kind == 0) begin
+          write_reg(STATUS, DONE);
+        end else if (kind == 1) begin
+          mark_start(p + 1);
+          write_reg(CONTROL, 32'h1);
+        end else begin
+          read_reg(STATUS, data);
+        end
+      end
+      begin
+        // ready is driven on the posedge after the release and the beat
+        // transfers on the one after that
+        @(negedge clk);
+        while ($realtime + 2.0 * period_ns < target) begin
+          @(negedge clk);
+        end
+        released_pass = p;
+      end
+    join
+    wait_end(p);
+    end_time = pass_end_time[p];
+    repeat (40) @(posedge clk);
+    rose = irq_rise_time >= end_time;
+    fell = rose && irq_fall_time > irq_rise_time || !rose && irq_fall_time >= end_time;
+    high_cycles = rose && fell ? int'((irq_fall_time - irq_rise_time) / period_ns + 0.5) : 0;
+    if (!rose) begin
+      outcome = "irq did not rise";
+    end else if (fell) begin
+      outcome = $sformatf("irq high %0d cycles", high_cycles);
+    end else begin
+      outcome = "irq stayed high";
+    end
+    $display("%0.3f ns meet kind %0d pass %0d offset %0d: end %0.1f cycles after the request, %s", $realtime,
+             kind, p, offset, (end_time - request_time) / period_ns, outcome);
+    if (request_time - request_edge > 0.01 || request_edge - request_time > 0.01 || (end_time - target) / period_ns > 0.55 ||
+        (target - end_time) / period_ns > 0.55) begin
+      fail($sformatf("meet kind %0d offset %0d missed its aim", kind, offset));
+    end
+    if (kind == 0) begin
+      // the end wins over a clear in its own cycle
+      if (!rose || offset < 0 && !fell || offset >= 0 && fell) begin
+        fail($sformatf("STATUS clear meeting the end of pass %0d at offset %0d: %s", p, offset, outcome));
+      end
+      expect_reg(STATUS, rose && !fell ? DONE : 32'h0, "STATUS after a clear meeting the end");
+    end else if (kind == 1) begin
+      // a START in the end's cycle is accepted and clears DONE at once
+      if (offset < 0 && !fell || offset == 0 && rose || offset > 0 && (!rose || fell)) begin
+        fail($sformatf("START meeting the end of pass %0d at offset %0d: %s", p, offset, outcome));
+      end
+      if (rose && !fell) begin
+        if (pass_started[p + 1]) begin
+          fail($sformatf("pass %0d took beats after a START that left DONE set", p + 1));
+        end
+        expect_reg(STATUS, DONE, "STATUS after a START ignored while BUSY");
+        start_requested[p + 1] = 1'b0;
+        started_upto = p;
+        mark_start(p + 1);
+        write_reg(CONTROL, 32'h1);
+      end else begin
+        if (!pass_started[p + 1]) begin
+          fail($sformatf("START meeting the end of pass %0d cleared DONE but pass %0d did not start", p, p + 1));
+        end
+        expect_reg(STATUS, BUSY, "STATUS after a START accepted at the end");
+      end
+    end else begin
+      // each bit old or new; ERROR is clear in both
+      if ((data & ~(BUSY | DONE)) !== 32'h0) begin
+        fail($sformatf("STATUS read meeting the end returned %h", data));
+      end
+      expect_reg(STATUS, DONE, "STATUS after a read meeting the end");
+    end
+  endtask
+
+  task automatic run_registers();
+    logic [31:0] data;
+    int p;
+    expect_reset_values("reset values");
+
+    // unmapped addresses and the ignored low address bits
+    expect_reg(12'h018, 32'h0, "unmapped address");
+    expect_reg(12'h01C, 32'h0, "unmapped address");
+    expect_reg(12'h108, 32'h0, "unmapped address");
+    expect_reg(12'h800, 32'h0, "unmapped address");
+    expect_reg(12'hFFC, 32'h0, "unmapped address");
+    write_reg(12'h018, 32'hFFFFFFFF);
+    write_reg(12'h108, 32'hFFFFFFFF);
+    write_reg(12'hFFC, 32'hFFFFFFFF);
+    expect_reset_values("after writes to unmapped addresses");
+    expect_reg(12'h00B, 32'd120, "WIDTH at byte address 0x00B");
+    write_reg(12'h00D, 32'd77);
+    expect_reg(HEIGHT, 32'd77, "HEIGHT written at byte address 0x00D");
+
+    // read and write, with the bits outside each field set
+    write_reg(WIDTH, 32'hFFFFFFAA);
+    expect_reg(WIDTH, 32'h2A, "WIDTH field");
+    write_reg(WIDTH, 32'h55);
+    expect_reg(WIDTH, 32'h55, "WIDTH field");
+    write_reg(HEIGHT, 32'hFFFFFFAA);
+    expect_reg(HEIGHT, 32'hAA, "HEIGHT field");
+    write_reg(HEIGHT, 32'h55);
+    expect_reg(HEIGHT, 32'h55, "HEIGHT field");
+    write_reg(DISPARITY, 32'hFFAA55AA);
+    expect_reg(DISPARITY, 32'hAA55AA, "DISPARITY fields");
+    write_reg(DISPARITY, 32'h55AA55);
+    expect_reg(DISPARITY, 32'h55AA55, "DISPARITY fields");
+    write_reg(MODE, 32'hFFFFFFFF);
+    expect_reg(MODE, 32'h1, "MODE field");
+    write_reg(MODE, 32'hFFFFFFFE);
+    expect_reg(MODE, 32'h0, "MODE field");
+    write_reg(CONTROL, 32'hFFFFFFFE);
+    expect_reg(CONTROL, 32'h0, "CONTROL");
+    write_reg(STATUS, 32'hFFFFFFFF);
+    expect_reg(STATUS, 32'h0, "STATUS written when clear");
+
+    // refused starts, with pass 0's beats offered
+    configure(0);
+    arm(0);
+    write_reg(WIDTH, 32'd0);
+    refused_start("WIDTH 0");
+    write_reg(STATUS, ERROR);
+    expect_reg(STATUS, 32'h0, "STATUS after clearing ERROR");
+    write_reg(WIDTH, 32'd121);
+    refused_start("WIDTH 121");
+    write_reg(WIDTH, 32'd127);
+    refused_start("WIDTH 127");
+    write_reg(WIDTH, 32'd1);
+    write_reg(HEIGHT, 32'd0);
+    refused_start("HEIGHT 0");
+    write_reg(HEIGHT, 32'd1);
+    write_reg(MODE, 32'h1);
+    write_reg(DISPARITY, 32'h000A00);
+    refused_start("initialization with dstep 0");
+    write_reg(DISPARITY, 32'h010A0B);
+    refused_start("initialization with dmin above dmax");
+    write_reg(STATUS, DONE);
+    expect_reg(STATUS, ERROR, "STATUS after clearing DONE alone");
+    if (pass_started[0]) begin
+      fail("a refused start took feature beats");
+    end
+
+    // an accepted start clears ERROR; START while BUSY has no effect
+    configure(0);
+    hold_last = 1'b1;
+    released_pass = -1;
+    start(0);
+    wait_held_beat(0);
+    expect_reg(STATUS, BUSY, "STATUS in a pass started with ERROR set");
+    arm(1);
+    write_reg(CONTROL, 32'h1);
+    write_reg(WIDTH, 32'd0);
+    write_reg(CONTROL, 32'h1);
+    expect_reg(STATUS, BUSY, "STATUS after START while BUSY");
+    if (pass_started[1]) begin
+      fail("START while BUSY started a pass");
+    end
+    write_reg(WIDTH, par(1, P_WIDTH));
+    released_pass = 0;
+    wait_end(0);
+    check_end(0);
+
+    // irq is a level until DONE is cleared
+    repeat (50) @(posedge clk);
+    if (irq !== 1'b1) begin
+      fail("irq fell without a STATUS write");
+    end
+    write_reg(STATUS, ERROR);
+    expect_reg(STATUS, DONE, "STATUS after clearing ERROR alone");
+    write_reg(WIDTH, 32'd0);
+    refused_start("WIDTH 0 with DONE set");
+    write_reg(STATUS, ERROR);
+    write_reg(WIDTH, par(1, P_WIDTH));
+    if (irq !== 1'b1) begin
+      fail("irq fell on a refused start");
+    end
+    measure_clear(STATUS, DONE, clear_latency);
+    expect_reg(STATUS, 32'h0, "STATUS after clearing DONE");
+
+    // STATUS clear, START and STATUS read meeting the end of a pass
+    p = 1;
+    for (int offset = -1; offset <= 1; offset++) begin
+      arm(p);
+      start(p);
+      meet_end(0, p, offset);
+      if (offset < 1) begin
+        write_reg(STATUS, DONE);
+      end
+      p++;
+    end
+    // DONE is still set from the last clear, which came a cycle early
+    arm(p);
+    mark_start(p);
+    measure_clear(CONTROL, 32'h1, start_latency);
+    $display("latency to irq: STATUS clear %0.1f cycles, START %0.1f cycles, end of pass %0.1f cycles",
+             clear_latency / period_ns, start_latency / period_ns, end_to_irq / period_ns);
+    for (int offset = -1; offset <= 1; offset++) begin
+      arm(p + 1);
+      meet_end(1, p, offset);
+      p++;
+    end
+    released_pass = p;
+    wait_end(p);
+    check_end(p);
+    p++;
+    for (int offset = -1; offset <= 1; offset++) begin
+      arm(p);
+      start(p);
+      meet_end(2, p, offset);
+      write_reg(STATUS, DONE);
+      p++;
+    end
+    hold_last = 1'b0;
+
+    // a propagation pass does not check dmin and dstep
+    while (p < pass_count) begin
+      run_pass(p);
+      p++;
+    end
+  endtask
+
+  // Main sequence
+  initial begin
+    rst_n = 1'b0;
+    reg_rst_n = 1'b0;
+    feat_valid = 1'b0;
+    feat_data = '0;
+    hyp_in_valid = 1'b0;
+    hyp_in_data = '0;
+    hyp_out_ready = 1'b0;
+    reg_req = 1'b0;
+    reg_write = 1'b0;
+    reg_addr = '0;
+    reg_wdata = '0;
+    scan_en = 1'b0;
+    scan_in = '0;
+    errors = 0;
+    feat_pass = 0;
+    feat_beat = 0;
+    feat_armed = -1;
+    feat_gap = 0;
+    feat_sum = 0;
+    hin_pass = 0;
+    hin_beat = 0;
+    hin_gap = 0;
+    out_pass = 0;
+    out_beat = 0;
+    ready_low = 0;
+    started_upto = -1;
+    quiet = 1'b0;
+    judge = 1'b0;
+    expect_idle = 1'b0;
+    stall = 1'b0;
+    hold_last = 1'b0;
+    released_pass = -1;
+    hold_last_cycles = 0;
+    extra_reports = 0;
+    ports_judged = 1'b0;
+    irq_seen = 1'b0;
+    irq_rise_time = 0.0;
+    irq_fall_time = 0.0;
+    idle_cycles = 0;
+    ack_seen = 1'b0;
+    request_open = 1'b0;
+    request_time = 0.0;
+    reg_reset_edges = 0;
+    ack_last = 1'b0;
+    end_to_irq = 0.0;
+    clear_latency = 0.0;
+    start_latency = 0.0;
+    for (int p = 0; p < MAX_PASSES; p++) begin
+      start_requested[p] = 1'b0;
+      pass_started[p] = 1'b0;
+      first_feat_time[p] = 0.0;
+      pass_end_time[p] = 0.0;
+    end
+
+    if (!$value$plusargs("test=%s", test_name)) begin
+      test_name = "workload";
+    end
+    param_mem[0] = 32'h0;
+    $readmemh({"tests/cases/", test_name, ".param"}, param_mem);
+    $readmemh({"tests/cases/", test_name, ".hin"}, hin_mem);
+    $readmemh({"tests/cases/", test_name, ".hout"}, hout_mem);
+    pass_count = int'(param_mem[0]);
+    if (pass_count < 1 || pass_count > MAX_PASSES) begin
+      fatal($sformatf("no cases for test %s", test_name));
+    end
+
+    // both resets from the start; nothing is judged before they have acted
+    repeat (12) @(negedge reg_clk);
+    reg_rst_n = 1'b1;
+    @(negedge clk);
+    rst_n = 1'b1;
+    repeat (12) @(posedge clk);
+    judge = 1'b1;
+    ports_judged = 1'b1;
+    repeat (4) @(posedge reg_clk);
+
+    case (test_name)
+      "workload": run_workload();
+      "init": run_init();
+      "stalls": run_stalls();
+      "core_reset": run_core_reset();
+      "reg_reset": run_reg_reset();
+      "config_writes": run_config_writes();
+      "borders_clamps": run_each_pass();
+      "tall": run_each_pass();
+      "narrow": run_each_pass();
+      "odd_packing": run_odd_packing();
+      "registers": run_registers();
+      "extremes": run_each_pass();
+      default: fatal($sformatf("unknown test %s", test_name));
+    endcase
+
+    // nothing more may come out
+    repeat (50) @(posedge clk);
+    if (out_pass != pass_count || feat_pass != pass_count || hin_pass != pass_count) begin
+      fail($sformatf("run ended at output pass %0d, feature pass %0d, input pass %0d of %0d", out_pass, feat_pass,
+                     hin_pass, pass_count));
+    end
+    if (irq !== 1'b1) begin
+      fail("irq low at the end of the run");
+    end
+    finish_run();
+  end
+
+endmodule
