@@ -180,7 +180,9 @@ Slice s takes part in slot i if lo_s + i <= hi_s, and then receives row lo_s +
 i. Within a slot the order is tile column first, then slice. The hypotheses are
 packed two a beat, the first in bits [63:0]. If a slot holds an odd number, its
 last beat carries the odd one in bits [63:0] and zero in bits [127:64]. An
-initialization pass reads no hypotheses, and ``hyp_in_ready`` stays low.
+initialization pass reads no hypotheses, and ``hyp_in_ready`` stays low. As
+for the feature stream, ``hyp_in_ready`` is low until the pass has started and
+from the acceptance of the pass's last input beat until the next start.
 
 Output. Every pass writes one winner a tile. The output is ordered by row step,
 then tile column, then over the active slices in slice order, and packed as the
@@ -244,13 +246,17 @@ acknowledged.
      - 0
      - [0] pass kind: 0 propagation, 1 initialization
 
+Bits outside a register's fields read as zero and ignore writes, and ``BUSY``
+can't be written.
+
 A configuration write takes effect at the next start, because a start copies
 every configuration register into shadow registers that the pass uses. A read
 returns the register, not the shadow, so it shows a value written during a pass
 at once. Writing ``START`` while ``BUSY`` is high has no effect. A start is
 refused, and sets ``ERROR``, if ``WIDTH`` or ``HEIGHT`` is out of range, or if an
-initialization pass has ``dstep`` = 0 or ``dmin`` > ``dmax``. An accepted start
-clears ``ERROR`` and ``DONE`` and sets ``BUSY``.
+initialization pass has ``dstep`` = 0 or ``dmin`` > ``dmax``. A refused start
+changes nothing else, so ``DONE`` and ``irq`` keep their values. An accepted
+start clears ``ERROR`` and ``DONE`` and sets ``BUSY``.
 
 A pass ends when its last output beat is accepted. ``BUSY`` then falls and
 ``DONE`` and ``irq`` rise. Writing ``STATUS`` with bit 1 set clears ``DONE``
