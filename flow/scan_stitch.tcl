@@ -231,7 +231,7 @@ for {set chain 0} {$chain < $chains} {incr chain} {
   if {[llength $onward] > 0} {
     # At the top the RTL carries the chain from scan_in into the first slice;
     # those loads now follow the top's own part of the chain.
-    set end_net [odb::dbNet_create $block scan_end_$chain]
+    set end_net [odb::dbNet_create $block scan_end_net_$chain]
     foreach iterm $onward {
       $iterm disconnect
       $iterm connect $end_net
@@ -254,11 +254,11 @@ for {set chain 0} {$chain < $chains} {incr chain} {
     [$gate findITerm Y] connect $out_net
     $gate setDoNotTouch 1
   } else {
-    set end_net [[$block findBTerm scan_out\[$chain\]] getNet]
-    if {![constant_driven $end_net]} {
+    set out_net [[$block findBTerm scan_out\[$chain\]] getNet]
+    if {![constant_driven $out_net]} {
       error "scan_out\[$chain\] is driven already"
     }
-    foreach driver [drivers_of $end_net] {
+    foreach driver [drivers_of $out_net] {
       set cell [$driver getInst]
       $driver disconnect
       if {[string match BUF* [[$cell getMaster] getName]]} {
@@ -269,6 +269,15 @@ for {set chain 0} {$chain < $chains} {incr chain} {
         odb::dbInst_destroy $cell
       }
     }
+
+    # The slice's scan_out is low in functional mode too, as the RTL has it,
+    # so the chain's end reaches the port through a gate on scan_en.
+    set end_net [odb::dbNet_create $block scan_end_net_$chain]
+    set gate [odb::dbInst_create $block $and_gate scan_out_gate_$chain]
+    [$gate findITerm A] connect $end_net
+    [$gate findITerm B] connect $scan_enable
+    [$gate findITerm Y] connect $out_net
+    $gate setDoNotTouch 1
   }
   [$end_cell findITerm Y] connect $end_net
 
