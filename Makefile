@@ -214,7 +214,13 @@ signoff: signoff-slice signoff-top checks
 signoff-slice: layout-slice
 	$(SIGNOFF) run signoff/bimini_slice.toml -j $(TOOL_THREADS)
 
-signoff-top: layout-top signoff-slice
+# The bump feed points follow the top's grid; the committed file must match it
+.PHONY: bumps
+bumps: layout-top
+	$(PYTHON) flow/bump_sources.py build/bimini_top/final.def build/bimini_top/bumps.toml
+	cmp build/bimini_top/bumps.toml signoff/bimini_top.bumps.toml
+
+signoff-top: layout-top signoff-slice bumps
 	$(SIGNOFF) run signoff/bimini_top.toml -j $(TOOL_THREADS)
 
 .PHONY: clean

@@ -1,4 +1,4 @@
-include = "signoff/bimini_top.limits.toml"
+include = ["signoff/bimini_top.limits.toml", "signoff/bimini_top.bumps.toml"]
 design = "design.json"
 
 [vars]
