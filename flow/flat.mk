@@ -1,0 +1,88 @@
+# Flat timing of the top with the slice netlist in every instance, and the slice port budget table
+
+STA ?= sta
+PYTHON ?= python3
+FLOW_HOME ?= /opt/orfs/flow
+
+FLAT_DIR := build/flat
+FLAT_MODES := func shift
+FLAT_CORNERS := SS FF
+FLAT_RUNS := $(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),$(mode)_$(corner)))
+
+# One session a mode and corner, each on this many threads; make -j runs them
+# side by side.
+FLAT_THREADS ?= 1
+
+# Liberty of a corner: the cells of the three Vts that layout uses, then the
+# SRAMs' only (typical) view
+FLAT_NLDM = $(FLOW_HOME)/platforms/asap7/lib/NLDM
+flat_cell_liberty = $(foreach vt,R L SL, \
+  $(FLAT_NLDM)/asap7sc7p5t_AO_$(vt)VT_$(1)_nldm_211120.lib.gz \
+  $(FLAT_NLDM)/asap7sc7p5t_INVBUF_$(vt)VT_$(1)_nldm_220122.lib.gz \
+  $(FLAT_NLDM)/asap7sc7p5t_OA_$(vt)VT_$(1)_nldm_211120.lib.gz \
+  $(FLAT_NLDM)/asap7sc7p5t_SIMPLE_$(vt)VT_$(1)_nldm_211120.lib.gz \
+  $(FLAT_NLDM)/asap7sc7p5t_SEQ_$(vt)VT_$(1)_nldm_220123.lib)
+FLAT_MEMORY_LIBERTY = $(foreach macro,fakeram_256x64 fakeram7_64x256 fakeram7_128x64,$(FLAT_NLDM)/$(macro).lib)
+
+# Netlists and parasitics of both levels: the layout flow's own, or those of
+# a sign-off run of each level, whose netlists leave out the filler cells.
+# Any of the four files can be named instead.
+FLAT_SOURCE ?= layout
+FLAT_SIGNOFF_SLICE ?= build/signoff/bimini_slice
+FLAT_SIGNOFF_TOP ?= build/signoff/bimini_top
+ifeq ($(FLAT_SOURCE),layout)
+FLAT_SLICE_NETLIST ?= build/bimini_slice/final.v
+FLAT_TOP_NETLIST ?= build/bimini_top/final.v
+flat_slice_spef = build/bimini_slice/final.spef
+flat_top_spef = build/bimini_top/final.spef
+else ifeq ($(FLAT_SOURCE),signoff)
+FLAT_SLICE_NETLIST ?= $(FLAT_SIGNOFF_SLICE)/layout/final.v
+FLAT_TOP_NETLIST ?= $(FLAT_SIGNOFF_TOP)/layout/final.v
+flat_slice_spef = $(FLAT_SIGNOFF_SLICE)/parasitics/$(1).spef
+flat_top_spef = $(FLAT_SIGNOFF_TOP)/parasitics/$(1).spef
+else
+$(error FLAT_SOURCE is layout or signoff)
+endif
+
+flat_mode = $(word 1,$(subst _, ,$(1)))
+flat_corner = $(word 2,$(subst _, ,$(1)))
+
+.PHONY: flat-timing budget-table $(addprefix flat-run-,$(FLAT_RUNS))
+
+# Every session runs to its end and leaves its exit status; the target then
+# fails unless each one left a summary that passes.
+flat-timing: $(addprefix flat-run-,$(FLAT_RUNS))
+	@failed=0; \
+	for run in $(FLAT_RUNS); do \
+	  summary=$(FLAT_DIR)/$$run/summary.txt; \
+	  if [ "$$(cat $(FLAT_DIR)/$$run.status 2>/dev/null)" != 0 ] || ! grep -qx 'verdict PASS' $$summary 2>/dev/null; then \
+	    failed=$$((failed + 1)); \
+	  fi; \
+	  if [ -f $$summary ]; then \
+	    awk -v run=$$run '$$1 == "setup_worst_ps" {setup = $$2} $$1 == "hold_worst_ps" {hold = $$2} \
+	      $$1 == "fault" {$$1 = ""; faults = faults ";" $$0} $$1 == "verdict" {verdict = $$2} \
+	      END {printf "%-9s setup %8s ps  hold %8s ps  %s%s\n", run, setup, hold, verdict, faults}' $$summary; \
+	  else \
+	    printf '%-9s did not finish (exit %s): %s\n' $$run "$$(cat $(FLAT_DIR)/$$run.status 2>/dev/null)" "$$(grep -m 1 -E '^Error' $(FLAT_DIR)/$$run.log || tail -n 1 $(FLAT_DIR)/$$run.log)"; \
+	  fi; \
+	done; \
+	test $$failed -eq 0
+
+$(addprefix flat-run-,$(FLAT_RUNS)): flat-run-%:
+	@mkdir -p $(FLAT_DIR)
+	@echo "flat timing, $(call flat_mode,$*) mode at $(call flat_corner,$*), log in $(FLAT_DIR)/$*.log"
+	@status=0; \
+	FLAT_MODE=$(call flat_mode,$*) FLAT_CORNER=$(call flat_corner,$*) \
+	FLAT_SDC=constraints/bimini_top.$(call flat_mode,$*).sdc FLAT_TOP=bimini_top FLAT_SLICE=bimini_slice \
+	FLAT_CELL_LIBERTY='$(call flat_cell_liberty,$(call flat_corner,$*))' FLAT_MEMORY_LIBERTY='$(FLAT_MEMORY_LIBERTY)' \
+	FLAT_TOP_NETLIST=$(FLAT_TOP_NETLIST) FLAT_SLICE_NETLIST=$(FLAT_SLICE_NETLIST) \
+	FLAT_TOP_SPEF=$(or $(FLAT_TOP_SPEF),$(call flat_top_spef,$(call flat_corner,$*))) \
+	FLAT_SLICE_SPEF=$(or $(FLAT_SLICE_SPEF),$(call flat_slice_spef,$(call flat_corner,$*))) \
+	FLAT_OUT=$(FLAT_DIR)/$* FLAT_THREADS=$(FLAT_THREADS) \
+	  $(STA) -no_init -no_splash -exit flow/flat_timing.tcl > $(FLAT_DIR)/$*.log 2>&1 || status=$$?; \
+	echo $$status > $(FLAT_DIR)/$*.status
+
+# The table reads the sessions' results as they stand: run flat-timing first.
+budget-table:
+	$(PYTHON) flow/budget_table.py --config signoff/bimini_slice.toml --flat $(FLAT_DIR) \
+	  --runs '$(FLAT_RUNS)' --out $(FLAT_DIR)/budget_table.rst

@@ -1,0 +1,101 @@
+Runs
+====
+
+One row a run that decided something. Slack is in ps at SS unless marked,
+with 5% OCV and 30 ps of setup uncertainty; hold is the worst of SS and FF.
+Cell counts include buffers. Every SRAM figure rests on the kit's typical-only
+view, derated by 10%, so timing next to the SRAMs is an estimate.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - level
+     - stage reached
+     - WNS
+     - TNS
+     - hold
+     - overflow
+     - DRC
+     - cells
+     - cell area (um2)
+   * - :doc:`r01_first_synthesis`
+     - slice
+     - synthesis
+     - +3 (estimate)
+     - 0
+     -
+     -
+     -
+     - 21,951
+     -
+   * - :doc:`r01_first_synthesis`
+     - spine
+     - synthesis
+     - +6 (estimate)
+     - 0
+     -
+     -
+     -
+     - 10,815
+     -
+   * - :doc:`r02_placement`
+     - slice
+     - detailed placement
+     - +31.2
+     - 0
+     - not judged
+     -
+     -
+     - 26,281
+     - 4,951
+   * - :doc:`r02_placement`
+     - top
+     - detailed placement
+     - +87.3
+     - 0
+     - not judged
+     -
+     -
+     - 14,022 (spine)
+     -
+   * - :doc:`r03_first_route`
+     - slice
+     - routed, filled, GDS
+     - +38.8
+     - 0
+     - +9.4 (FF)
+     - 0
+     - 0 (router)
+     - 31,486
+     - 5,252
+   * - :doc:`r03_first_route`
+     - top
+     - routed, filled, GDS
+     - +92.6
+     - 0
+     - +9.7 (FF)
+     - 0
+     - 0 (router)
+     - 18,073 (spine)
+     - 2,769
+   * - :doc:`r04_slice_signoff`
+     - slice
+     - full sign-off, second run
+     - +69.5
+     - 0
+     - +6.6 (FF)
+     - 0
+     - 0
+     - 31,280
+     - 5,261
+   * - :doc:`r04_slice_signoff`
+     - top
+     - routed, filled, GDS (rebuilt with the slice)
+     - +54.2
+     - 0
+     - +10.4 (FF)
+     - 0
+     - 0 (router)
+     - spine
+     - 2,663
