@@ -23,11 +23,11 @@ export TAP_DISTANCE = 25
 
 # Power grid
 export SUPPLY_PIN_LAYER = M6
-export M5_STRAP_WIDTH = 0.12
+export M5_STRAP_WIDTH = 0.216
 export M5_STRAP_SPACING = 0.072
 export M5_STRAP_PITCH = 4.32
 export M5_STRAP_OFFSET = 1.08
-export M6_STRAP_WIDTH = 0.288
+export M6_STRAP_WIDTH = 0.416
 export M6_STRAP_SPACING = 0.096
 export M6_STRAP_PITCH = 4.32
 export M6_STRAP_OFFSET = 1.08

@@ -174,6 +174,20 @@ set inverter [$db findMaster INVx1_ASAP7_75t_R]
 set lockup [$db findMaster DLLx1_ASAP7_75t_R]
 set and_gate [$db findMaster AND2x2_ASAP7_75t_R]
 set scan_enable [$block findNet scan_en]
+
+# Chain end to scan_out: an AND with scan_en, then the port's own buffer
+proc gate_out {block chain from out_net enable and_gate buffer} {
+  set gated [odb::dbNet_create $block scan_out_gated_$chain]
+  set gate [odb::dbInst_create $block $and_gate scan_out_gate_$chain]
+  [$gate findITerm A] connect $from
+  [$gate findITerm B] connect $enable
+  [$gate findITerm Y] connect $gated
+  set port_buffer [odb::dbInst_create $block $buffer scan_out_buffer_$chain]
+  [$port_buffer findITerm A] connect $gated
+  [$port_buffer findITerm Y] connect $out_net
+  $gate setDoNotTouch 1
+  $port_buffer setDoNotTouch 1
+}
 set report [open $::env(LEVEL_DIR)/place_scan_chains.txt w]
 puts $report "chain flops lockup_latches end"
 
@@ -248,11 +262,7 @@ for {set chain 0} {$chain < $chains} {incr chain} {
     set driver [lindex $drivers 0]
     $driver disconnect
     $driver connect $from_slice
-    set gate [odb::dbInst_create $block $and_gate scan_out_gate_$chain]
-    [$gate findITerm A] connect $from_slice
-    [$gate findITerm B] connect $scan_enable
-    [$gate findITerm Y] connect $out_net
-    $gate setDoNotTouch 1
+    gate_out $block $chain $from_slice $out_net $scan_enable $and_gate $buffer
   } else {
     set out_net [[$block findBTerm scan_out\[$chain\]] getNet]
     if {![constant_driven $out_net]} {
@@ -273,11 +283,7 @@ for {set chain 0} {$chain < $chains} {incr chain} {
     # The slice's scan_out is low in functional mode too, as the RTL has it,
     # so the chain's end reaches the port through a gate on scan_en.
     set end_net [odb::dbNet_create $block scan_end_net_$chain]
-    set gate [odb::dbInst_create $block $and_gate scan_out_gate_$chain]
-    [$gate findITerm A] connect $end_net
-    [$gate findITerm B] connect $scan_enable
-    [$gate findITerm Y] connect $out_net
-    $gate setDoNotTouch 1
+    gate_out $block $chain $end_net $out_net $scan_enable $and_gate $buffer
   }
   [$end_cell findITerm Y] connect $end_net
 
