@@ -11,16 +11,22 @@ set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
 
 # Detailed route starts only where global route nearly meets timing at both
 # corners. A larger miss is mended in the tree or the placement, where a
-# change does not cost a new route.
-estimate_parasitics -global_routing
-foreach scene [get_scenes] {
-  foreach side {max min} floor [list $::env(ROUTE_SETUP_FLOOR) $::env(ROUTE_HOLD_FLOOR)] {
+# change does not cost a new route. Hold counts with scan_en free, since the
+# shift paths hold at any rate; setup counts in functional mode, as the shift
+# paths run at the tester's rate.
+proc check_floor {side floor} {
+  foreach scene [get_scenes] {
     set worst [sta::format_time [sta::worst_slack_scene $scene $side] 3]
     if {$worst < $floor} {
       error "[$scene name] corner, $side: worst slack $worst ps at global route, under $floor ps"
     }
   }
 }
+estimate_parasitics -global_routing
+check_floor min $::env(ROUTE_HOLD_FLOOR)
+functional_mode
+estimate_parasitics -global_routing
+check_floor max $::env(ROUTE_SETUP_FLOOR)
 
 detailed_route -output_drc $::env(LEVEL_DIR)/route_drc.rpt -verbose 1
 set violations [drt::detailed_route_num_drvs]
