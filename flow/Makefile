@@ -60,7 +60,8 @@ include flow/$(LEVEL).mk
 endif
 
 .PHONY: FORCE stage place-slice place-top layout-slice layout-top layout-figures pins-check-slice \
-  floorplan-check floorplan-check-slice floorplan-check-top pictures
+  floorplan-check floorplan-check-slice floorplan-check-top \
+  floorplan-check-routed floorplan-check-routed-slice floorplan-check-routed-top pictures
 FORCE:
 
 # Stamps of the views, which make would otherwise take for intermediate files
@@ -244,6 +245,18 @@ floorplan-check-slice: $(SLICE_DIR)/place.odb
 
 floorplan-check-top: $(TOP_DIR)/place.odb
 	$(PYTHON) flow/check_floorplan.py --settings flow/bimini_top.mk --def $(TOP_DIR)/place.def \
+	  $(foreach f,$(CELL_LEFS) $(SLICE_LEF),--lef $(f))
+
+# The same targets on the routed levels
+
+floorplan-check-routed: floorplan-check-routed-slice floorplan-check-routed-top
+
+floorplan-check-routed-slice: $(SLICE_DIR)/final.odb
+	$(PYTHON) flow/check_floorplan.py --settings flow/bimini_slice.mk --def $(SLICE_DIR)/final.def \
+	  $(foreach f,$(CELL_LEFS) $(MEMORY_LEFS),--lef $(f))
+
+floorplan-check-routed-top: $(TOP_DIR)/final.odb
+	$(PYTHON) flow/check_floorplan.py --settings flow/bimini_top.mk --def $(TOP_DIR)/final.def \
 	  $(foreach f,$(CELL_LEFS) $(SLICE_LEF),--lef $(f))
 
 # Pictures of the placed and routed levels

@@ -168,8 +168,12 @@ def read_def(path):
         connections = []
         routed_layers = set()
         i = 2
+        wiring = False
         while i < len(words):
-            if words[i] == "(" and i + 3 < len(words) and words[i + 3] == ")":
+            # Connections come first; a routed net's points follow the first '+'
+            if words[i] == "+":
+                wiring = True
+            if not wiring and words[i] == "(" and i + 3 < len(words) and words[i + 3] == ")":
                 connections.append((words[i + 1], words[i + 2]))
                 i += 4
                 continue
@@ -255,6 +259,9 @@ def check_utilization(checker, design, masters, settings):
     blocks = 0.0
     for component in design["components"].values():
         width, height = masters[component["master"]]["size"]
+        # Fill of a routed layout is not counted
+        if "SPACER" in masters[component["master"]]["class"]:
+            continue
         if masters[component["master"]]["class"].startswith("BLOCK"):
             blocks += width * height
         else:
@@ -456,6 +463,32 @@ class Netlist:
             if component == "PIN" or self.direction(component, pin) != "OUTPUT":
                 yield component, pin
 
+    def enable_nets(self):
+        """scan_en and its copies of the same polarity, through buffers and inverters."""
+        if not hasattr(self, "_enables"):
+            start = self.net_of.get(("PIN", "scan_en"))
+            seen = set()
+            pending = [(start, 0)] if start else []
+            while pending:
+                net, parity = pending.pop()
+                if (net, parity) in seen:
+                    continue
+                seen.add((net, parity))
+                for component, pin in self.loads(net):
+                    if component == "PIN":
+                        continue
+                    master = self.master(component)
+                    if re.match(r"(BUF|HB|INV)", master):
+                        output = self.net_of.get((component, "Y"))
+                        if output:
+                            pending.append((output, parity ^ ("INV" in master)))
+            self._enables = {net for net, parity in seen if parity == 0}
+        return self._enables
+
+    def gated_by_enable(self, component, pin):
+        other = {"A": "B", "B": "A"}.get(pin)
+        return other is not None and self.net_of.get((component, other)) in self.enable_nets()
+
     def follow(self, net, accept, limit=12):
         """Sinks that accept() takes, reached through buffers and inverters,
         each with the parity of the inverters on the way."""
@@ -472,8 +505,8 @@ class Netlist:
                     continue
                 master = self.master(component)
                 # Buffers and inverters, the lockup latch between clocks and
-                # the gate that holds the top's scan_out low
-                gate = master.startswith("AND2") and component.startswith("scan_out_gate")
+                # the gates on scan_en that hold a chain low in functional mode
+                gate = master.startswith("AND2") and self.gated_by_enable(component, pin)
                 if gate or re.match(r"(BUF|HB|INV|CKINV|DLL)", master):
                     inverting = "INV" in master
                     output = self.net_of.get((component, "Q" if master.startswith("DLL") else "Y"))
@@ -583,7 +616,8 @@ def check_scan(checker, design, masters, settings, level):
 def check_vt(checker, design, masters):
     cells = [c["master"] for c in design["components"].values()
              if not masters[c["master"]]["class"].startswith("BLOCK")
-             and "WELLTAP" not in masters[c["master"]]["class"]]
+             and "WELLTAP" not in masters[c["master"]]["class"]
+             and "SPACER" not in masters[c["master"]]["class"]]
     slvt = sum(1 for m in cells if m.endswith("_SL"))
     share = 100.0 * slvt / len(cells) if cells else 100.0
     checker.check("SLVT share", cells and share <= MAX_SLVT_SHARE, "%.1f%% of %d cells" % (share, len(cells)))

@@ -71,8 +71,8 @@ scan_shift_check = $(call scan_shift_run,$(1),$(2),$(3),$(4),$(5)) \
   || { echo "scan-shift: $(1) failed"; cat $$d/trace.log; tail -30 $$d/run.log 2> /dev/null; exit 1; }
 
 SCAN_CASES = tests/cases/scan_shift
-SCAN_SLICE_NETLIST ?= build/bimini_slice/place.v
-SCAN_TOP_NETLIST ?= build/bimini_top/place.v
+SCAN_SLICE_NETLIST ?= build/bimini_slice/final.v
+SCAN_TOP_NETLIST ?= build/bimini_top/final.v
 
 # The hand-made netlists at both levels, then two bad inputs that must fail:
 # a cut chain at the trace and a flop without scan enable in the shift

@@ -15,10 +15,11 @@ def read_models(paths):
     models = {}
     for path in paths:
         text = Path(path).read_text(errors="replace")
-        for match in re.finditer(r"^\s*module\s+(\w+)\s*\(([^)]*)\)\s*;(.*?)^\s*endmodule", text, re.S | re.M):
+        # Fill and tap cells have no port list
+        for match in re.finditer(r"^\s*module\s+(\w+)\s*(?:\(([^)]*)\))?\s*;(.*?)^\s*endmodule", text, re.S | re.M):
             declarations = re.findall(r"^\s*(input|output)\s+([^;]+);", match.group(3), re.M)
             models[match.group(1)] = (
-                [port.strip() for port in match.group(2).split(",") if port.strip()],
+                [port.strip() for port in (match.group(2) or "").split(",") if port.strip()],
                 declarations,
             )
     return models

@@ -365,23 +365,26 @@ class Design:
         return bits[0]
 
     def enables(self, module):
-        # Scan enable and its buffered copies
+        # Scan enable and its copies through buffers and inverter pairs; only
+        # the copies of its own polarity
         if module.name in self.enable_nets:
             return self.enable_nets[module.name]
-        found = set()
-        pending = [bit for bit in module.bits(self.scan_enable)] if self.scan_enable in module.directions else []
+        seen = set()
+        pending = [(bit, 0) for bit in module.bits(self.scan_enable)] if self.scan_enable in module.directions else []
         while pending:
-            net = pending.pop()
-            if net in found:
+            net, parity = pending.pop()
+            if (net, parity) in seen:
                 continue
-            found.add(net)
-            pending.extend(module.alias_loads.get(net, []))
+            seen.add((net, parity))
+            pending.extend((alias, parity) for alias in module.alias_loads.get(net, []))
             for position, pin, _ in module.loads.get(net, []):
                 instance = module.instances[position]
-                if instance.cell not in self.modules and cell_role(instance.cell) == "buffer" and pin == "A":
+                role = cell_role(instance.cell)
+                if instance.cell not in self.modules and role in ("buffer", "inverter") and pin == "A":
                     output = self.output_of(module, instance, "Y")
                     if output:
-                        pending.append(output)
+                        pending.append((output, parity ^ (role == "inverter")))
+        found = {net for net, parity in seen if parity == 0}
         self.enable_nets[module.name] = found
         return found
 
