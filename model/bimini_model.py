@@ -174,12 +174,16 @@ class Events:
     substituted: int = 0
     ties: int = 0
     wins: list = field(default_factory=lambda: [0] * 6)
+    # winners' pixels held at dmax inside the image, by slice and tile column i
+    held_at_dmax: list = field(default_factory=lambda: [[0] * 4 for _ in range(SLICES)])
 
     def add(self, other):
         for name in ("column_clamp", "disparity_low", "disparity_high", "slope_clamp",
                      "d0_clamp", "substituted", "ties"):
             setattr(self, name, getattr(self, name) + getattr(other, name))
         self.wins = [x + y for x, y in zip(self.wins, other.wins)]
+        self.held_at_dmax = [[x + y for x, y in zip(mine, theirs)]
+                             for mine, theirs in zip(self.held_at_dmax, other.held_at_dmax)]
 
 
 def form_candidate(source_word, slot, dmax, events):
@@ -243,6 +247,18 @@ def tile_cost(cfg, right, left, tx, ty, d0, a, b, events):
     return cost
 
 
+def pixels_held(cfg, tx, d0, a, b):
+    """Pixels of a tile, counted by tile column i, that take their column
+    from the clamp at dmax (a disparity at least 1/16 above it) while that
+    column, 4tx + i - dmax, lies inside the image."""
+    held = [0] * 4
+    for i in range(4):
+        if 4 * tx + i >= cfg.dmax:
+            held[i] = sum(1 for j in range(4)
+                          if 64 * d0 + a * (2 * i - 3) + b * (2 * j - 3) >= 1024 * cfg.dmax + 64)
+    return held
+
+
 def candidate_sources(cfg, last, done, tx, ty, band_first, events):
     """Source hypotheses of the five slots, in schedule order.
 
@@ -304,6 +320,8 @@ def run_pass(cfg, right, left, last=None):
                         candidates.append((cost, Hypothesis(d0, a, b, cost, slot, ty)))
                 winner = select(candidates, events)
                 events.wins[winner.source] += 1
+                held = pixels_held(cfg, tx, winner.d0, winner.a, winner.b)
+                events.held_at_dmax[s] = [x + y for x, y in zip(events.held_at_dmax[s], held)]
                 done[(tx, ty)] = winner.word()
     return done, events
 
@@ -455,6 +473,14 @@ def self_test():
     expect("warp column and fraction", (position >> 4, position & 15), (38, 12))
     expect("interpolation", interpolate(100, 200, 12), 175)
     expect("interpolation rounding", interpolate(0, 1, 8), 1)
+
+    # pixels held at dmax inside the image, near the left edge and just below dmax
+    cfg = Config(40, 1, dmax=128)
+    expect("falling plane held at dmax", pixels_held(cfg, 32, 2048, -80, 0), [4, 4, 0, 0])
+    expect("rising plane held at dmax", pixels_held(cfg, 32, 2048, 80, 0), [0, 0, 4, 4])
+    expect("lines held at dmax", pixels_held(cfg, 32, 2048, 0, 100), [2, 2, 2, 2])
+    expect("held near the left edge", pixels_held(cfg, 31, 2048, 80, 0), [0, 0, 0, 0])
+    expect("within 1/16 of dmax", pixels_held(cfg, 32, 2048, -21, 0), [0, 0, 0, 0])
 
     # cost on a ramp: 8 channels x sum over the tile of |0 - I|
     cfg = Config(1, 1, dmax=255)

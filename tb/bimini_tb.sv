@@ -1195,6 +1195,12 @@ module bimini_tb;
 
   // Main sequence
   initial begin
+    // From a random start the design's assertions would judge registers that
+    // no reset has cleared yet, so they stay off until both resets have been
+    // held long enough to reach every register: the core reset clears the
+    // slices at the sixth clk edge, and both are held for 12 reg_clk cycles,
+    // about 50 clk edges. They are on again before either reset is released.
+    $assertoff;
     rst_n = 1'b0;
     reg_rst_n = 1'b0;
     feat_valid = 1'b0;
@@ -1263,6 +1269,7 @@ module bimini_tb;
 
     // both resets from the start; nothing is judged before they have acted
     repeat (12) @(negedge reg_clk);
+    $asserton;
     reg_rst_n = 1'b1;
     @(negedge clk);
     rst_n = 1'b1;

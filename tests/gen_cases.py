@@ -140,6 +140,7 @@ RUNS = {
     "borders_clamps": [
         prop(24, 5, 255, scene(71, 48, 40, -200), CLAMPS),
         prop(24, 5, 40, scene(72, 50, -280, 0), CLAMPS),
+        prop(40, 5, 128, scene(73, 138, 0, 100), CLAMPS),
     ],
     "tall": [
         prop(4, 90, 60, scene(81, 12, 0, 6)),
@@ -166,10 +167,11 @@ RUNS = {
     ],
 }
 
-# facts that a run is there to exercise, checked on the model's events
+# facts that a run is there to exercise, checked on the model's events;
+# held_at_dmax must occur in every slice at every tile column
 REQUIRED = {
     "borders_clamps": ("column_clamp", "disparity_low", "disparity_high", "slope_clamp", "d0_clamp",
-                       "substituted", "ties", "all_sources"),
+                       "substituted", "ties", "all_sources", "held_at_dmax"),
     "narrow": ("column_clamp",),
     "extremes": ("d0_clamp",),
 }
@@ -209,7 +211,12 @@ def build_run(name, passes):
                      f"dmax {cfg.dmax}, {len(feature)} feature, {len(in_beats)} input, "
                      f"{len(out_beats)} output beats, wins {pass_events.wins}")
     for fact in REQUIRED.get(name, ()):
-        seen = all(events.wins[:5]) if fact == "all_sources" else getattr(events, fact) > 0
+        if fact == "all_sources":
+            seen = all(events.wins[:5])
+        elif fact == "held_at_dmax":
+            seen = all(all(counts) for counts in events.held_at_dmax)
+        else:
+            seen = getattr(events, fact) > 0
         if not seen:
             raise AssertionError(f"{name}: the cases never exercise {fact}")
     files = {
