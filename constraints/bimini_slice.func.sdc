@@ -25,18 +25,50 @@ set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 set_load 4 [all_outputs]
 
 # Link budgets, one set for the four instances, which the far (north) slices
-# set. Each link starts or ends at a spine register beside the slice's pin
-# edge. The spine's share covers that register's clock to output (about 60 ps
-# at SS), up to 100 um of buffered wire to the farthest pin of the 190 um edge
-# (about 100 ps) and the skew between the spine's tap at the end of the trunk
-# and the slice's own tree (about 50 ps), with the rest as margin: 300 ps each
-# way. The slice keeps 943 - 30 - 300 = 613 ps between a pin and its register.
-# All are estimates, to be revised from the placed top.
+# set. Each link starts or ends at a spine register near the south end of the
+# spine, so the spine's share grows with the distance to the slice. Each budget
+# is the spine's worst share of the link in flat timing of the routed top at
+# SS (run r05), over the four instances, plus 25 ps, rounded up to 25 ps. The
+# minimum is 0 throughout, since every hold margin was positive there.
 source /opt/signoff/sdc.tcl
 set spine [at_mean_arrival clk]
-set inputs [all_inputs -no_clocks]
-set outputs [all_outputs]
-set_input_delay {*}$spine -max 300 $inputs
-set_input_delay {*}$spine -min 0 $inputs
-set_output_delay {*}$spine -max 300 $outputs
-set_output_delay {*}$spine -min 0 $outputs
+
+# Reset, configuration and control
+set_input_delay {*}$spine -max 325 [get_ports rst_n]
+set_input_delay {*}$spine -min 0 [get_ports rst_n]
+set_input_delay {*}$spine -max 575 [get_ports cfg_*]
+set_input_delay {*}$spine -min 0 [get_ports cfg_*]
+set_input_delay {*}$spine -max 400 [get_ports ctl_start]
+set_input_delay {*}$spine -min 0 [get_ports ctl_start]
+set_output_delay {*}$spine -max 450 [get_ports ctl_busy]
+set_output_delay {*}$spine -min 0 [get_ports ctl_busy]
+
+# Feature feed
+set_input_delay {*}$spine -max 375 [get_ports feed_data]
+set_input_delay {*}$spine -min 0 [get_ports feed_data]
+set_input_delay {*}$spine -max 350 [get_ports feed_valid]
+set_input_delay {*}$spine -min 0 [get_ports feed_valid]
+set_output_delay {*}$spine -max 350 [get_ports feed_credit]
+set_output_delay {*}$spine -min 0 [get_ports feed_credit]
+
+# Hypothesis input link
+set_input_delay {*}$spine -max 500 [get_ports hin_data]
+set_input_delay {*}$spine -min 0 [get_ports hin_data]
+set_input_delay {*}$spine -max 300 [get_ports hin_valid]
+set_input_delay {*}$spine -min 0 [get_ports hin_valid]
+set_output_delay {*}$spine -max 375 [get_ports hin_credit]
+set_output_delay {*}$spine -min 0 [get_ports hin_credit]
+
+# Hypothesis output link
+set_output_delay {*}$spine -max 425 [get_ports hout_data]
+set_output_delay {*}$spine -min 0 [get_ports hout_data]
+set_output_delay {*}$spine -max 400 [get_ports hout_valid]
+set_output_delay {*}$spine -min 0 [get_ports hout_valid]
+set_input_delay {*}$spine -max 325 [get_ports hout_credit]
+set_input_delay {*}$spine -min 0 [get_ports hout_credit]
+
+# Scan ports carry nothing in functional mode; they keep the first estimate
+set_input_delay {*}$spine -max 300 [get_ports {scan_en scan_in}]
+set_input_delay {*}$spine -min 0 [get_ports {scan_en scan_in}]
+set_output_delay {*}$spine -max 300 [get_ports scan_out]
+set_output_delay {*}$spine -min 0 [get_ports scan_out]

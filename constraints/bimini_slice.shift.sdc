@@ -30,3 +30,7 @@ set_input_delay {*}$spine -max 4000 $inputs
 set_input_delay {*}$spine -min 0 $inputs
 set_output_delay {*}$spine -max 4000 $outputs
 set_output_delay {*}$spine -min 0 $outputs
+
+# The last slice's scan_out meets the tester's 4 ns at the top's port after
+# the spine's gate and wire (about 250 ps in flat timing, run r05)
+set_output_delay {*}$spine -max 4500 [get_ports scan_out]

@@ -14,12 +14,83 @@ sdc = ["constraints/bimini_slice.func.sdc"]
 name = "shift"
 sdc = ["constraints/bimini_slice.shift.sdc"]
 
-# Link budgets, one set for the four instances (see the functional SDC)
+# Link budgets, one set for the four instances, set by the far slices (see the functional SDC)
+[[timing.port]]
+name = ["rst_n"]
+modes = ["func"]
+input_ns = [0.0, 0.325]
+
+[[timing.port]]
+name = ["cfg_*"]
+modes = ["func"]
+input_ns = [0.0, 0.575]
+
+[[timing.port]]
+name = ["ctl_start"]
+modes = ["func"]
+input_ns = [0.0, 0.400]
+
+[[timing.port]]
+name = ["ctl_busy"]
+modes = ["func"]
+output_ns = [0.0, 0.450]
+
+[[timing.port]]
+name = ["feed_data"]
+modes = ["func"]
+input_ns = [0.0, 0.375]
+
+[[timing.port]]
+name = ["feed_valid"]
+modes = ["func"]
+input_ns = [0.0, 0.350]
+
+[[timing.port]]
+name = ["feed_credit"]
+modes = ["func"]
+output_ns = [0.0, 0.350]
+
+[[timing.port]]
+name = ["hin_data"]
+modes = ["func"]
+input_ns = [0.0, 0.500]
+
+[[timing.port]]
+name = ["hin_valid"]
+modes = ["func"]
+input_ns = [0.0, 0.300]
+
+[[timing.port]]
+name = ["hin_credit"]
+modes = ["func"]
+output_ns = [0.0, 0.375]
+
+[[timing.port]]
+name = ["hout_data"]
+modes = ["func"]
+output_ns = [0.0, 0.425]
+
+[[timing.port]]
+name = ["hout_valid"]
+modes = ["func"]
+output_ns = [0.0, 0.400]
+
+[[timing.port]]
+name = ["hout_credit"]
+modes = ["func"]
+input_ns = [0.0, 0.325]
+
+# Scan ports
 [[timing.port]]
 name = ["*"]
 modes = ["func"]
 input_ns = [0.0, 0.300]
 output_ns = [0.0, 0.300]
+
+[[timing.port]]
+name = ["scan_out"]
+modes = ["shift"]
+output_ns = [0.0, 4.5]
 
 [[timing.port]]
 name = ["*"]

@@ -1,0 +1,16 @@
+name,figure,value
+bimini_slice,bench_tile_cycles,24
+bimini_slice,bench_workload_end_ns,6161.62
+bimini_slice,bench_workload_start_ns,3898.42
+bimini_slice,cell_area_um2,5230.4
+bimini_slice,core_area_um2,23718.7
+bimini_slice,die_area_um2,24086.9
+bimini_slice,excepted_endpoints,0
+bimini_slice,exceptions,3
+bimini_slice,hold_slack_ns,0.007662
+bimini_slice,period_ns,0.943
+bimini_slice,power_mw,80.062
+bimini_slice,setup_slack_ns,0.042887
+bimini_slice,synth_cells,21891
+bimini_slice,timed_endpoints,33479
+bimini_slice,wire_length_um,259632
