@@ -235,10 +235,12 @@ module bimini_top (
   );
 
   // Slices. Scan chain i runs through chain i of every slice in instance order;
-  // the spine's own part is stitched in by the flow.
+  // the spine's own part is stitched in by the flow, ahead of this gate. The
+  // gate holds the first slice's scan inputs low in functional mode, so that
+  // they are the same before and after stitching.
   logic [4:0][3:0] scan_chain;
 
-  assign scan_chain[0] = scan_in;
+  assign scan_chain[0] = scan_in & {4{scan_en}};
   assign scan_out = scan_chain[4];
 
   bimini_slice u_slice_0 (
