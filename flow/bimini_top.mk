@@ -33,13 +33,16 @@ export M7_STRAP_SPACING = 0.544
 export M7_STRAP_PITCH = 10.8
 export M7_STRAP_OFFSET = 2.16
 export M8_STRAP_WIDTH = 1.6
-export M8_STRAP_SPACING = 2.72
-export M8_STRAP_PITCH = 8.64
+export M8_STRAP_SPACING = 1.04
+export M8_STRAP_PITCH = 5.28
 export M8_STRAP_OFFSET = 2.16
 export M9_STRAP_WIDTH = 1.6
-export M9_STRAP_SPACING = 2.72
-export M9_STRAP_PITCH = 8.64
+export M9_STRAP_SPACING = 1.04
+export M9_STRAP_PITCH = 5.28
 export M9_STRAP_OFFSET = 2.16
+# The slices' M7 and M9 straps reach halfway into the channels (left bottom
+# right top), so that the M9 straps of a column join across the channel
+export SLICE_GRID_HALO = 0 4.32 0 4.32
 
 # Routing
 export MIN_ROUTING_LAYER = M2
@@ -64,7 +67,9 @@ export MEMORY_MASTERS =
 export MEMORY_CLOCK_PIN = clk
 export CLOCK_PORT = clk
 export SETUP_MARGIN = 20
-export HOLD_MARGIN = 10
+# Hold at the port registers read 12 ps worse at FF in flat timing than in
+# the router's own figures, so the top keeps 20 ps
+export HOLD_MARGIN = 20
 
 # Detailed route starts only within these slacks at global route (ps)
 export ROUTE_SETUP_FLOOR = -20

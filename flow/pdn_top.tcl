@@ -33,9 +33,9 @@ add_pdn_connect -grid spine -layers {M7 M8}
 add_pdn_connect -grid spine -layers {M8 M9} -cut_pitch 0.114
 
 # Over each slice: M7 straps across its M6 supply pins, M9 straps for the
-# bumps, both tied to the spine's M8
+# bumps, both tied to the spine's M8, and into the channels
 define_pdn_grid -name slices -voltage_domains CORE -macro -cells bimini_slice \
-  -orient {R0 MY} -halo {0 0 0 0}
+  -orient {R0 MY} -halo $::env(SLICE_GRID_HALO)
 straps slices M7
 straps slices M9
 add_pdn_connect -grid slices -layers {M6 M7} -cut_pitch 0.078
