@@ -1,12 +1,15 @@
 #!/usr/bin/env python3
-"""Slice port budgets against the flat timing of every instance, as a reStructuredText table."""
+"""Slice port budgets against the flat timing of every instance, as a reStructuredText page."""
 
 import argparse
+import filecmp
 import fnmatch
 import re
 import sys
 import tomllib
 from pathlib import Path
+
+CORE_CLOCK = "clk"
 
 
 def fail(message):
@@ -44,7 +47,9 @@ def port_set(word, variables, ports):
     match = re.fullmatch(r"\[get_ports \{?([^}\]]*)\}?\]", word)
     if match:
         patterns = match.group(1).split()
-        return {port for port in ports if any(fnmatch.fnmatchcase(port, pattern) for pattern in patterns)}
+        return {port for port in ports
+                if any(fnmatch.fnmatchcase(port, pattern) or fnmatch.fnmatchcase(base_name(port), pattern)
+                       for pattern in patterns)}
     if word == "[all_outputs]":
         return {port for port, direction in ports.items() if direction == "output"}
     if re.fullmatch(r"\[all_inputs( -no_clocks)?\]", word):
@@ -53,18 +58,19 @@ def port_set(word, variables, ports):
 
 
 def read_sdc(path, ports):
-    """Clock figures and the delay of each port, by side, from a slice SDC."""
+    """Core clock figures and the delay of each port, by side, from a slice SDC."""
     clock = {}
     delays = {}
     variables = {}
-    lines = Path(path).read_text().splitlines()
-    for line in lines:
+    for line in Path(path).read_text().splitlines():
         line = line.strip()
         if not line or line.startswith("#"):
             continue
         words = tokens(line)
         command = words[0]
-        if command == "create_clock" and "-period" in words:
+        if command == "create_clock":
+            if words[words.index("-name") + 1] != CORE_CLOCK:
+                fail(f"{path}: a clock other than {CORE_CLOCK}")
             clock["period"] = float(words[words.index("-period") + 1])
         elif command == "set_clock_uncertainty":
             for side in ("setup", "hold"):
@@ -104,7 +110,8 @@ def read_summary(path):
             summary["faults"].append(value)
         else:
             summary.setdefault(key, value)
-    for key in ("verdict", "mode", "corner", "instances", "top_parasitics", "slice_parasitics"):
+    for key in ("verdict", "mode", "corner", "instances", "top_parasitics", "slice_parasitics", "setup_worst_ps",
+                "hold_worst_ps"):
         if key not in summary:
             fail(f"{path} has no {key}")
     return summary
@@ -137,12 +144,14 @@ def base_name(port):
     return re.sub(r"\[\d+\]$", "", port)
 
 
-def group_key(port, direction):
-    return (base_name(port).split("_")[0], direction)
+def group_name(port):
+    """A bus is one row, and so is the slice's configuration."""
+    name = base_name(port)
+    return "cfg_*" if name.startswith("cfg_") else name
 
 
 def margins(row, clock, delays, arrival):
-    """Setup and hold margin of the spine's share at one pin, in ps.
+    """Setup and hold margin of the spine's side at one pin, in ps.
 
     For an input, the slice's constraints let data arrive as late as the
     input delay's -max after the mean clock arrival, and as early as its
@@ -154,47 +163,40 @@ def margins(row, clock, delays, arrival):
     early = row["early_time"]
     setup = hold = None
     if row["direction"] == "input":
-        if late is not None and (port, "max") in delays:
+        if late is not None:
             setup = arrival + delays[(port, "max")] - late
-        if early is not None and (port, "min") in delays:
+        if early is not None:
             hold = early - arrival - delays[(port, "min")]
     else:
-        if late is not None and (port, "max") in delays:
+        if late is not None:
             setup = late - (clock["period"] + arrival - clock["setup"] - delays[(port, "max")])
-        if early is not None and (port, "min") in delays:
+        if early is not None:
             hold = arrival + clock["hold"] - delays[(port, "min")] - early
     return setup, hold
 
 
-def worst(entries):
-    """The least value with where it was found, or None."""
+def least(entries):
+    """The least (value, where) entry, or None."""
     found = [entry for entry in entries if entry[0] is not None]
     return min(found, key=lambda entry: entry[0]) if found else None
 
 
-def cell(entry):
-    if entry is None:
-        return "untimed"
-    value, instance, corner = entry
-    return f"{value:.1f} ({instance}, {corner})"
+def number(entry):
+    return "-" if entry is None else f"{entry[0]:+.1f}"
 
 
-def budget_cell(ports, delays, direction):
+def located(entry):
+    return "-" if entry is None else f"{entry[0]:+.1f} ({entry[1]})"
+
+
+def budget_text(ports, delays):
     values = []
     for side in ("max", "min"):
         found = {delays.get((port, side)) for port in ports}
-        if None in found or len(found) != 1:
-            values.append("mixed" if len(found - {None}) > 1 else "none")
-        else:
-            values.append(f"{found.pop():g}")
+        if None in found:
+            fail(f"the slice's constraints give no -{side} delay for some of {sorted(ports)[:3]}")
+        values.append("/".join(f"{value:g}" for value in sorted(found)))
     return " / ".join(values)
-
-
-def group_label(ports):
-    names = sorted({base_name(port) for port in ports}, key=lambda name: (name.endswith("valid") is False, name))
-    if len(names) <= 2:
-        return ", ".join(f"``{name}``" for name in names)
-    return f"``{names[0].split('_')[0]}_*``"
 
 
 def port_limits(config, mode):
@@ -206,9 +208,8 @@ def port_limits(config, mode):
         for side in ("input_ns", "output_ns"):
             if side in entry:
                 low, high = entry[side]
-                names = ", ".join(entry["name"]) if isinstance(entry["name"], list) else entry["name"]
-                lines.append(f"{side.split('_')[0]} {low * 1000:g} to {high * 1000:g} ps ({names})")
-    return lines
+                lines.append(f"{side.split('_')[0]}s {low * 1000:g} to {high * 1000:g} ps")
+    return ", ".join(lines) or "none"
 
 
 def main():
@@ -223,7 +224,7 @@ def main():
     mode_sdc = {mode["name"]: mode["sdc"] for mode in config.get("mode", [])}
     flat = Path(args.flat)
 
-    runs = {}
+    runs = []
     for run in args.runs.split():
         mode, _, corner = run.partition("_")
         if mode not in mode_sdc:
@@ -231,29 +232,47 @@ def main():
         summary = read_summary(flat / run / "summary.txt")
         if (summary["mode"], summary["corner"]) != (mode, corner):
             fail(f"{flat / run} holds the {summary['mode']} {summary['corner']} run")
-        runs[run] = (mode, corner, summary, read_pins(flat / run / "pins.tsv"))
+        runs.append((mode, corner, summary, read_pins(flat / run / "pins.tsv")))
+
+    instances = runs[0][2]["instances"].split()
+    corners = list(dict.fromkeys(corner for _, corner, _, _ in runs))
+    sources = {(summary["top_parasitics"], summary["slice_parasitics"]) for _, _, summary, _ in runs}
+    for path in {path for source in sources for path in source}:
+        if not Path(path).is_file():
+            fail(f"{path}, which a run read, is gone")
+    first = sorted(sources)[0]
+    if all(filecmp.cmp(first[level], other[level], shallow=False) for other in sources for level in (0, 1)):
+        parasitics = (f"All runs read one extraction of each level ({', '.join(first)}, or files of the same "
+                      f"content): the same wire RC serves {' and '.join(corners)}.")
+    else:
+        parasitics = "Each corner reads its own extraction: " + "; ".join(
+            f"{mode} {corner}: {summary['top_parasitics']}, {summary['slice_parasitics']}"
+            for mode, corner, summary, _ in runs) + "."
 
     text = [f".. Written by flow/budget_table.py from the flat timing runs in {args.flat}; do not edit.", ""]
-    text += ["Slice port budgets against flat timing", "=======================================", ""]
-    first = next(iter(runs.values()))[2]
+    title = "Slice port budgets against flat timing"
+    text += [title, "=" * len(title), ""]
     text += [
-        "The top is timed flat with the slice's netlist and parasitics in each of "
-        f"{', '.join(first['instances'].split())}, in each mode at the SS and FF corners "
-        "with the top's constraints, the specification's derates and propagated clocks. "
-        f"The parasitics are those of {first['top_parasitics']} and {first['slice_parasitics']}. "
-        "Each row below is a slice port group of all instances. The budget is the "
-        "input or output delay of the slice's constraints (max / min, ps). The flat slack "
-        "is the worst of the paths through the group's pins. The margin is what the spine's side "
-        "leaves of the budget, counted from the mean clock arrival at the instance's registers: "
-        "negative where the top takes more than the slice's constraints allow. The wire inside the "
-        "slice from a pin to its first or last cell counts against the spine. Each value names the "
-        "instance and corner that set it.",
+        f"The top is timed flat, with the slice's netlist and parasitics in {', '.join(instances)}, "
+        f"at {' and '.join(corners)} in each mode, with the top's constraints and propagated clocks. "
+        f"{parasitics}",
+        "",
+        "One row is a slice port, a bus or the configuration. The budget is the slice's input or "
+        "output delay (-max / -min, ps), counted from the mean clock arrival at the instance's registers. "
+        f"In {next(iter(mode_sdc))} mode each instance column gives the flat setup / hold slack of the paths through its pins and, below it "
+        "in brackets, the setup / hold margin, each the worst of the bits and corners. The margin is what "
+        "the spine's side leaves of the budget: negative where the top takes more than the slice's "
+        "constraints allow, whatever the slack. The wire inside the slice from a pin to its first or last "
+        "cell counts against the spine. A dash marks a port with no timed path.",
         "",
     ]
 
-    negatives = []
-    for mode in dict.fromkeys(mode for mode, _, _, _ in runs.values()):
-        mode_runs = [run for run in runs.values() if run[0] == mode]
+    misses = []
+    other_clocks = set()
+    for mode in dict.fromkeys(mode for mode, _, _, _ in runs):
+        # The main mode's table gives every instance; the others only the worst
+        shown = instances if mode == next(iter(mode_sdc)) else []
+        mode_runs = [run for run in runs if run[0] == mode]
         ports = {row["pin"]: row["direction"] for row in mode_runs[0][3]}
         sdc_files = mode_sdc[mode] if isinstance(mode_sdc[mode], list) else [mode_sdc[mode]]
         clock = {}
@@ -265,56 +284,85 @@ def main():
 
         groups = {}
         for port, direction in ports.items():
-            groups.setdefault(group_key(port, direction), []).append(port)
+            groups.setdefault((group_name(port), direction), []).append(port)
 
-        title = f"{mode} mode"
-        text += [title, "-" * len(title), ""]
-        verdicts = [f"{corner} {summary['verdict']}" + (f" ({'; '.join(summary['faults'])})" if summary["faults"] else "")
-                    for _, corner, summary, _ in mode_runs]
-        text += [f"Flat runs: {', '.join(verdicts)}. Bounds of the slice's sign-off configuration: "
-                 f"{'; '.join(port_limits(config, mode)) or 'none'}. Clock: {clock['period']:g} ps, "
-                 f"uncertainty {clock['setup']:g} ps setup and {clock['hold']:g} ps hold.", ""]
+        heading = f"{mode} mode"
+        text += [heading, "-" * len(heading), ""]
+        verdicts = "; ".join(
+            f"{corner} setup {float(summary['setup_worst_ps']):+.1f} ps, hold {float(summary['hold_worst_ps']):+.1f} ps"
+            + (f" ({', '.join(summary['faults'])})" if summary["faults"] else "")
+            for _, corner, summary, _ in mode_runs)
+        arrivals = "; ".join(
+            f"{corner} " + ", ".join(f"{owner} {mean:.1f}" for owner, mean in summary["clock_arrival"].items())
+            for _, corner, summary, _ in mode_runs)
+        text += [f"Whole design: {verdicts}. Mean clock arrival (ps): {arrivals}. Clock {clock['period']:g} ps, "
+                 f"uncertainty {clock['setup']:g} ps setup and {clock['hold']:g} ps hold; bounds of the slice's "
+                 f"sign-off configuration: {port_limits(config, mode)}.", ""]
+        header = ["port", "dir", "bits", "budget", *shown, "worst setup slack", "worst hold slack",
+                  "worst margin, setup / hold"]
         text += [".. list-table::", "   :header-rows: 1", ""]
-        header = ["ports", "dir", "bits", "budget (ps)", "flat setup slack", "setup margin",
-                  "flat hold slack", "hold margin"]
         text += ["   * - " + header[0]] + [f"     - {name}" for name in header[1:]]
 
-        for key in sorted(groups, key=lambda key: (key[0] != "rst", key[0], key[1])):
+        for key in sorted(groups, key=lambda key: (key[0] != "rst_n", key[0].startswith("scan"), key[0], key[1])):
+            name, direction = key
             members = set(groups[key])
-            entries = {"setup": [], "hold": [], "setup_margin": [], "hold_margin": []}
+            per_instance = {instance: {"setup": [], "hold": [], "setup_margin": [], "hold_margin": []}
+                            for instance in instances}
+            worst = {"setup": [], "hold": [], "setup_margin": [], "hold_margin": []}
+            timed = set()
             for _, corner, summary, rows in mode_runs:
                 for row in rows:
                     if row["pin"] not in members:
                         continue
                     instance = row["instance"]
+                    where = f"{instance}, {corner}"
+                    for side in ("setup", "hold"):
+                        per_instance[instance][side].append((row[f"{side}_slack"], where))
+                        worst[side].append((row[f"{side}_slack"], where))
+                    if row["setup_slack"] is not None or row["hold_slack"] is not None:
+                        timed.add(row["pin"])
                     if instance not in summary["clock_arrival"]:
                         fail(f"the {mode} {corner} run gives no clock arrival for {instance}")
-                    setup_margin, hold_margin = margins(row, clock, delays, summary["clock_arrival"][instance])
-                    entries["setup"].append((row["setup_slack"], instance, corner))
-                    entries["hold"].append((row["hold_slack"], instance, corner))
-                    entries["setup_margin"].append((setup_margin, instance, corner))
-                    entries["hold_margin"].append((hold_margin, instance, corner))
-            worsts = {name: worst(values) for name, values in entries.items()}
-            label = group_label(members)
-            for name in ("setup_margin", "hold_margin"):
-                if worsts[name] is not None and worsts[name][0] < 0:
-                    negatives.append(f"{label} ({key[1]}, {mode}): {name.replace('_', ' ')} {cell(worsts[name])}")
-            row_cells = [label, key[1], str(len(members)), budget_cell(members, delays, key[1]),
-                         cell(worsts["setup"]), cell(worsts["setup_margin"]),
-                         cell(worsts["hold"]), cell(worsts["hold_margin"])]
-            text += ["   * - " + row_cells[0]] + [f"     - {value}" for value in row_cells[1:]]
+                    if row["clocks"] in ("-", CORE_CLOCK):
+                        setup_margin, hold_margin = margins(row, clock, delays, summary["clock_arrival"][instance])
+                    else:
+                        # data of another clock has no place in a budget of the core clock
+                        setup_margin = hold_margin = None
+                        other_clocks.add(f"{name} ({direction}, {mode}): data of {row['clocks']}, no margin counted")
+                    for side, margin in (("setup_margin", setup_margin), ("hold_margin", hold_margin)):
+                        per_instance[instance][side].append((margin, where))
+                        worst[side].append((margin, where))
+            least_of = {side: least(values) for side, values in worst.items()}
+            label = f"``{name}``"
+            bits = str(len(members)) if len(timed) == len(members) else f"{len(members)} ({len(members) - len(timed)} untimed)"
+            cells = [label, "in" if direction == "input" else "out", bits, budget_text(members, delays)]
+            for instance in shown:
+                slacks = per_instance[instance]
+                cells.append(f"| {number(least(slacks['setup']))} / {number(least(slacks['hold']))}\n"
+                             f"       | ({number(least(slacks['setup_margin']))} / {number(least(slacks['hold_margin']))})")
+            cells += [located(least_of["setup"]), located(least_of["hold"]),
+                      f"{located(least_of['setup_margin'])} / {located(least_of['hold_margin'])}"]
+            text += ["   * - " + cells[0]] + [f"     - {value}" for value in cells[1:]]
+            for side in ("setup", "hold"):
+                for kind, entry in ((f"{side} slack", least_of[side]), (f"{side} margin", least_of[f"{side}_margin"])):
+                    if entry is not None and entry[0] < 0:
+                        misses.append(f"{name} ({direction}, {mode}): {kind} {located(entry)}")
         text.append("")
 
-    if negatives:
-        text += ["Port groups whose margin is negative:", ""] + [f"- {line}" for line in negatives]
+    if misses:
+        text += ["Ports with a negative slack or margin:", ""] + [f"- {line}" for line in misses]
     else:
-        text += ["No port group has a negative margin."]
+        text += ["No port has a negative slack or margin."]
+    if other_clocks:
+        text += ["", "Ports whose margin is not counted:", ""] + [f"- {line}" for line in sorted(other_clocks)]
     text.append("")
 
     Path(args.out).write_text("\n".join(text))
     print(f"budget table written to {args.out}")
-    for line in negatives:
-        print(f"negative margin: {line}")
+    for line in misses:
+        print(f"negative: {line}")
+    for line in sorted(other_clocks):
+        print(f"not counted: {line}")
 
 
 if __name__ == "__main__":

@@ -46,8 +46,26 @@ endif
 
 flat_mode = $(word 1,$(subst _, ,$(1)))
 flat_corner = $(word 2,$(subst _, ,$(1)))
+flat_top_spef_of = $(or $(FLAT_TOP_SPEF),$(call flat_top_spef,$(1)))
+flat_slice_spef_of = $(or $(FLAT_SLICE_SPEF),$(call flat_slice_spef,$(1)))
 
-.PHONY: flat-timing budget-table $(addprefix flat-run-,$(FLAT_RUNS))
+FLAT_INSTANCES := u_slice_0 u_slice_1 u_slice_2 u_slice_3
+
+# One session: $(call flat_session,MODE,CORNER,OUT,SLICE_SPEF). It leaves
+# OUT.log and its exit status in OUT.status.
+define flat_session
+status=0; \
+FLAT_MODE=$(1) FLAT_CORNER=$(2) FLAT_SDC=constraints/bimini_top.$(1).sdc FLAT_TOP=bimini_top FLAT_SLICE=bimini_slice \
+FLAT_INSTANCES='$(FLAT_INSTANCES)' \
+FLAT_CELL_LIBERTY='$(call flat_cell_liberty,$(2))' FLAT_MEMORY_LIBERTY='$(FLAT_MEMORY_LIBERTY)' \
+FLAT_TOP_NETLIST=$(FLAT_TOP_NETLIST) FLAT_SLICE_NETLIST=$(FLAT_SLICE_NETLIST) \
+FLAT_TOP_SPEF=$(call flat_top_spef_of,$(2)) FLAT_SLICE_SPEF=$(4) \
+FLAT_OUT=$(3) FLAT_THREADS=$(FLAT_THREADS) \
+  $(STA) -no_init -no_splash -exit flow/flat_timing.tcl > $(3).log 2>&1 || status=$$?; \
+echo $$status > $(3).status
+endef
+
+.PHONY: flat-timing flat-timing-bad-input budget-table $(addprefix flat-run-,$(FLAT_RUNS))
 
 # Every session runs to its end and leaves its exit status; the target then
 # fails unless each one left a summary that passes.
@@ -60,27 +78,38 @@ flat-timing: $(addprefix flat-run-,$(FLAT_RUNS))
 	  fi; \
 	  if [ -f $$summary ]; then \
 	    awk -v run=$$run '$$1 == "setup_worst_ps" {setup = $$2} $$1 == "hold_worst_ps" {hold = $$2} \
-	      $$1 == "fault" {$$1 = ""; faults = faults ";" $$0} $$1 == "verdict" {verdict = $$2} \
-	      END {printf "%-9s setup %8s ps  hold %8s ps  %s%s\n", run, setup, hold, verdict, faults}' $$summary; \
+	      $$1 == "run_time_s" {time = $$2} $$1 == "fault" {$$1 = ""; faults = faults ";" $$0} $$1 == "verdict" {verdict = $$2} \
+	      END {printf "%-9s setup %8s ps  hold %8s ps  %5s s  %s%s\n", run, setup, hold, time, verdict, faults}' $$summary; \
 	  else \
-	    printf '%-9s did not finish (exit %s): %s\n' $$run "$$(cat $(FLAT_DIR)/$$run.status 2>/dev/null)" "$$(grep -m 1 -E '^Error' $(FLAT_DIR)/$$run.log || tail -n 1 $(FLAT_DIR)/$$run.log)"; \
+	    printf '%-9s did not finish (exit %s): %s\n' $$run "$$(cat $(FLAT_DIR)/$$run.status 2>/dev/null)" \
+	      "$$(grep -m 1 -E '^Error' $(FLAT_DIR)/$$run.log || tail -n 1 $(FLAT_DIR)/$$run.log)"; \
 	  fi; \
 	done; \
+	if cmp -s $(call flat_top_spef_of,SS) $(call flat_top_spef_of,FF) && \
+	   cmp -s $(call flat_slice_spef_of,SS) $(call flat_slice_spef_of,FF); then \
+	  echo "parasitics: SS and FF read the same extraction of each level ($(call flat_top_spef_of,FF), $(call flat_slice_spef_of,FF))"; \
+	fi; \
 	test $$failed -eq 0
 
 $(addprefix flat-run-,$(FLAT_RUNS)): flat-run-%:
 	@mkdir -p $(FLAT_DIR)
 	@echo "flat timing, $(call flat_mode,$*) mode at $(call flat_corner,$*), log in $(FLAT_DIR)/$*.log"
-	@status=0; \
-	FLAT_MODE=$(call flat_mode,$*) FLAT_CORNER=$(call flat_corner,$*) \
-	FLAT_SDC=constraints/bimini_top.$(call flat_mode,$*).sdc FLAT_TOP=bimini_top FLAT_SLICE=bimini_slice \
-	FLAT_CELL_LIBERTY='$(call flat_cell_liberty,$(call flat_corner,$*))' FLAT_MEMORY_LIBERTY='$(FLAT_MEMORY_LIBERTY)' \
-	FLAT_TOP_NETLIST=$(FLAT_TOP_NETLIST) FLAT_SLICE_NETLIST=$(FLAT_SLICE_NETLIST) \
-	FLAT_TOP_SPEF=$(or $(FLAT_TOP_SPEF),$(call flat_top_spef,$(call flat_corner,$*))) \
-	FLAT_SLICE_SPEF=$(or $(FLAT_SLICE_SPEF),$(call flat_slice_spef,$(call flat_corner,$*))) \
-	FLAT_OUT=$(FLAT_DIR)/$* FLAT_THREADS=$(FLAT_THREADS) \
-	  $(STA) -no_init -no_splash -exit flow/flat_timing.tcl > $(FLAT_DIR)/$*.log 2>&1 || status=$$?; \
-	echo $$status > $(FLAT_DIR)/$*.status
+	@$(call flat_session,$(call flat_mode,$*),$(call flat_corner,$*),$(FLAT_DIR)/$*,$(call flat_slice_spef_of,$(call flat_corner,$*)))
+
+# The script's own check, seen to fail: the slice's parasitics cut after
+# half of their nets must stop the session with the reason.
+FLAT_BAD_DIR := $(FLAT_DIR)/bad_input
+flat-timing-bad-input:
+	@rm -rf $(FLAT_BAD_DIR)
+	@mkdir -p $(FLAT_BAD_DIR)
+	@nets=$$(grep -c '^\*D_NET' $(call flat_slice_spef_of,SS)); \
+	awk -v keep=$$((nets / 2)) '/^\*D_NET/ && ++seen > keep {exit} {print}' $(call flat_slice_spef_of,SS) > $(FLAT_BAD_DIR)/slice_cut.spef
+	@echo "flat timing on $(FLAT_BAD_DIR)/slice_cut.spef, log in $(FLAT_BAD_DIR)/func_SS.log"
+	@$(call flat_session,func,SS,$(FLAT_BAD_DIR)/func_SS,$(FLAT_BAD_DIR)/slice_cut.spef)
+	@grep -m 1 "flat timing can't run" $(FLAT_BAD_DIR)/func_SS.log
+	@test "$$(cat $(FLAT_BAD_DIR)/func_SS.status)" != 0
+	@grep -q "loaded nets without parasitics" $(FLAT_BAD_DIR)/func_SS.log
+	@echo "flat-timing-bad-input: the session stopped as it must"
 
 # The table reads the sessions' results as they stand: run flat-timing first.
 budget-table:

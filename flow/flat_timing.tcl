@@ -1,4 +1,10 @@
-# Flat timing of the top with the slice netlist in every instance, one mode and corner a session
+# Flat timing of the top with the slice netlist and parasitics in every instance, one mode and corner a session
+
+set start [clock milliseconds]
+
+proc fail {message} {
+  error "flat timing can't run: $message"
+}
 
 # What a script prints, run in the caller's scope with its errors passed on.
 # OpenSTA's own with_output_to_variable swallows them.
@@ -15,7 +21,7 @@ proc capture {script} {
 
 proc input_file {path} {
   if {![file isfile $path] || [file size $path] == 0} {
-    error "flat timing can't run: $path is missing or empty"
+    fail "$path is missing or empty"
   }
   return $path
 }
@@ -24,6 +30,7 @@ set mode $::env(FLAT_MODE)
 set corner $::env(FLAT_CORNER)
 set top $::env(FLAT_TOP)
 set slice $::env(FLAT_SLICE)
+set expected_instances [lsort $::env(FLAT_INSTANCES)]
 set top_netlist [input_file $::env(FLAT_TOP_NETLIST)]
 set slice_netlist [input_file $::env(FLAT_SLICE_NETLIST)]
 set top_spef [input_file $::env(FLAT_TOP_SPEF)]
@@ -51,11 +58,12 @@ foreach library [get_libs *] {
     lappend memory_cells {*}[get_lib_cells [get_name $library]/*]
   }
 }
+set memory_names [lmap cell $memory_cells {get_name $cell}]
 if {![llength $memory_cells]} {
-  error "flat timing can't run: no SRAM cells were read"
+  fail "no SRAM cells were read"
 }
 if {abs([sta::time_sta_ui 1e-12] - 1.0) > 1e-6} {
-  error "flat timing can't run: the time unit is not 1 ps"
+  fail "the time unit is not 1 ps"
 }
 
 # Both levels, linked at the top. Filler and tap cells have no Liberty and
@@ -66,12 +74,10 @@ set link_messages [capture {
   link_design $top
 }]
 puts -nonewline $link_messages
-foreach {line instance} [regexp -all -inline -line {Creating black box for (\S+)\.$} $link_messages] {
-  set ports [[[sta::find_instance $instance] cell] port_iterator]
-  set connected [$ports has_next]
-  $ports finish
-  if {$connected} {
-    error "flat timing can't run: $instance has neither Liberty nor a netlist"
+foreach {line module} [regexp -all -inline -line {module (\S+) not found\. Creating black box} $link_messages] {
+  set cells [get_cells -hierarchical -filter "ref_name == $module" *]
+  if {[llength [get_pins -of_objects [lindex $cells 0]]]} {
+    fail "$module has neither Liberty nor a netlist, and its instances have pins"
   }
 }
 
@@ -81,49 +87,73 @@ foreach instance [get_cells -filter "ref_name == $slice" *] {
   set linked [$children has_next]
   $children finish
   if {!$linked} {
-    error "flat timing can't run: [get_full_name $instance] holds no netlist of $slice"
+    fail "[get_full_name $instance] holds no netlist of $slice"
   }
   lappend instances [get_full_name $instance]
 }
-if {![llength $instances]} {
-  error "flat timing can't run: $top holds no instance of $slice"
+set instances [lsort $instances]
+if {$instances ne $expected_instances} {
+  fail "$top holds the instances {$instances} of $slice, not {$expected_instances}"
 }
 
-# Parasitics of the top, and the slice's within each instance. Warnings of a
-# read (names that the netlist lacks) are kept and counted.
-set spef_warnings {}
-proc read_parasitics {} {
-  set messages [capture {
-    read_spef $::top_spef
-    foreach instance $::instances {
-      read_spef -path $instance $::slice_spef
+# Parasitics of the top, and the slice's within each instance. Any warning
+# (a name that the netlist lacks) stops the run.
+proc read_parasitics {files} {
+  foreach {path file} $files {
+    if {[catch {
+      capture {
+        if {$path eq ""} {
+          read_spef $file
+        } else {
+          read_spef -path $path $file
+        }
+      }
+    } messages]} {
+      fail "$file does not read: $messages"
     }
-  }]
-  foreach line [split $messages \n] {
-    if {[string match Warning* $line] && $line ni $::spef_warnings} {
-      lappend ::spef_warnings $line
+    set warnings [lsearch -all -inline -regexp [split $messages \n] {^Warning}]
+    if {[llength $warnings]} {
+      fail "[llength $warnings] warnings reading $file, the first: [lindex $warnings 0]"
     }
   }
 }
-read_parasitics
+set parasitics [list {} $top_spef]
+foreach instance $instances {
+  lappend parasitics $instance $slice_spef
+}
+read_parasitics $parasitics
 
 # Constraints of the top, with the tree built. Functional mode holds scan_en
-# low, as sign-off reads it.
+# low, as sign-off reads it. The SDC's budgets count from the mean clock
+# arrival, which it measures on the parasitics just read.
 unset -nocomplain ::env(SCAN_EN_FREE)
 set ::clock_tree_built 1
 read_sdc $sdc
 set_propagated_clock [all_clocks]
 
+# The kit's clock gate has no rising clock arc once its test enable is held
+# high, so in shift mode the timer would leave every register behind a gate
+# unclocked. scan_en is freed again there, which times the functional paths
+# at the shift clock as well. It stays high all through shift, as the shift
+# constraints' case analysis says, so no path from it is timed, and the
+# scan-enable pins that it alone drives are counted apart from other
+# unconstrained endpoints (the floorplan check traces that tree).
+if {$mode eq "shift"} {
+  unset_case_analysis [get_ports scan_en]
+  set_false_path -from [get_ports scan_en]
+}
+
 # The SRAMs have only a typical view, which sign-off derates by 10%
 set_timing_derate -cell_delay -early 0.90 $memory_cells
 set_timing_derate -cell_delay -late 1.10 $memory_cells
 
-# A load that the constraints set is timed wrongly until the parasitics are
-# read again.
-read_parasitics
+# The top's output loads, which the SDC sets, are timed wrongly until the
+# parasitics are read again. The nets that cross a slice's edge join their
+# two parts only when both levels are read.
+read_parasitics $parasitics
 
-# Annotation. Drivers of nets without loads (spare adder outputs, unused SRAM
-# bits) have nothing to annotate.
+# Every loaded net annotated, in full. Drivers of nets without loads (spare
+# adder outputs, unused SRAM bits) have nothing to annotate.
 proc loaded {pin} {
   set net [$pin net]
   if {$net eq "NULL"} {
@@ -144,63 +174,78 @@ proc loaded {pin} {
 set annotation [capture {
   report_parasitic_annotation -report_unannotated
 }]
-set unannotated {}
-set partial {}
+set counts {}
+set found {unannotated {} partial {}}
 set section ""
 foreach line [split $annotation \n] {
-  if {[regexp {^Found \d+ unannotated drivers\.$} $line]} {
+  if {[regexp {^Found (\d+) unannotated drivers\.$} $line -> count]} {
     set section unannotated
-  } elseif {[regexp {^Found \d+ partially unannotated drivers\.$} $line]} {
+    dict set counts $section $count
+  } elseif {[regexp {^Found (\d+) partially unannotated drivers\.$} $line -> count]} {
     set section partial
-  } elseif {[regexp {^ (\S+)$} $line -> name]} {
-    if {$section eq "unannotated"} {
-      if {[loaded [sta::find_pin $name]]} {
-        lappend unannotated $name
-      }
-    } elseif {$section eq "partial"} {
-      lappend partial $name
-    } else {
-      error "flat timing can't run: unread annotation line '$line'"
-    }
+    dict set counts $section $count
+  } elseif {[regexp {^ (\S+)$} $line -> name] && $section ne ""} {
+    dict lappend found $section $name
   } elseif {[regexp {^  \S+$} $line] && $section eq "partial"} {
     # an unannotated load of the driver above
   } elseif {$line ne ""} {
-    error "flat timing can't run: unread annotation line '$line'"
+    fail "unread annotation line '$line'"
   }
 }
-if {$section ne "partial"} {
-  error "flat timing can't run: the annotation report has no partial section"
+foreach section {unannotated partial} {
+  if {![dict exists $counts $section] || [dict get $counts $section] != [llength [dict get $found $section]]} {
+    fail "the annotation report lists its $section drivers incompletely"
+  }
+}
+set unannotated {}
+foreach name [dict get $found unannotated] {
+  set pin [sta::find_pin $name]
+  if {$pin eq "NULL"} {
+    fail "the annotation report names $name, which the netlist lacks"
+  }
+  if {[loaded $pin]} {
+    lappend unannotated $name
+  }
+}
+set partial [dict get $found partial]
+if {[llength $unannotated] || [llength $partial]} {
+  set file [open $out/unannotated.txt w]
+  puts $file [join [concat $unannotated $partial] \n]
+  close $file
+  fail "[llength $unannotated] loaded nets without parasitics and [llength $partial] with some loads\
+    unannotated, the first: [lindex [concat $unannotated $partial] 0] (all in $out/unannotated.txt)"
 }
 
-# Constraint checks, one kind at a time
+# Constraint checks, one kind at a time: a count line, then one line an item
 set check_counts {}
 set check_items {}
+set scan_enable_pins {}
 foreach kind {unconstrained_endpoints no_clock loops multiple_clock generated_clocks no_input_delay no_output_delay} {
   set text [capture {
     check_setup -verbose -$kind
   }]
-  set items [regexp -all -inline -line {^  (\S.*)$} $text]
-  set items [lmap {line item} $items {set item}]
-  if {[string trim $text] ne "" && ![llength $items]} {
-    error "flat timing can't run: unread check_setup -$kind report '$text'"
+  set count 0
+  set items {}
+  foreach line [split $text \n] {
+    if {[regexp {^Warning: There (?:is|are) (\d+) } $line -> count]} {
+      continue
+    }
+    if {[regexp {^  (\S.*)$} $line -> item]} {
+      lappend items $item
+    } elseif {$line ne ""} {
+      fail "unread check_setup -$kind line '$line'"
+    }
   }
-  dict set check_counts $kind [llength $items]
+  if {$count != [llength $items]} {
+    fail "check_setup -$kind counts $count items and lists [llength $items]"
+  }
+  if {$mode eq "shift" && $kind eq "unconstrained_endpoints"} {
+    set scan_enable_pins [lsearch -all -inline -glob $items */SE]
+    set items [lsearch -all -inline -not -glob $items */SE]
+    set count [llength $items]
+  }
+  dict set check_counts $kind $count
   dict set check_items $kind $items
-}
-
-# Slack
-set setup_worst [worst_slack -max]
-set hold_worst [worst_slack -min]
-set setup_total [total_negative_slack -max]
-set hold_total [total_negative_slack -min]
-
-proc path_list {ends} {
-  set lines {}
-  foreach end $ends {
-    lappend lines [format "%9.1f  %-48s %s" [sta::time_sta_ui [$end slack]] \
-      [get_full_name [get_property $end startpoint]] [get_full_name [get_property $end endpoint]]]
-  }
-  return $lines
 }
 
 # The 20 worst paths of a search, reported in full to a file and returned as
@@ -209,14 +254,17 @@ proc path_list {ends} {
 proc worst_paths {path title args} {
   set ends [lrange [find_timing_paths {*}$args -group_path_count 20 -endpoint_path_count 1 -sort_by_slack] 0 19]
   if {![llength $ends]} {
-    error "flat timing can't run: no path is timed for the $title"
+    fail "no path is timed for the $title"
   }
+  set lines [lmap end $ends {
+    format "%9.1f  %-48s %s" [sta::time_sta_ui [$end slack]] \
+      [get_full_name [get_property $end startpoint]] [get_full_name [get_property $end endpoint]]
+  }]
   set options {-format full_clock_expanded -fields {input_pins slew cap fanout} -digits 1}
   sta::parse_report_path_options worst_paths options full 0
   set text [capture {
     sta::report_path_ends $ends
   }]
-  set lines [path_list $ends]
   set file [open $path a]
   puts $file "$title\n"
   puts $file [format "%9s  %-48s %s" slack startpoint endpoint]
@@ -228,6 +276,10 @@ proc worst_paths {path title args} {
 
 set setup_paths [worst_paths $out/worst_paths.rpt "20 worst setup paths" -path_delay max]
 set hold_paths [worst_paths $out/worst_paths.rpt "20 worst hold paths" -path_delay min]
+set setup_worst [worst_slack -max]
+set hold_worst [worst_slack -min]
+set setup_total [total_negative_slack -max]
+set hold_total [total_negative_slack -min]
 
 # Slice pins of every instance, the clock pin aside
 set slice_pins {}
@@ -243,147 +295,170 @@ set boundary_setup_paths [worst_paths $out/boundary_paths.rpt "20 worst setup pa
 set boundary_hold_paths [worst_paths $out/boundary_paths.rpt "20 worst hold paths through a slice pin" \
                            -through $slice_pins -path_delay min]
 
-# Mean clock arrival at the rising-edge registers of each instance and of
-# the spine, midway between early and late, as the port budgets count it
+# Mean clock arrival of each instance and of the spine, as the SDC's
+# at_mean_arrival counts it: rising-edge registers, midway between early and
+# late, without SRAMs and clock gates. A register that the rising edge does
+# not reach is left out, as there, and counted: its paths are not timed.
 set arrivals {}
+set unclocked {}
 foreach pin [all_registers -clock_pins -rise_clock clk -edge_triggered] {
+  set cell [$pin instance]
+  if {[get_name [$cell cell]] in $memory_names} {
+    continue
+  }
+  if {1 in [lmap output [get_pins -of_objects $cell -filter "direction == output"] {sta::is_clock $output}]} {
+    continue
+  }
   set owner [lindex [split [get_full_name $pin] /] 0]
   if {$owner ni $instances} {
     set owner spine
   }
   set late [get_property $pin arrival_max_rise]
   set early [get_property $pin arrival_min_rise]
-  if {$late ne "-INF" && $early ne "INF"} {
-    dict lappend arrivals $owner [expr {($late + $early) / 2.0}]
+  if {[string match *INF $late] || [string match *INF $early]} {
+    dict lappend unclocked $owner [get_full_name $pin]
+    continue
+  }
+  dict lappend arrivals $owner [expr {($late + $early) / 2.0}]
+}
+foreach owner [concat spine $instances] {
+  if {![dict exists $arrivals $owner]} {
+    fail "no register of $owner has a clock arrival"
   }
 }
+set file [open $out/unclocked.txt w]
+dict for {owner pins} $unclocked {
+  puts $file [join $pins \n]
+}
+close $file
 
-# Per pin: the worst slack of the paths through it, and the data times on
-# the slice's side of it. For an input these are the latest and earliest
-# arrival at the slice's first cells; for an output, the setup and hold
-# required times at the slice's last cell, as the spine's loads set them.
-# Both sides thus count the wire inside the slice between the pin and that
-# cell against the spine.
-proc times {pins property reduce} {
+# Pin times, edge by edge, where the pin has a path
+proc pin_values {pins property} {
   set values {}
   foreach pin $pins {
     foreach edge {rise fall} {
       set value [get_property $pin ${property}_$edge]
       if {![string match *INF $value]} {
-        lappend values $value
+        lappend values $edge $pin $value
       }
     }
   }
+  return $values
+}
+
+proc extreme {values reduce} {
   if {![llength $values]} {
     return "-"
   }
-  format %.1f [tcl::mathfunc::$reduce {*}$values]
+  format %.1f [tcl::mathfunc::$reduce {*}[lmap {edge pin value} $values {set value}]]
 }
 
-proc worst {pins property} {
+# Setup (max) or hold (min) required time at a slice output's driver: the
+# driver's arrival, plus or minus the slack at each load, edge by edge
+proc required {driver loads side} {
+  set at_driver {}
+  foreach {edge pin arrival} [pin_values [list $driver] arrival_$side] {
+    dict set at_driver $edge $arrival
+  }
   set values {}
+  foreach {edge load slack} [pin_values $loads slack_$side] {
+    if {[dict exists $at_driver $edge]} {
+      set arrival [dict get $at_driver $edge]
+      lappend values $edge $load [expr {$side eq "max" ? $arrival + $slack : $arrival - $slack}]
+    }
+  }
+  extreme $values [expr {$side eq "max" ? "min" : "max"}]
+}
+
+proc clock_names {pins} {
+  set names {}
   foreach pin $pins {
-    set value [get_property $pin $property]
-    if {![string match *INF $value]} {
-      lappend values $value
+    foreach clock [get_property $pin clock_domains] {
+      lappend names [get_name $clock]
     }
   }
-  if {![llength $values]} {
-    return "-"
-  }
-  format %.1f [tcl::mathfunc::min {*}$values]
+  set names [lsort -unique $names]
+  expr {[llength $names] ? [join $names ,] : "-"}
 }
 
-# Setup and hold required time at a driver through each of its loads
-proc required_via {driver loads side} {
-  set values {}
-  foreach load $loads {
-    foreach edge {rise fall} {
-      set slack [get_property $load slack_${side}_$edge]
-      set arrival [get_property $driver arrival_${side}_$edge]
-      if {[string match *INF $slack] || [string match *INF $arrival]} {
-        continue
-      }
-      if {$side eq "max"} {
-        lappend values [expr {$arrival + $slack}]
-      } else {
-        lappend values [expr {$arrival - $slack}]
-      }
-    }
-  }
-  if {![llength $values]} {
-    return "-"
-  }
-  format %.1f [tcl::mathfunc::[expr {$side eq "max" ? "min" : "max"}] {*}$values]
-}
-
+# Per slice pin: the worst slack of the paths through it, the clocks of its
+# data, and the data times on the slice's side of it. For an input these are
+# the latest and earliest arrival at the slice's first cells; for an output,
+# the setup and hold required times at the slice's last cell, as the spine's
+# loads set them. Both count the wire inside the slice against the spine.
 set table [open $out/pins.tsv w]
 puts $table "# Written by flow/flat_timing.tcl: $mode mode, $corner corner; times in ps, '-' where no path is timed"
-puts $table [join {instance pin direction setup_slack hold_slack late_time early_time edge_pins} \t]
+puts $table [join {instance pin direction clocks setup_slack hold_slack late_time early_time edge_pins} \t]
+set timed 0
 foreach pin $slice_pins {
   set instance [get_full_name [$pin instance]]
   set direction [get_property $pin direction]
+  # Leaf pins on the net inside the instance, and on the net outside it
   set inside {}
-  set outside {}
-  set net [$pin net]
-  if {$net ne "NULL"} {
-    set connected [$net connected_pin_iterator]
-    while {[$connected has_next]} {
-      set other [$connected next]
-      if {![$other is_leaf]} {
-        continue
-      }
-      if {[string first $instance/ [get_full_name $other]] == 0} {
+  set inner [[$pin term] net]
+  if {$inner ne "NULL"} {
+    set pins [$inner pin_iterator]
+    while {[$pins has_next]} {
+      set other [$pins next]
+      if {[$other is_leaf]} {
         lappend inside $other
-      } else {
+      }
+    }
+    $pins finish
+  }
+  set outside {}
+  set outer [$pin net]
+  if {$outer ne "NULL"} {
+    set pins [$outer connected_pin_iterator]
+    while {[$pins has_next]} {
+      set other [$pins next]
+      if {[$other is_leaf] && $other ni $inside} {
         lappend outside $other
       }
     }
-    $connected finish
+    $pins finish
   }
   if {$direction eq "input"} {
+    # An input bit that the slice leaves unread has no cell behind it
     set edge_pins [lmap other $inside {if {[$other is_load]} {set other} continue}]
-    set setup [worst $edge_pins slack_max]
-    set hold [worst $edge_pins slack_min]
-    set late [times $edge_pins arrival_max max]
-    set early [times $edge_pins arrival_min min]
+    set slack_pins $edge_pins
+    set late [extreme [pin_values $edge_pins arrival_max] max]
+    set early [extreme [pin_values $edge_pins arrival_min] min]
   } elseif {$direction eq "output"} {
-    set drivers [lmap other $inside {if {[$other is_driver]} {set other} continue}]
-    set loads [lmap other $outside {if {[$other is_load]} {set other} continue}]
-    if {[llength $drivers] != 1} {
-      error "flat timing can't run: [get_full_name $pin] has [llength $drivers] drivers inside the slice"
+    set edge_pins [lmap other $inside {if {[$other is_driver]} {set other} continue}]
+    if {[llength $edge_pins] != 1} {
+      fail "[get_full_name $pin] has [llength $edge_pins] drivers inside the slice"
     }
-    set edge_pins $drivers
-    set setup [worst $loads slack_max]
-    set hold [worst $loads slack_min]
-    set late [required_via [lindex $drivers 0] $loads max]
-    set early [required_via [lindex $drivers 0] $loads min]
+    set slack_pins [lmap other $outside {if {[$other is_load]} {set other} continue}]
+    set late [required [lindex $edge_pins 0] $slack_pins max]
+    set early [required [lindex $edge_pins 0] $slack_pins min]
   } else {
-    error "flat timing can't run: [get_full_name $pin] is $direction"
+    fail "[get_full_name $pin] is $direction"
   }
-  if {![llength $edge_pins]} {
-    set edge_pins NULL
+  set setup [extreme [pin_values $slack_pins slack_max] min]
+  set hold [extreme [pin_values $slack_pins slack_min] min]
+  if {$setup ne "-"} {
+    incr timed
   }
-  puts $table [join [list $instance [get_name $pin] $direction $setup $hold $late $early \
-    [join [lmap other $edge_pins {get_full_name $other}] ,]] \t]
+  set edge_names [join [lmap other $edge_pins {get_full_name $other}] ,]
+  puts $table [join [list $instance [get_name $pin] $direction [clock_names $slack_pins] $setup $hold $late $early \
+    [expr {$edge_names eq "" ? "-" : $edge_names}]] \t]
 }
 close $table
+if {!$timed} {
+  fail "no path through a slice pin is timed"
+}
 
-# Verdict: a run that could not be judged fails like one that misses
+# Verdict: slack at the corner and a clean check_setup
 set faults {}
-if {[llength $spef_warnings]} {
-  lappend faults "[llength $spef_warnings] warnings reading the parasitics"
-}
-if {[llength $unannotated]} {
-  lappend faults "[llength $unannotated] loaded nets without parasitics"
-}
-if {[llength $partial]} {
-  lappend faults "[llength $partial] nets with parasitics missing on some loads"
-}
 foreach kind {unconstrained_endpoints no_clock loops multiple_clock generated_clocks} {
   if {[dict get $check_counts $kind]} {
     lappend faults "check_setup -$kind: [dict get $check_counts $kind]"
   }
+}
+if {[dict size $unclocked]} {
+  lappend faults "[llength [concat {*}[dict values $unclocked]]] registers get no rising edge of clk\
+    ([join [lmap {owner pins} $unclocked {format "%s %d" $owner [llength $pins]}] {, }]), listed in unclocked.txt"
 }
 if {$setup_worst < 0} {
   lappend faults [format "setup misses by %.1f ps" [expr {-$setup_worst}]]
@@ -391,6 +466,7 @@ if {$setup_worst < 0} {
 if {$hold_worst < 0} {
   lappend faults [format "hold misses by %.1f ps" [expr {-$hold_worst}]]
 }
+set seconds [expr {([clock milliseconds] - $start) / 1000}]
 
 set summary [open $out/summary.txt w]
 puts $summary "# Written by flow/flat_timing.tcl"
@@ -406,33 +482,21 @@ puts $summary [format "setup_worst_ps %.1f" $setup_worst]
 puts $summary [format "setup_total_negative_ps %.1f" $setup_total]
 puts $summary [format "hold_worst_ps %.1f" $hold_worst]
 puts $summary [format "hold_total_negative_ps %.1f" $hold_total]
-puts $summary "spef_warnings [llength $spef_warnings]"
-puts $summary "unannotated_loaded_nets [llength $unannotated]"
-puts $summary "partially_annotated_nets [llength $partial]"
+puts $summary "scan_enable_pins_held [llength $scan_enable_pins]"
 dict for {kind count} $check_counts {
   puts $summary "check_setup_$kind $count"
 }
-dict for {owner values} $arrivals {
+foreach owner [concat spine $instances] {
+  set values [dict get $arrivals $owner]
   puts $summary [format "clock_arrival_ps %s %.1f %d" $owner [expr {[tcl::mathop::+ {*}$values] / [llength $values]}] \
     [llength $values]]
 }
-foreach line $setup_paths {
-  puts $summary "setup_path $line"
-}
-foreach line $hold_paths {
-  puts $summary "hold_path $line"
-}
-foreach line $boundary_setup_paths {
-  puts $summary "boundary_setup_path $line"
-}
-foreach line $boundary_hold_paths {
-  puts $summary "boundary_hold_path $line"
-}
-foreach line $spef_warnings {
-  puts $summary "spef_warning $line"
-}
-foreach name [concat $unannotated $partial] {
-  puts $summary "unannotated $name"
+puts $summary "unclocked_registers [llength [concat {*}[dict values $unclocked]]]"
+foreach {key lines} [list setup_path $setup_paths hold_path $hold_paths \
+                       boundary_setup_path $boundary_setup_paths boundary_hold_path $boundary_hold_paths] {
+  foreach line $lines {
+    puts $summary "$key $line"
+  }
 }
 dict for {kind items} $check_items {
   foreach item $items {
@@ -442,10 +506,11 @@ dict for {kind items} $check_items {
 foreach fault $faults {
   puts $summary "fault $fault"
 }
+puts $summary "run_time_s $seconds"
 puts $summary "verdict [expr {[llength $faults] ? "FAIL" : "PASS"}]"
 close $summary
 
-puts [format "flat %s %s: setup %.1f ps, hold %.1f ps" $mode $corner $setup_worst $hold_worst]
+puts [format "flat %s %s: setup %.1f ps, hold %.1f ps, %d s" $mode $corner $setup_worst $hold_worst $seconds]
 if {[llength $faults]} {
   error "flat timing $mode $corner fails: [join $faults {; }]"
 }
