@@ -3,6 +3,10 @@
 include tools/tools.mk
 include tests/checks.mk
 
+# Flat timing reads the netlists and parasitics of each level's sign-off run
+FLAT_SOURCE := signoff
+include flow/flat.mk
+
 SHELL := bash
 .SHELLFLAGS := -eu -o pipefail -c
 .DELETE_ON_ERROR:
@@ -58,17 +62,20 @@ lint-top:
 cases-check:
 	$(PYTHON) tests/gen_cases.py --check
 
-# Testbench on the RTL, at both levels. A run empties its folder, so each
-# level has its own.
+# Testbench on the RTL at both levels, side by side, with its coverage and
+# mutants. A run empties its folder, so each level has its own.
+
+BENCH_CHECKS = lock,design,bench,coverage,mutants
 
 .PHONY: bench bench-slice bench-top
-bench: bench-slice bench-top
+bench:
+	$(MAKE) --no-print-directory -j2 bench-slice bench-top
 
 bench-slice:
-	$(SIGNOFF) run signoff/bimini_slice.toml --only lock,design,bench -j $(TOOL_THREADS) --out build/signoff/bench-bimini_slice
+	$(SIGNOFF) run signoff/bimini_slice.toml --only $(BENCH_CHECKS) -j $(TOOL_THREADS) --out build/signoff/bench-bimini_slice
 
 bench-top:
-	$(SIGNOFF) run signoff/bimini_top.toml --only lock,design,bench -j $(TOOL_THREADS) --out build/signoff/bench-bimini_top
+	$(SIGNOFF) run signoff/bimini_top.toml --only $(BENCH_CHECKS) -j $(TOOL_THREADS) --out build/signoff/bench-bimini_top
 
 # Synthesis. The top holds the slices as hardened blocks. Its synthesis reads
 # no view of the slice, so that its netlist does not depend on the slice's
@@ -155,7 +162,7 @@ export TOP_NETLIST
 export TOP_SDC := constraints/bimini_top.func.sdc
 FLOW_MAKE = $(MAKE) -f flow/Makefile
 
-.PHONY: place-slice place-top layout-slice layout-top floorplan-check
+.PHONY: place-slice place-top layout-slice layout-top floorplan-check floorplan-check-routed
 place-slice: $(SLICE_NETLIST)
 	$(FLOW_MAKE) place-slice
 
@@ -170,6 +177,9 @@ layout-top: $(TOP_NETLIST) layout-slice
 
 floorplan-check:
 	$(FLOW_MAKE) floorplan-check
+
+floorplan-check-routed: layout-top
+	$(FLOW_MAKE) floorplan-check-routed
 
 # Early sign-off of each level's constraints, on its placed DEF where the
 # physical flow has written one, else on its synthesized netlist
@@ -209,7 +219,25 @@ ci:
 # top's check of its levels reads the slice's run
 
 .PHONY: signoff signoff-slice signoff-top
-signoff: signoff-slice signoff-top checks
+signoff: signoff-slice signoff-top checks floorplan-check-routed memory-markers flat-timing budget-table
+
+# The top's M4.W.3 markers must all lie on the SRAMs' supply bars inside the
+# slices (see signoff/pending); a marker off the bars must fail the check.
+KIT_LEF = $(FLOW_HOME)/platforms/asap7/lef
+memory_markers = $(PYTHON) flow/check_memory_markers.py --violations $(1) --rule M4.W.3 \
+  --top-def build/bimini_top/final.def --slice-def build/bimini_slice/final.def --slice-size 126.72 190.08 \
+  $(foreach m,fakeram_256x64 fakeram7_64x256 fakeram7_128x64,--lef $(KIT_LEF)/$(m).lef)
+
+.PHONY: memory-markers
+memory-markers: signoff-top
+	$(call memory_markers,build/signoff/bimini_top/drc/violations.txt)
+	@if $(call memory_markers,tests/cases/drc_markers/off_bar.txt); then \
+	  echo "memory markers: a marker off the bars passed"; exit 1; fi
+
+# Flat timing follows the top's sign-off run, and the budget table is written
+# even where a flat run fails
+$(addprefix flat-run-,$(FLAT_RUNS)): signoff-top
+budget-table: | $(addprefix flat-run-,$(FLAT_RUNS))
 
 signoff-slice: layout-slice
 	$(SIGNOFF) run signoff/bimini_slice.toml -j $(TOOL_THREADS)

@@ -602,7 +602,8 @@ def check_scan(checker, design, masters, settings, level):
     def enable_pin(component, pin):
         return component != "PIN" and (pin == "SE" or (component in slices and pin == "scan_en"))
 
-    targets = netlist.follow(enable, enable_pin, limit=20)
+    # Repair strings buffers along the spine, so the walk may be deep
+    targets = netlist.follow(enable, enable_pin, limit=64)
     reached = {c for c, p, parity in targets if parity == 0}
     gates = {n for n, c in components.items() if c["master"].startswith("ICG")}
     expected = scan_flops | gates | slices
