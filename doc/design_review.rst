@@ -70,7 +70,7 @@ review of the plan, rows C1 to C6 from a second one.
      - the top's IR share fails at realistic power with point feeds
      - serious
      - split of 0.5% in the slice and 2.5% at the top, bumps feeding the straps under their pads, wide straps
-     - IR estimate on the placed top (not run yet)
+     - sign-off IR of the routed top, run ``r05``: 1.61% (VDD) and 1.65% (VSS) after the grid was made denser, from 2.25% and 2.70%
    * - R12
      - the area estimate left out hold buffers
      - moderate

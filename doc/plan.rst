@@ -505,7 +505,7 @@ Budgets
    * - ``shift`` mode ports
      - 4.0 ns of 10 ns
    * - slice ports
-     - one set for all four instances, set by the far slices (see the constraints)
+     - one set for all four instances, set by the far slices (below)
    * - crossings
      - at most 943 ps
    * - static IR drop
@@ -518,6 +518,112 @@ Budgets
      - at most 12 cycles from a tile's last bank read (10 built)
    * - propagation throughput
      - 4 + 80/``LANES`` cycles a tile a slice, 24 at 4 lanes
+
+Slice port budgets. Each link between the spine and a slice has one budget
+for all four instances: the spine's share, as the slice's input or output
+delay counted from the mean clock arrival at the slice's registers. The spine's
+link registers sit near the south end of the spine, so the north slices, which
+are farther away, set the budgets. Each budget is the worst share of the spine
+over the four instances in flat timing of the first routed top of run
+``r05`` at SS, plus 25 ps, rounded up to 25 ps. On the final top of that run
+the spine's share had moved, and eight input groups exceed their budgets (see
+the run record); the top's flow does not yet hold the links to them. The minimum delay is 0 on every port, since
+every hold margin was positive. ``flow/budget_table.py`` writes the table of
+each port's budget against its flat slack in every instance.
+
+.. list-table::
+   :header-rows: 1
+
+   * - slice port
+     - dir
+     - spine's share in flat timing (ps)
+     - budget (ps)
+   * - ``rst_n``
+     - in
+     - 294
+     - 325
+   * - ``cfg_*``
+     - in
+     - 547
+     - 575
+   * - ``ctl_start``
+     - in
+     - 370
+     - 400
+   * - ``ctl_busy``
+     - out
+     - 403
+     - 450
+   * - ``feed_data``
+     - in
+     - 331
+     - 375
+   * - ``feed_valid``
+     - in
+     - 322
+     - 350
+   * - ``feed_credit``
+     - out
+     - 317
+     - 350
+   * - ``hin_data``
+     - in
+     - 458
+     - 500
+   * - ``hin_valid``
+     - in
+     - 272
+     - 300
+   * - ``hin_credit``
+     - out
+     - 339
+     - 375
+   * - ``hout_data``
+     - out
+     - 390
+     - 425
+   * - ``hout_valid``
+     - out
+     - 352
+     - 400
+   * - ``hout_credit``
+     - in
+     - 292
+     - 325
+   * - ``scan_en``, ``scan_in``, ``scan_out``
+     - in, in, out
+     - carry nothing in ``func``
+     - 300; in ``shift`` 4 ns, ``scan_out`` 4.5 ns
+
+RTL freeze
+----------
+
+The RTL is frozen at the commit that declares it in the README. Later RTL
+changes need a reason from a report, a review or a failing test. The outlines
+below are measured on the routed layouts of run ``r05``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - value
+   * - slice outline
+     - 126.72 x 190.08 um (24,087 um2), core 23,719 um2
+   * - slice utilization
+     - 57.4% routed (cells, taps and macros 13,605 um2)
+   * - die outline
+     - 318.528 x 388.8 um (123,844 um2), spine 60.48 um wide
+   * - channels between the slices of a column
+     - 8.64 um
+   * - die area at 56% slice utilization
+     - 126,083 um2: a slice of 129.6 x 190.08 um on the pin grids (56.1%), with
+       the same spine, channel and margins, gives a die of 324.288 x 388.8 um
+
+The slice's cells, taps and macros take 13,605 um2. At 56% its core would be
+24,295 um2, and the nearest outline on the 0.576 um and 8.64 um grids, kept
+near 1:1.5, is 129.6 x 190.08 um. The slice's utilization is 1.4 points above
+the specification's 56% at the measured outline, which routes without
+violations and meets timing, so the outline is kept.
 
 Verification
 ------------

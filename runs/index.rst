@@ -99,3 +99,23 @@ view, derated by 10%, so timing next to the SRAMs is an estimate.
      - 0 (router)
      - spine
      - 2,663
+   * - :doc:`r05_full_signoff`
+     - slice
+     - whole sign-off, SIGNOFF PASS
+     - +42.9
+     - 0
+     - +7.7 (FF)
+     - 0
+     - 0
+     - 31,180
+     - 5,230
+   * - :doc:`r05_full_signoff`
+     - top
+     - whole sign-off, failed drc
+     - +39.7
+     - 0
+     - +14.8 (FF)
+     - 0
+     - 5,637 (pending)
+     - 18,132 (spine)
+     - 2,739
