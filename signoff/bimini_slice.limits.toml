@@ -25,3 +25,8 @@ top_supply_layer = "M6"
 fakeram_256x64 = 2.5
 fakeram7_64x256 = 3.5
 fakeram7_128x64 = 1.5
+
+# Outline at 56% utilization: the area that the cost bound allows
+[[goal]]
+figure = "die_area_um2"
+max = 24650

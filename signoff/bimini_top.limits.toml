@@ -62,3 +62,8 @@ top_supply_layer = "M9"
 [[goal]]
 figure = "bench_tile_cycles"
 max = 24.0
+
+# Outline at 56% slice utilization: the area that the cost bound allows
+[[goal]]
+figure = "die_area_um2"
+max = 126100
