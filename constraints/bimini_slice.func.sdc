@@ -24,47 +24,54 @@ if {![info exists ::env(SCAN_EN_FREE)]} {
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 set_load 4 [all_outputs]
 
-# Link budgets, one set for the four instances, which the far (north) slices
-# set. Each link starts or ends at a spine register near the south end of the
-# spine, so the spine's share grows with the distance to the slice. Each budget
-# is the spine's worst share of the link in flat timing of the routed top at
-# SS (run r05), over the four instances, plus 25 ps, rounded up to 25 ps. The
-# minimum is 0 throughout, since every hold margin was positive there.
+# Link budgets, one set for the four instances, derived from the top's
+# floorplan (Bimini-SDE plan, slice port budgets). Each link is registered at
+# both ends, and the spine's link registers stand in regions beside the pin
+# group they serve. A register that serves one slice lies within 65 um of its
+# pin, one that serves all four (reset, shared configuration, start) within
+# 170 um. The spine's share is the clock offset between the spine and the
+# slice (30 ps), the register's own delay (70 ps) and 1 ps a um of wire at
+# SS, plus 60 ps, rounded up to 25 ps: 225 ps for a link of one slice and
+# 325 ps for a shared one. A slice output also carries the hold padding that
+# the spine's sampling register needs at FF against the earliest change that
+# the slice's budget allows (clock offset, hold time, the top's hold margin
+# and the variation of both clock paths, about 85 ps at FF and 150 ps at SS),
+# for a share of 30 + 25 (setup) + 65 + 150 = 270 ps: 350 ps. The minimum is
+# 0 throughout.
 source /opt/signoff/sdc.tcl
 set spine [at_mean_arrival clk]
 
-# Reset, configuration and control
+# Reset, configuration and control; the first four configuration fields are
+# each slice's own
+set own_configuration [get_ports {cfg_first_row cfg_rows cfg_top_edge cfg_bottom_edge}]
+set shared_configuration [get_ports {cfg_width cfg_dmin cfg_dmax cfg_dstep cfg_init}]
 set_input_delay {*}$spine -max 325 [get_ports rst_n]
 set_input_delay {*}$spine -min 0 [get_ports rst_n]
-set_input_delay {*}$spine -max 575 [get_ports cfg_*]
-set_input_delay {*}$spine -min 0 [get_ports cfg_*]
-set_input_delay {*}$spine -max 400 [get_ports ctl_start]
+set_input_delay {*}$spine -max 225 $own_configuration
+set_input_delay {*}$spine -min 0 $own_configuration
+set_input_delay {*}$spine -max 325 $shared_configuration
+set_input_delay {*}$spine -min 0 $shared_configuration
+set_input_delay {*}$spine -max 325 [get_ports ctl_start]
 set_input_delay {*}$spine -min 0 [get_ports ctl_start]
-set_output_delay {*}$spine -max 450 [get_ports ctl_busy]
+set_output_delay {*}$spine -max 350 [get_ports ctl_busy]
 set_output_delay {*}$spine -min 0 [get_ports ctl_busy]
 
 # Feature feed
-set_input_delay {*}$spine -max 375 [get_ports feed_data]
-set_input_delay {*}$spine -min 0 [get_ports feed_data]
-set_input_delay {*}$spine -max 350 [get_ports feed_valid]
-set_input_delay {*}$spine -min 0 [get_ports feed_valid]
+set_input_delay {*}$spine -max 225 [get_ports {feed_data feed_valid}]
+set_input_delay {*}$spine -min 0 [get_ports {feed_data feed_valid}]
 set_output_delay {*}$spine -max 350 [get_ports feed_credit]
 set_output_delay {*}$spine -min 0 [get_ports feed_credit]
 
 # Hypothesis input link
-set_input_delay {*}$spine -max 500 [get_ports hin_data]
-set_input_delay {*}$spine -min 0 [get_ports hin_data]
-set_input_delay {*}$spine -max 300 [get_ports hin_valid]
-set_input_delay {*}$spine -min 0 [get_ports hin_valid]
-set_output_delay {*}$spine -max 375 [get_ports hin_credit]
+set_input_delay {*}$spine -max 225 [get_ports {hin_data hin_valid}]
+set_input_delay {*}$spine -min 0 [get_ports {hin_data hin_valid}]
+set_output_delay {*}$spine -max 350 [get_ports hin_credit]
 set_output_delay {*}$spine -min 0 [get_ports hin_credit]
 
 # Hypothesis output link
-set_output_delay {*}$spine -max 425 [get_ports hout_data]
-set_output_delay {*}$spine -min 0 [get_ports hout_data]
-set_output_delay {*}$spine -max 400 [get_ports hout_valid]
-set_output_delay {*}$spine -min 0 [get_ports hout_valid]
-set_input_delay {*}$spine -max 325 [get_ports hout_credit]
+set_output_delay {*}$spine -max 350 [get_ports {hout_data hout_valid}]
+set_output_delay {*}$spine -min 0 [get_ports {hout_data hout_valid}]
+set_input_delay {*}$spine -max 225 [get_ports hout_credit]
 set_input_delay {*}$spine -min 0 [get_ports hout_credit]
 
 # Scan ports carry nothing in functional mode; they keep the first estimate

@@ -431,13 +431,17 @@ test enable on ``scan_en``, and synchronizers are ``bimini_sync``.
 Floorplan
 ---------
 
-Slice. The standard cells are estimated at 27,000 x 0.14 um2, about 3,800 um2
-after scan. The clock tree, timing repair and hold buffers add about 1,200 um2,
-because each of the 1,075 SRAM inputs needs a few hold buffers, so the cells
-take about 5,000 um2. The twelve macros take 8 x 702.2 + 1,556.1 + 3 x 361.2
-= 8,257 um2. At a utilization of 56% the core is (5,000 + 8,257) / 0.56 =
-23,700 um2, which at 1:1.5 is about 126 um wide by 190 um tall. The outline is
-fixed at RTL freeze from the measured area.
+Slice. The specification estimates the slice at 27,000 standard cells and
+the spine at 15,000. With ``LANES`` at 4, the top of its range, synthesis gives
+21,891 slice cells and 10,799 spine cells (run ``r05``): the units as built
+need fewer cells than the estimate, and the design is neither padded nor cut
+to meet it. The planned size is therefore the measured one. Scan, the clock
+tree, timing repair and the hold buffers at the 1,075 SRAM inputs bring the
+routed slice to 31,180 cells of 5,230 um2 (run ``r05``). The twelve macros take
+8 x 702.2 + 1,556.1 + 3 x 361.2 = 8,257 um2. With the taps, cells and macros
+take 13,605 um2, which at 56% gives a core of 24,295 um2, about 129 um wide by
+190 um tall at 1:1.5. The outline is fixed at RTL freeze from the measured
+area.
 
 .. list-table::
    :header-rows: 1
@@ -481,7 +485,10 @@ Power
 -----
 
 The slice grid is M1 and M2 rails with M5 and M6 straps, and its supply pins
-are the M6 straps. The top grid is wide M8 and M9 straps over the whole die,
+are the M6 straps. The M5 straps stand at 2.16 um, half the M6 pitch, so that
+each rail meets a via stack down from M5 every 2.16 um: at 4.32 um the slice's
+static drop passed by 0.005 points (run ``r05``), at 2.16 um it is about 0.2%
+(run ``r06``). The top grid is wide M8 and M9 straps over the whole die,
 with stacks down to the slices' M6 straps and to the spine's rails. The top is
 fed from bumps on a 40 um pitch for each rail: each bump feeds the M9 straps
 under its 16 um pad, and the grid is never fed over all of its straps.
@@ -505,7 +512,7 @@ Budgets
    * - ``shift`` mode ports
      - 4.0 ns of 10 ns
    * - slice ports
-     - one set for all four instances, set by the far slices (below)
+     - one set for all four instances, from the top's floorplan (below)
    * - crossings
      - at most 943 ps
    * - static IR drop
@@ -520,79 +527,69 @@ Budgets
      - 4 + 80/``LANES`` cycles a tile a slice, 24 at 4 lanes
 
 Slice port budgets. Each link between the spine and a slice has one budget
-for all four instances: the spine's share, as the slice's input or output
-delay counted from the mean clock arrival at the slice's registers. The spine's
-link registers sit near the south end of the spine, so the north slices, which
-are farther away, set the budgets. Each budget is the worst share of the spine
-over the four instances in flat timing of the first routed top of run
-``r05`` at SS, plus 25 ps, rounded up to 25 ps. On the final top of that run
-the spine's share had moved, and eight input groups exceed their budgets (see
-the run record); the top's flow does not yet hold the links to them. The minimum delay is 0 on every port, since
-every hold margin was positive. ``flow/budget_table.py`` writes the table of
-each port's budget against its flat slack in every instance.
+for all four instances: the spine's share of the cycle, as the slice's input
+or output delay counted from the mean clock arrival at the slice's registers.
+The slice's side of a link is only the pin register, so the budgets give most
+of the cycle to the slice and bound the spine's side tightly.
+
+The budgets come from the top's floorplan. Every link is registered at both
+ends, and each of the spine's link registers stands in a placement region
+beside the pin group it serves (``flow/link_regions.tcl``): a register of one
+slice in a region 20 um wide along the spine's edge next to its slice, over
+the span of its pin group; a register that all four slices share (the reset,
+the shared configuration fields and the start) in one region across the spine
+between the south and north pin groups. The farthest pin is then 65 um from a
+register of one slice and 170 um from a shared one. The spine's share is the
+clock offset between the spine's registers and the slice's (30 ps, the tree's
+skew bound), the register's own delay (70 ps: clock to output with its output
+inverter, or setup) and 1 ps a um of wire at SS. A slice output carries, on
+top of that, the hold padding that the spine's sampling register needs against
+the earliest change that the slice's budget allows: the clock offset, the
+register's hold time, the top's hold margin of 20 ps and the variation of both
+clock paths, about 85 ps at FF and 150 ps at SS. The budget adds 60 ps to the
+share and is rounded up to 25 ps. The minimum delay is 0 on every port.
+
+Without the regions, the placer pulled the link registers toward the top's
+ports at the south end of the spine, and each link to a north slice ran some
+200 um on long vertical wires. The spine's share then moved with each top
+layout, and on the final top of run ``r05`` eight input groups exceeded the
+budgets of the time by up to 94.6 ps.
+
+The top's layout holds each link to its budget, not only the link in total: it
+reads a budget model of the slice (``flow/budget_model.py``), the slice's timing
+view with every port arc set from the budget and the slice's mean clock
+arrival, so that its repair works on the spine's share. Sign-off and flat
+timing read the slice's own views. ``flow/budget_table.py`` writes the table of
+each port's budget against its flat slack and the spine's share in every
+instance.
 
 .. list-table::
    :header-rows: 1
 
-   * - slice port
-     - dir
-     - spine's share in flat timing (ps)
+   * - slice ports
+     - link registers
+     - farthest pin (um)
+     - spine's share (ps)
      - budget (ps)
-   * - ``rst_n``
-     - in
-     - 294
-     - 325
-   * - ``cfg_*``
-     - in
-     - 547
-     - 575
-   * - ``ctl_start``
-     - in
-     - 370
-     - 400
-   * - ``ctl_busy``
-     - out
-     - 403
-     - 450
-   * - ``feed_data``
-     - in
-     - 331
-     - 375
-   * - ``feed_valid``
-     - in
-     - 322
+   * - ``feed_data``, ``feed_valid``, ``hin_data``, ``hin_valid``, ``hout_credit``, ``cfg_first_row``, ``cfg_rows``, ``cfg_top_edge``, ``cfg_bottom_edge``
+     - one a slice
+     - 65
+     - 30 + 70 + 65 = 165
+     - 225
+   * - ``feed_credit``, ``hin_credit``, ``hout_data``, ``hout_valid``, ``ctl_busy`` (outputs)
+     - one a slice
+     - 65
+     - 30 + 25 + 65 + 150 = 270
      - 350
-   * - ``feed_credit``
-     - out
-     - 317
-     - 350
-   * - ``hin_data``
-     - in
-     - 458
-     - 500
-   * - ``hin_valid``
-     - in
-     - 272
-     - 300
-   * - ``hin_credit``
-     - out
-     - 339
-     - 375
-   * - ``hout_data``
-     - out
-     - 390
-     - 425
-   * - ``hout_valid``
-     - out
-     - 352
-     - 400
-   * - ``hout_credit``
-     - in
-     - 292
+   * - ``rst_n``, ``ctl_start``, ``cfg_width``, ``cfg_dmin``, ``cfg_dmax``, ``cfg_dstep``, ``cfg_init``
+     - shared by the four slices
+     - 170
+     - 30 + 70 + 170 = 270
      - 325
    * - ``scan_en``, ``scan_in``, ``scan_out``
-     - in, in, out
-     - carry nothing in ``func``
+     - none; they carry nothing in ``func``
+     - -
+     - -
      - 300; in ``shift`` 4 ns, ``scan_out`` 4.5 ns
 
 RTL freeze
@@ -621,9 +618,14 @@ below are measured on the routed layouts of run ``r05``.
 
 The slice's cells, taps and macros take 13,605 um2. At 56% its core would be
 24,295 um2, and the nearest outline on the 0.576 um and 8.64 um grids, kept
-near 1:1.5, is 129.6 x 190.08 um. The slice's utilization is 1.4 points above
-the specification's 56% at the measured outline, which routes without
-violations and meets timing, so the outline is kept.
+near 1:1.5, is 129.6 x 190.08 um.
+
+The specification's 56% is read as a bound on the outline: the SoC is
+cost-bound, so a slice is no larger than 56% utilization gives, 24,650 um2 at
+most, and the die no larger than 126,100 um2 (the specification's area goals
+of each level). The frozen slice outline of 24,087 um2 runs at 57.4%, within
+that bound, and routes without violations; the die of 123,844 um2 is within
+its bound too.
 
 Verification
 ------------

@@ -50,7 +50,12 @@ SLICE_LEF = $(SLICE_DIR)/place_abstract.lef
 SLICE_LIB = $(SLICE_DIR)/place_model.lib
 endif
 SLICE_FAST_LIB = $(SLICE_VIEWS)/bimini_slice_FF.lib
-export SLICE_LEF SLICE_LIB SLICE_FAST_LIB
+# The top's layout times each slice link against the slice's budgets: its
+# model of the slice is the slice's view with every port arc set to the
+# port's budget (Bimini-SDE plan, slice port budgets)
+SLICE_BUDGET_LIB = $(SLICE_VIEWS)/bimini_slice_SS.budget.lib
+SLICE_BUDGET_FAST_LIB = $(SLICE_VIEWS)/bimini_slice_FF.budget.lib
+export SLICE_LEF SLICE_LIB SLICE_FAST_LIB SLICE_BUDGET_LIB SLICE_BUDGET_FAST_LIB
 
 # A stage runs in a session of its own with its level's settings, and leaves
 # a database, a DEF and a log. It is redone when the content of its inputs
@@ -151,6 +156,11 @@ $(SLICE_VIEWS)/bimini_slice_%.lib: $(SLICE_DIR)/views_%.sha256
 $(SLICE_VIEWS)/bimini_slice.lef $(SLICE_VIEWS)/bimini_slice_pins.txt: $(SLICE_VIEWS)/bimini_slice_SS.lib
 	test -s $@
 
+$(SLICE_VIEWS)/bimini_slice_%.budget.lib: $(SLICE_VIEWS)/bimini_slice_%.lib flow/budget_model.py flow/budget_table.py \
+  $(SLICE_SDC) $(TOP_SDC)
+	$(PYTHON) flow/budget_model.py --view $< --sdc $(SLICE_SDC) --top-sdc $(TOP_SDC) \
+	  --arrival $(SLICE_VIEWS)/bimini_slice_$*.arrival --out $@
+
 # The routed slice keeps the pins of its placement
 pins-check-slice: $(SLICE_VIEWS)/bimini_slice_pins.txt $(SLICE_DIR)/place_abstract.lef
 	diff <(tail -n +2 $(SLICE_DIR)/place_pins.txt) <(tail -n +2 $(SLICE_VIEWS)/bimini_slice_pins.txt)
@@ -162,13 +172,15 @@ layout-slice: $(SLICE_DIR)/final.gds $(foreach corner,SS FF TT,$(SLICE_VIEWS)/bi
 # Top, on the slice's routed views or else its placed abstract and model
 
 $(TOP_DIR)/floorplan.sha256: FORCE $(COMMON) flow/bimini_top.mk flow/floorplan_top.tcl $(TOP_NETLIST) $(TOP_SDC) \
-  $(SLICE_LEF) $(SLICE_LIB)
+  $(SLICE_LEF) $(SLICE_BUDGET_LIB)
 	$(stamp)
 $(TOP_DIR)/floorplan_scan.sha256: FORCE $(COMMON) flow/bimini_top.mk flow/scan_swap.tcl $(TOP_DIR)/floorplan.odb
 	$(stamp)
 $(TOP_DIR)/floorplan_grid.sha256: FORCE $(COMMON) flow/bimini_top.mk flow/pdn_top.tcl $(TOP_DIR)/floorplan_scan.odb
 	$(stamp)
-$(TOP_DIR)/place_stitch.sha256: FORCE $(COMMON) flow/bimini_top.mk flow/scan_stitch.tcl $(TOP_DIR)/floorplan_grid.odb $(TOP_SDC)
+$(TOP_DIR)/floorplan_links.sha256: FORCE $(COMMON) flow/bimini_top.mk flow/link_regions.tcl $(TOP_DIR)/floorplan_grid.odb
+	$(stamp)
+$(TOP_DIR)/place_stitch.sha256: FORCE $(COMMON) flow/bimini_top.mk flow/scan_stitch.tcl $(TOP_DIR)/floorplan_links.odb $(TOP_SDC)
 	$(stamp)
 $(TOP_DIR)/place.sha256: FORCE $(COMMON) flow/bimini_top.mk flow/place.tcl $(TOP_DIR)/place_stitch.odb $(TOP_SDC)
 	$(stamp)
@@ -179,6 +191,8 @@ $(TOP_DIR)/floorplan_scan.odb: $(TOP_DIR)/floorplan_scan.sha256
 	$(call run,bimini_top,flow/scan_swap.tcl,$(TOP_DIR)/floorplan_scan)
 $(TOP_DIR)/floorplan_grid.odb: $(TOP_DIR)/floorplan_grid.sha256
 	$(call run,bimini_top,flow/pdn_top.tcl,$(TOP_DIR)/floorplan_grid)
+$(TOP_DIR)/floorplan_links.odb: $(TOP_DIR)/floorplan_links.sha256
+	$(call run,bimini_top,flow/link_regions.tcl,$(TOP_DIR)/floorplan_links)
 $(TOP_DIR)/place_stitch.odb: $(TOP_DIR)/place_stitch.sha256
 	$(call run,bimini_top,flow/scan_stitch.tcl,$(TOP_DIR)/place_stitch)
 $(TOP_DIR)/place.odb: $(TOP_DIR)/place.sha256
@@ -186,7 +200,7 @@ $(TOP_DIR)/place.odb: $(TOP_DIR)/place.sha256
 
 place-top: $(TOP_DIR)/place.odb
 
-$(TOP_DIR)/cts.sha256: FORCE $(COMMON) $(LAYOUT) flow/bimini_top.mk flow/cts.tcl $(TOP_DIR)/place.odb $(TOP_SDC) $(SLICE_FAST_LIB)
+$(TOP_DIR)/cts.sha256: FORCE $(COMMON) $(LAYOUT) flow/bimini_top.mk flow/cts.tcl $(TOP_DIR)/place.odb $(TOP_SDC) $(SLICE_BUDGET_FAST_LIB)
 	$(stamp)
 $(TOP_DIR)/groute.sha256: FORCE $(COMMON) $(LAYOUT) flow/bimini_top.mk flow/groute.tcl $(TOP_DIR)/cts.odb $(TOP_SDC)
 	$(stamp)

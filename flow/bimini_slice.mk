@@ -23,9 +23,11 @@ export TAP_DISTANCE = 25
 
 # Power grid
 export SUPPLY_PIN_LAYER = M6
+# M5 straps at half the M6 pitch, so that each M2 rail meets a via stack every
+# 2.16 um: static drop (run r06)
 export M5_STRAP_WIDTH = 0.216
 export M5_STRAP_SPACING = 0.072
-export M5_STRAP_PITCH = 4.32
+export M5_STRAP_PITCH = 2.16
 export M5_STRAP_OFFSET = 1.08
 export M6_STRAP_WIDTH = 0.416
 export M6_STRAP_SPACING = 0.096
@@ -37,7 +39,8 @@ export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M6
 export MIN_CLOCK_ROUTING_LAYER = M4
 
-# Scan
+# Scan; the chains are stitched on the floorplan with its grid
+export STITCH_INPUT = floorplan_grid
 export SCAN_CHAINS = 4
 export SCAN_EXCLUDE =
 
@@ -52,6 +55,7 @@ export MAX_FANOUT = 24
 # because inside the slice it reads a few picoseconds worse in flat timing.
 export CLOCK_WIRE_LAYER = M5
 export CTS_MAX_SKEW = 30
+export CTS_EVEN_OUT = 0
 export MEMORY_MASTERS = fakeram*
 export MEMORY_CLOCK_PIN = clk
 export CLOCK_PORT = clk

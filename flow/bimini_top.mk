@@ -5,8 +5,8 @@ export LEVEL_DIR = $(TOP_DIR)
 export NETLIST = $(TOP_NETLIST)
 export FLOW_SDC = $(TOP_SDC)
 export MACRO_LEFS = $(SLICE_LEF)
-export LIB_FILES = $(CELL_LIBERTY) $(SLICE_LIB)
-export FAST_LIB_FILES = $(CELL_LIBERTY_FAST) $(SLICE_FAST_LIB)
+export LIB_FILES = $(CELL_LIBERTY) $(SLICE_BUDGET_LIB)
+export FAST_LIB_FILES = $(CELL_LIBERTY_FAST) $(SLICE_BUDGET_FAST_LIB)
 
 # Floorplan: two slices on each side of the spine, rows only in the spine
 export DIE_AREA = 0 0 318.528 388.8
@@ -49,7 +49,16 @@ export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 export MIN_CLOCK_ROUTING_LAYER = M4
 
-# Scan: reset synchronizers and the crossing's synchronizers stay off the chains
+# Link registers beside the slice pins they serve: regions of this width
+# from the spine's edge, the pin group's span plus the pad, and room for the
+# registers at this density (Bimini-SDE plan, slice port budgets)
+export LINK_REGION_WIDTH = 20
+export LINK_REGION_PAD = 2
+export LINK_REGION_DENSITY = 0.5
+
+# Scan: the chains are stitched on the floorplan with the link regions;
+# reset synchronizers and the crossing's synchronizers stay off the chains
+export STITCH_INPUT = floorplan_links
 export SCAN_CHAINS = 4
 export SCAN_EXCLUDE = *_reset.* *_sync.*
 
@@ -63,6 +72,8 @@ export MAX_FANOUT = 24
 # balances them by the insertion delay of their timing views.
 export CLOCK_WIRE_LAYER = M5
 export CTS_MAX_SKEW = 30
+# Slices and spine evened out after the tree (run r06)
+export CTS_EVEN_OUT = 1
 export MEMORY_MASTERS =
 export MEMORY_CLOCK_PIN = clk
 export CLOCK_PORT = clk

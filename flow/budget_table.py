@@ -218,6 +218,8 @@ def main():
     parser.add_argument("--flat", required=True, help="folder of the flat timing runs")
     parser.add_argument("--runs", required=True, help="runs as MODE_CORNER, separated by spaces")
     parser.add_argument("--out", required=True)
+    parser.add_argument("--summary", help="one-page summary of the main mode, a row a port group")
+    parser.add_argument("--run-name", default="", help="the run that the summary names")
     args = parser.parse_args()
 
     config = tomllib.loads(Path(args.config).read_text())
@@ -269,6 +271,7 @@ def main():
 
     misses = []
     other_clocks = set()
+    summary_rows = []
     for mode in dict.fromkeys(mode for mode, _, _, _ in runs):
         # The main mode's table gives every instance; the others only the worst
         shown = instances if mode == next(iter(mode_sdc)) else []
@@ -343,6 +346,14 @@ def main():
             cells += [located(least_of["setup"]), located(least_of["hold"]),
                       f"{located(least_of['setup_margin'])} / {located(least_of['hold_margin'])}"]
             text += ["   * - " + cells[0]] + [f"     - {value}" for value in cells[1:]]
+            if shown and least_of["setup_margin"] is not None:
+                budget = max(delays[(port, "max")] for port in members)
+                summary_rows.append([label, cells[1], budget_text(members, delays),
+                                     located((budget - least_of["setup_margin"][0], least_of["setup_margin"][1]))
+                                     if len({delays[(port, "max")] for port in members}) == 1 else
+                                     f"margin {located(least_of['setup_margin'])}",
+                                     located(least_of["setup"]), located(least_of["hold"]),
+                                     located(least_of["hold_margin"])])
             for side in ("setup", "hold"):
                 for kind, entry in ((f"{side} slack", least_of[side]), (f"{side} margin", least_of[f"{side}_margin"])):
                     if entry is not None and entry[0] < 0:
@@ -359,10 +370,30 @@ def main():
 
     Path(args.out).write_text("\n".join(text))
     print(f"budget table written to {args.out}")
+    if args.summary:
+        page = [f".. Written by flow/budget_table.py from the flat timing runs in {args.flat}; do not edit.", "",
+                "Slice port budgets, one page", "============================", "",
+                f"Flat timing of the top{' of run ' + args.run_name if args.run_name else ''}, functional mode at "
+                f"{' and '.join(corners)}, over the four instances. The budget is the slice's input or output delay "
+                "(-max / -min, ps) from the mean clock arrival at the instance's registers. The spine's share is "
+                "the worst over the instances and bits, counted like the budget; for a group whose bits have "
+                "two budgets the least margin stands in its place. The full table is in the run's budget table.",
+                "", ".. list-table::", "   :header-rows: 1", ""]
+        head = ["port", "dir", "budget", "worst spine share", "worst flat setup slack", "worst flat hold slack",
+                "least hold margin"]
+        page += ["   * - " + head[0]] + [f"     - {value}" for value in head[1:]]
+        for row in summary_rows:
+            page += ["   * - " + row[0]] + [f"     - {value}" for value in row[1:]]
+        page += ["", "No port has a negative slack or margin." if not misses else
+                 "Ports with a negative slack or margin: " + "; ".join(misses) + ".", ""]
+        Path(args.summary).write_text("\n".join(page))
+        print(f"budget summary written to {args.summary}")
     for line in misses:
         print(f"negative: {line}")
     for line in sorted(other_clocks):
         print(f"not counted: {line}")
+    if misses:
+        fail(f"{len(misses)} port groups take more than their budget or miss timing")
 
 
 if __name__ == "__main__":

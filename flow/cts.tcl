@@ -38,6 +38,13 @@ puts "memory clock pins taken off the tree: [llength $memory_clocks]"
 estimate_parasitics -placement
 clock_tree_synthesis -max_skew $::env(CTS_MAX_SKEW)
 
+# At the top the tree builder can leave the slices' clock pins, with the mean
+# arrival of their models, tens of ps apart from the spine's registers; a
+# round of evening out by skew alone brings them within the limit.
+if {$::env(CTS_EVEN_OUT)} {
+  repair_clock_tree -no_timing -judge_by skew -max_skew $::env(CTS_MAX_SKEW)
+}
+
 # Each memory gets a buffer of its own beside its clock pin, fed from the
 # input of the nearest leaf buffer of the register tree and of that buffer's
 # master. The memory's 25 fF then sees the leaf's delay, and the leaf's own

@@ -112,6 +112,9 @@ flat-timing-bad-input:
 	@echo "flat-timing-bad-input: the session stopped as it must"
 
 # The table reads the sessions' results as they stand: run flat-timing first.
+# RUN_NAME names the run in the one-page summary.
+RUN_NAME ?=
 budget-table:
 	$(PYTHON) flow/budget_table.py --config signoff/bimini_slice.toml --flat $(FLAT_DIR) \
-	  --runs '$(FLAT_RUNS)' --out $(FLAT_DIR)/budget_table.rst
+	  --runs '$(FLAT_RUNS)' --out $(FLAT_DIR)/budget_table.rst \
+	  --summary $(FLAT_DIR)/budget_summary.rst --run-name '$(RUN_NAME)'

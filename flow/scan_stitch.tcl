@@ -1,6 +1,6 @@
 # Scan chains stitched by location after a first global placement
 source flow/libraries.tcl
-read_db $::env(LEVEL_DIR)/floorplan_grid.odb
+read_db $::env(LEVEL_DIR)/$::env(STITCH_INPUT).odb
 read_sdc $::env(FLOW_SDC)
 source $::env(PLATFORM_DIR)/setRC.tcl
 set_thread_count $::env(NUM_CORES)

@@ -29,6 +29,10 @@ read_spef $::env(LEVEL_DIR)/final.spef
 set ::clock_tree_built 1
 read_sdc $views/$::env(DESIGN_NAME)_$corner.sdc
 read_spef $::env(LEVEL_DIR)/final.spef
+# Mean clock arrival at the slice's registers, for the top's budget model
+set arrival [open $views/$::env(DESIGN_NAME)_$corner.arrival w]
+puts $arrival "mean_clock_arrival_ps [format %.2f [mean_clock_arrival clk]]"
+close $arrival
 write_timing_model -library_name $::env(DESIGN_NAME)_[string tolower $corner] \
   $views/$::env(DESIGN_NAME)_$corner.lib
 

@@ -14,36 +14,36 @@ sdc = ["constraints/bimini_slice.func.sdc"]
 name = "shift"
 sdc = ["constraints/bimini_slice.shift.sdc"]
 
-# Link budgets, one set for the four instances, set by the far slices (see the functional SDC)
+# Link budgets from the top's floorplan, one set for the four instances (see the functional SDC)
 [[timing.port]]
 name = ["rst_n"]
 modes = ["func"]
 input_ns = [0.0, 0.325]
 
 [[timing.port]]
-name = ["cfg_*"]
+name = ["cfg_first_row", "cfg_rows", "cfg_top_edge", "cfg_bottom_edge"]
 modes = ["func"]
-input_ns = [0.0, 0.575]
+input_ns = [0.0, 0.225]
+
+[[timing.port]]
+name = ["cfg_width", "cfg_dmin", "cfg_dmax", "cfg_dstep", "cfg_init"]
+modes = ["func"]
+input_ns = [0.0, 0.325]
 
 [[timing.port]]
 name = ["ctl_start"]
 modes = ["func"]
-input_ns = [0.0, 0.400]
+input_ns = [0.0, 0.325]
 
 [[timing.port]]
 name = ["ctl_busy"]
 modes = ["func"]
-output_ns = [0.0, 0.450]
+output_ns = [0.0, 0.350]
 
 [[timing.port]]
-name = ["feed_data"]
+name = ["feed_data", "feed_valid"]
 modes = ["func"]
-input_ns = [0.0, 0.375]
-
-[[timing.port]]
-name = ["feed_valid"]
-modes = ["func"]
-input_ns = [0.0, 0.350]
+input_ns = [0.0, 0.225]
 
 [[timing.port]]
 name = ["feed_credit"]
@@ -51,34 +51,24 @@ modes = ["func"]
 output_ns = [0.0, 0.350]
 
 [[timing.port]]
-name = ["hin_data"]
+name = ["hin_data", "hin_valid"]
 modes = ["func"]
-input_ns = [0.0, 0.500]
-
-[[timing.port]]
-name = ["hin_valid"]
-modes = ["func"]
-input_ns = [0.0, 0.300]
+input_ns = [0.0, 0.225]
 
 [[timing.port]]
 name = ["hin_credit"]
 modes = ["func"]
-output_ns = [0.0, 0.375]
+output_ns = [0.0, 0.350]
 
 [[timing.port]]
-name = ["hout_data"]
+name = ["hout_data", "hout_valid"]
 modes = ["func"]
-output_ns = [0.0, 0.425]
-
-[[timing.port]]
-name = ["hout_valid"]
-modes = ["func"]
-output_ns = [0.0, 0.400]
+output_ns = [0.0, 0.350]
 
 [[timing.port]]
 name = ["hout_credit"]
 modes = ["func"]
-input_ns = [0.0, 0.325]
+input_ns = [0.0, 0.225]
 
 # Scan ports
 [[timing.port]]
