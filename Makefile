@@ -6,6 +6,8 @@ include tests/checks.mk
 # Flat timing reads the netlists and parasitics of each level's sign-off run
 FLAT_SOURCE := signoff
 include flow/flat.mk
+include flow/frozen_abstract.mk
+include flow/handoff.mk
 
 SHELL := bash
 .SHELLFLAGS := -eu -o pipefail -c
@@ -200,11 +202,16 @@ early-top: $(TOP_NETLIST)
 # Continuous integration: every step runs, and the last line counts them
 
 SLICE_PLACED_NETLIST ?= build/bimini_slice/place.v
-CI_STEPS = bench cases-check synth-slice place-slice equivalence-placed synth-top early floorplan-check
+CI_STEPS = bench cases-check synth-slice place-slice equivalence-placed frozen-abstract-placed synth-top early \
+  floorplan-check
 
-.PHONY: ci equivalence-placed
+.PHONY: ci equivalence-placed frozen-abstract-placed
 equivalence-placed:
 	$(MAKE) --no-print-directory equivalence EQUIVALENCE_NETLIST=$(SLICE_PLACED_NETLIST)
+
+# The placed slice's abstract has the routed one's outline and pins
+frozen-abstract-placed:
+	$(MAKE) --no-print-directory frozen-abstract frozen-abstract-case FROZEN_LEF=build/bimini_slice/place_abstract.lef
 
 ci:
 	@passed=0; failed=0; \
@@ -219,7 +226,16 @@ ci:
 # top's check of its levels reads the slice's run
 
 .PHONY: signoff signoff-slice signoff-top
-signoff: signoff-slice signoff-top checks floorplan-check-routed memory-markers flat-timing budget-table
+signoff: signoff-slice signoff-top checks floorplan-check-routed memory-markers flat-timing budget-table \
+  frozen-abstract-routed
+
+# The scan shift runs on the routed netlists of both levels
+scan-shift: layout-top
+
+# The routed slice's abstract keeps the frozen outline and pins
+.PHONY: frozen-abstract-routed
+frozen-abstract-routed: layout-slice
+	$(MAKE) --no-print-directory frozen-abstract frozen-abstract-case
 
 # The top's M4.W.3 markers must all lie on the SRAMs' supply bars inside the
 # slices (see signoff/pending); a marker off the bars must fail the check.
@@ -240,7 +256,7 @@ $(addprefix flat-run-,$(FLAT_RUNS)): signoff-top
 budget-table: | $(addprefix flat-run-,$(FLAT_RUNS))
 
 signoff-slice: layout-slice
-	$(SIGNOFF) run signoff/bimini_slice.toml -j $(TOOL_THREADS)
+	$(SIGNOFF) run signoff/bimini_slice.toml --record -j $(TOOL_THREADS)
 
 # The bump feed points follow the top's grid; the committed file must match it
 .PHONY: bumps
@@ -249,7 +265,7 @@ bumps: layout-top
 	cmp build/bimini_top/bumps.toml signoff/bimini_top.bumps.toml
 
 signoff-top: layout-top signoff-slice bumps
-	$(SIGNOFF) run signoff/bimini_top.toml -j $(TOOL_THREADS)
+	$(SIGNOFF) run signoff/bimini_top.toml --record -j $(TOOL_THREADS)
 
 .PHONY: clean
 clean:

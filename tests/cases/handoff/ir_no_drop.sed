@@ -1,0 +1,2 @@
+# The report without its worst drop
+/^Worstcase IR drop/d
