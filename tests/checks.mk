@@ -1,4 +1,5 @@
-# The project's own simulation checks: four-state reset, latencies, scan shift
+# The project's own simulation checks: four-state reset, latencies, scan shift,
+# and the proofs behind the arguments for the top's surviving mutants
 
 include tools/simulation.mk
 
@@ -91,3 +92,32 @@ scan-shift: scan-shift-cases
 	@$(call scan_shift_check,bimini_slice,bimini_slice,$(SCAN_SLICE_NETLIST),clk,rst_n)
 	test -f $(SCAN_TOP_NETLIST) || { echo "scan-shift: no stitched top netlist $(SCAN_TOP_NETLIST)"; exit 1; }
 	@$(call scan_shift_check,bimini_top,bimini_top,$(SCAN_SLICE_NETLIST) $(SCAN_TOP_NETLIST),clk reg_clk,rst_n reg_rst_n)
+
+# Proofs on the slice RTL behind the arguments for three surviving mutants of
+# the top. Each proof must pass and every property must be reached; the same
+# property one cycle later, at an odd distance from the load, must fail.
+
+SBY ?= sby
+MUTANT_DIR = $(CHECKS_DIR)/mutants
+MUTANT_TASKS = winner_row left_slot beat_entry reach
+
+.PHONY: mutant-proofs $(addprefix mutant-,$(MUTANT_TASKS)) mutant-odd_distance
+mutant-proofs: $(addprefix mutant-,$(MUTANT_TASKS)) mutant-odd_distance
+
+$(addprefix mutant-,$(MUTANT_TASKS)): mutant-%:
+	mkdir -p $(MUTANT_DIR)
+	rm -rf $(MUTANT_DIR)/$*
+	cd tests/mutants && timeout $(CHECK_SECONDS) $(SBY) -d $(abspath $(MUTANT_DIR))/$* slice.sby $* \
+	  > $(abspath $(MUTANT_DIR))/$*.log 2>&1 \
+	  || { tail -20 $(abspath $(MUTANT_DIR))/$*.log; exit 1; }
+	grep -q 'DONE (PASS, rc=0)' $(MUTANT_DIR)/$*.log || { tail -20 $(MUTANT_DIR)/$*.log; exit 1; }
+	grep -E 'successful proof|reached cover|DONE' $(MUTANT_DIR)/$*.log
+
+mutant-odd_distance:
+	mkdir -p $(MUTANT_DIR)
+	rm -rf $(MUTANT_DIR)/odd_distance
+	@if ( cd tests/mutants && timeout $(CHECK_SECONDS) $(SBY) -d $(abspath $(MUTANT_DIR))/odd_distance slice.sby \
+	  odd_distance > $(abspath $(MUTANT_DIR))/odd_distance.log 2>&1 ); then \
+	  echo "mutant proofs: the property at an odd distance passed"; exit 1; fi
+	grep -q 'DONE (FAIL, rc=2)' $(MUTANT_DIR)/odd_distance.log || { tail -20 $(MUTANT_DIR)/odd_distance.log; exit 1; }
+	grep -E 'failed assertion' $(MUTANT_DIR)/odd_distance.log
