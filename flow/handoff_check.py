@@ -407,6 +407,31 @@ def same_file(one, other):
     return os.path.getsize(one) == os.path.getsize(other) and Path(one).read_bytes() == Path(other).read_bytes()
 
 
+def canonical_groups(text):
+    """A DEF with the members of each placement group in name order.
+
+    The two tools write a group's members in different orders, which changes
+    nothing in the layout."""
+    section = re.search(r"^GROUPS \d+ ;\n(.*?)^END GROUPS", text, re.S | re.M)
+    if section is None:
+        return text
+    groups = []
+    for group in re.split(r"\n(?=\s*- )", section.group(1).strip("\n")):
+        words = group.split()
+        if words[:1] != ["-"] or "+" not in words:
+            raise Mismatch(f"unread placement group: {group.strip()[:80]}")
+        cut = words.index("+")
+        groups.append(" ".join(words[:2] + sorted(words[2:cut]) + words[cut:]))
+    return text[:section.start(1)] + "\n".join(groups) + "\n" + text[section.end(1):]
+
+
+def same_layout(one, other):
+    """Two DEFs of one layout: equal bytes, or equal once each group's members are put in order."""
+    if same_file(one, other):
+        return True
+    return canonical_groups(Path(one).read_text()) == canonical_groups(Path(other).read_text())
+
+
 def of_layout(path, view, layout_def):
     """Whether a file that a run read is the handoff's view, or an export of a sign-off run of the same layout."""
     if same_file(path, view):
@@ -414,7 +439,7 @@ def of_layout(path, view, layout_def):
     for folder in Path(path).parents[:2]:
         exported = folder / "layout" / "final.def"
         if exported.is_file():
-            return same_file(exported, layout_def)
+            return same_layout(exported, layout_def)
     return False
 
 
@@ -682,7 +707,7 @@ def check_sources(args):
     for export, layout_def in zip(args.layout[0::2], args.layout[1::2]):
         if not os.path.isfile(export) or not os.path.isfile(layout_def):
             problems.append(f"{export} or {layout_def} is missing")
-        elif not same_file(export, layout_def):
+        elif not same_layout(export, layout_def):
             problems.append(f"{export} is not {layout_def}: the sign-off run is of another layout")
     for later, earlier in zip(args.written_after[0::2], args.written_after[1::2]):
         if not os.path.isfile(later) or not os.path.isfile(earlier):

@@ -97,13 +97,14 @@ proc worst {args} {
     [get_full_name [get_property $end startpoint]] [get_full_name [get_property $end endpoint]]
 }
 
-# Slice pins, the clock aside: paths end at the inputs' checks and start at
-# the clock to output arcs
+# Slice pins, the clock and scan aside: paths end at the inputs' checks and
+# start at the clock to output arcs. The views keep the scan pins' arcs with
+# scan_en free, but scan_en low leaves flat timing no path through them.
 set slice_inputs {}
 set slice_outputs {}
 foreach instance $instances {
   foreach pin [get_pins -of_objects $instance] {
-    if {[get_name $pin] eq "clk"} {
+    if {[get_name $pin] eq "clk" || [string match scan_* [get_name $pin]]} {
       continue
     }
     switch [get_property $pin direction] {

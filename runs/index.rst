@@ -119,3 +119,37 @@ view, derated by 10%, so timing next to the SRAMs is an estimate.
      - 5,637 (pending)
      - 18,132 (spine)
      - 2,739
+   * - :doc:`r06_link_budgets`
+     - top
+     - trials to global route and routed, flat timing
+     - +41.2 (flat, trial E)
+     - 0
+     - +7.2 (flat, FF)
+     - 0
+     - 0 (router)
+     - spine
+     -
+   * - :doc:`r07_release`
+     - slice
+     - clean rebuild, whole sign-off, SIGNOFF PASS
+     - +92.5
+     - 0
+     - +8.5 (FF)
+     - 0
+     - 0
+     - 31,324
+     - 5,255
+   * - :doc:`r07_release`
+     - top
+     - clean rebuild, whole sign-off, open only the pending drc row
+     - +59.5
+     - 0
+     - +14.8 (FF)
+     - 0
+     - 8,912 (pending)
+     - 20,636 (spine)
+     - 2,935
+
+The survivors of the top's mutants are examined in :doc:`r06_mutants`; the
+port budget table of the release run is :doc:`r07_budget_table`, with its
+one-page summary :doc:`r07_budget_summary`.

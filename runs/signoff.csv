@@ -2,31 +2,31 @@ name,figure,value
 bimini_slice,bench_tile_cycles,24
 bimini_slice,bench_workload_end_ns,6161.62
 bimini_slice,bench_workload_start_ns,3898.42
-bimini_slice,cell_area_um2,5230.4
+bimini_slice,cell_area_um2,5255.48
 bimini_slice,core_area_um2,23718.7
 bimini_slice,die_area_um2,24086.9
 bimini_slice,excepted_endpoints,0
 bimini_slice,exceptions,3
-bimini_slice,hold_slack_ns,0.007662
+bimini_slice,hold_slack_ns,0.008506
 bimini_slice,period_ns,0.943
-bimini_slice,power_mw,80.062
-bimini_slice,setup_slack_ns,0.042887
-bimini_slice,synth_cells,21891
+bimini_slice,power_mw,80.4441
+bimini_slice,setup_slack_ns,0.092517
+bimini_slice,synth_cells,21948
 bimini_slice,timed_endpoints,33479
-bimini_slice,wire_length_um,259632
+bimini_slice,wire_length_um,262765
 bimini_top,bench_tile_cycles,24
 bimini_top,bench_workload_end_ns,6161.62
 bimini_top,bench_workload_start_ns,3898.42
-bimini_top,cell_area_um2,2738.88
+bimini_top,cell_area_um2,2934.92
 bimini_top,core_area_um2,23198.1
 bimini_top,die_area_um2,123844
 bimini_top,excepted_endpoints,562
 bimini_top,exceptions,13
-bimini_top,hold_slack_ns,0.014759
+bimini_top,hold_slack_ns,0.014839
 bimini_top,max_delays_ns,0.943
 bimini_top,period_ns,0.943
-bimini_top,power_mw,330.765
-bimini_top,setup_slack_ns,0.039677
+bimini_top,power_mw,332.537
+bimini_top,setup_slack_ns,0.05952
 bimini_top,synth_cells,10799
 bimini_top,timed_endpoints,18912
-bimini_top,wire_length_um,223088
+bimini_top,wire_length_um,265997
