@@ -52,9 +52,15 @@ endif
 SLICE_FAST_LIB = $(SLICE_VIEWS)/bimini_slice_FF.lib
 # The top's layout times each slice link against the slice's budgets: its
 # model of the slice is the slice's view with every port arc set to the
-# port's budget (Bimini-SDE plan, slice port budgets)
+# port's budget (Bimini-SDE plan, slice port budgets). Before the slice is
+# routed, a placed top reads the placed model as it stands.
+ifneq ($(wildcard $(SLICE_VIEWS)/bimini_slice.lef),)
 SLICE_BUDGET_LIB = $(SLICE_VIEWS)/bimini_slice_SS.budget.lib
 SLICE_BUDGET_FAST_LIB = $(SLICE_VIEWS)/bimini_slice_FF.budget.lib
+else
+SLICE_BUDGET_LIB = $(SLICE_LIB)
+SLICE_BUDGET_FAST_LIB = $(SLICE_FAST_LIB)
+endif
 export SLICE_LEF SLICE_LIB SLICE_FAST_LIB SLICE_BUDGET_LIB SLICE_BUDGET_FAST_LIB
 
 # A stage runs in a session of its own with its level's settings, and leaves
