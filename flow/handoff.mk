@@ -93,11 +93,9 @@ $(slice_out).gds: $(HANDOFF_SLICE_DIR)/final.gds
 	$(call handoff_copy,$<)
 $(slice_out).lef: $(HANDOFF_SLICE_DIR)/views/bimini_slice.lef
 	$(call handoff_copy,$<)
-$(slice_out)_%.lib: $(HANDOFF_SLICE_DIR)/views/bimini_slice_%.lib
-	$(call handoff_copy,$<)
 $(slice_out).v: $(HANDOFF_SLICE_DIR)/final.v
 	$(call handoff_copy,$<)
-$(slice_out).spef: $(HANDOFF_SLICE_DIR)/final.spef
+$(slice_out).spef: $(HANDOFF_SIGNOFF_DIR)/bimini_slice/parasitics/SS.spef
 	$(call handoff_copy,$<)
 $(slice_out).%.sdc: $(HANDOFF_CONSTRAINTS)/bimini_slice.%.sdc
 	$(call handoff_copy,$<)
@@ -122,12 +120,20 @@ $(slice_out)_pins.txt: $(slice_database)
 $(top_out)_ports.txt: $(top_database)
 	test -s $@
 
-# Top: its timing views, one corner a session, with the slices as their own
-# views of that corner, and at the slow corner its abstract
-$(top_out)_%.lib: $(HANDOFF_TOP_DIR)/final.odb $(HANDOFF_TOP_DIR)/final.spef $(top_out).func.sdc \
-  flow/handoff_views.tcl $(slice_out)_%.lib
+# Timing views, one corner a session, from the final databases and the
+# sign-off extraction, which flat timing reads as well: the slice's with its
+# SRAMs, the top's with the slices as their views of that corner and, at the
+# slow corner, its abstract
+$(slice_out)_%.lib: $(HANDOFF_SLICE_DIR)/final.odb $(HANDOFF_SIGNOFF_DIR)/bimini_slice/parasitics/%.spef \
+  $(slice_out).func.sdc flow/handoff_views.tcl
+	$(call handoff_run,bimini_slice,flow/handoff_views.tcl,$(HANDOFF_WORK)/bimini_slice_views_$*,VIEW_CORNER=$* \
+	  SLICE_SDC=$(slice_out).func.sdc VIEW_PARASITICS=$(HANDOFF_SIGNOFF_DIR)/bimini_slice/parasitics/$*.spef \
+	  VIEW_ABSTRACT=0 HANDOFF_LIBERTY='$(call flat_cell_liberty,$*) $(FLAT_MEMORY_LIBERTY)')
+$(top_out)_%.lib: $(HANDOFF_TOP_DIR)/final.odb $(HANDOFF_SIGNOFF_DIR)/bimini_top/parasitics/%.spef \
+  $(top_out).func.sdc flow/handoff_views.tcl $(slice_out)_%.lib
 	$(call handoff_run,bimini_top,flow/handoff_views.tcl,$(HANDOFF_WORK)/bimini_top_views_$*,VIEW_CORNER=$* \
-	  TOP_SDC=$(top_out).func.sdc HANDOFF_LIBERTY='$(call flat_cell_liberty,$*) $(slice_out)_$*.lib')
+	  TOP_SDC=$(top_out).func.sdc VIEW_PARASITICS=$(HANDOFF_SIGNOFF_DIR)/bimini_top/parasitics/$*.spef \
+	  VIEW_ABSTRACT=1 HANDOFF_LIBERTY='$(call flat_cell_liberty,$*) $(slice_out)_$*.lib')
 $(top_out).lef: $(top_out)_SS.lib
 	test -s $@
 
@@ -136,7 +142,7 @@ $(top_out).gds: $(HANDOFF_TOP_DIR)/final.gds
 	$(call handoff_copy,$<)
 $(top_out).v: $(HANDOFF_TOP_DIR)/final.v
 	$(call handoff_copy,$<)
-$(top_out).spef: $(HANDOFF_TOP_DIR)/final.spef
+$(top_out).spef: $(HANDOFF_SIGNOFF_DIR)/bimini_top/parasitics/SS.spef
 	$(call handoff_copy,$<)
 $(top_out).%.sdc: $(HANDOFF_CONSTRAINTS)/bimini_top.%.sdc
 	$(call handoff_copy,$<)
@@ -210,8 +216,9 @@ handoff-check-netlist: $(slice_out).v $(top_out).v $(slice_database) $(top_datab
 	@$(call handoff_netlist,$(slice_out).v,$(slice_database))
 	@$(call handoff_netlist,$(top_out).v,$(top_database))
 
-# Copies equal to their sources, the functional constraints those that each
-# layout's last stage read, the sign-off and flat runs made on these layouts,
+# Copies equal to their sources, each SPEF to the sign-off extraction at every
+# corner (one for all), the functional constraints those that each layout's
+# last stage read, the sign-off and flat runs made on these layouts,
 # and the IR reports with their figures
 HANDOFF_COPIES = $(foreach level,slice top,$(foreach mode,$(HANDOFF_MODES), \
   $($(level)_out).$(mode).sdc $(HANDOFF_CONSTRAINTS)/bimini_$(level).$(mode).sdc)) \
@@ -220,8 +227,8 @@ HANDOFF_COPIES = $(foreach level,slice top,$(foreach mode,$(HANDOFF_MODES), \
   $(slice_out).gds $(HANDOFF_SLICE_DIR)/final.gds $(top_out).gds $(HANDOFF_TOP_DIR)/final.gds \
   $(slice_out).lef $(HANDOFF_SLICE_DIR)/views/bimini_slice.lef \
   $(slice_out).v $(HANDOFF_SLICE_DIR)/final.v $(top_out).v $(HANDOFF_TOP_DIR)/final.v \
-  $(slice_out).spef $(HANDOFF_SLICE_DIR)/final.spef $(top_out).spef $(HANDOFF_TOP_DIR)/final.spef \
-  $(foreach corner,$(HANDOFF_CORNERS),$(slice_out)_$(corner).lib $(HANDOFF_SLICE_DIR)/views/bimini_slice_$(corner).lib) \
+  $(foreach level,slice top,$(foreach corner,$(HANDOFF_CORNERS), \
+    $($(level)_out).spef $(HANDOFF_SIGNOFF_DIR)/bimini_$(level)/parasitics/$(corner).spef)) \
   $(foreach level,slice top,$(foreach supply,$(HANDOFF_SUPPLIES), \
     $($(level)_out)_ir_$(supply).rpt $(HANDOFF_SIGNOFF_DIR)/bimini_$(level)/ir/$(supply).log \
     $($(level)_out)_ir_$(supply).csv $(HANDOFF_SIGNOFF_DIR)/bimini_$(level)/ir/$(supply).voltage.csv))

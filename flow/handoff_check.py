@@ -753,10 +753,10 @@ VIEWS = [
     ("GDS", "{slice}.gds", "the slice's layout flow"),
     ("LEF abstract", "{level}.lef", "the top: written from its database; the slice: its layout flow's"),
     ("Liberty at SS, TT and FF", "{level}_SS.lib, {level}_TT.lib, {level}_FF.lib",
-     "the top: written from its database, one corner a session, with the slices as their views of that corner; "
-     "the slice: its layout flow's"),
+     "written from each level's database and the sign-off extraction, one corner a session; the top's with the "
+     "slices as their views of that corner"),
     ("routed netlist", "{level}.v", "the layout flow"),
-    ("parasitics, one extraction for every corner", "{level}.spef", "the layout flow"),
+    ("parasitics, one extraction for every corner", "{level}.spef", "the sign-off runs of both levels"),
     ("constraints by mode", "{level}.func.sdc, {level}.shift.sdc", "the project's constraints"),
     ("pin order (slice) and port order (top)", "{slice}_pins.txt, {top}_ports.txt", "written from the databases"),
     ("slice port budgets against flat timing", "{slice}_budgets.rst", "flat timing's budget table"),
@@ -781,7 +781,10 @@ KNOWN = """\
   ``reg_clk`` and ``clk``, which a model can't hold; no port path takes them.
 - The kit's SRAMs have no layout: their cells in each GDS are empty, so the GDS
   stands alone but for them.
-- One extraction serves every corner: each SPEF has one RC corner.
+- One extraction serves every corner: each SPEF has one RC corner. The views
+  and SPEFs come from the sign-off extraction, which flat timing reads too.
+  The layout flow's own extraction reads about 1% slower; the slice's views
+  that the top's layout and sign-off read are written from that one.
 - The netlists hold the filler and tap cells, and no supply pins.
 - The abstracts block every routing layer over the whole outline.
 """
