@@ -6,7 +6,7 @@ clock, constrain and test the Bimini-SDE block from its hand-off views. Port
 and register behaviour stays in the Bimini-SDE interface (the single place
 for it); the reasons behind the numbers are in the Bimini-SDE plan. Every
 figure below comes from the sign-off and hand-off runs of release 1.0
-(run ``r07``), unless a row names another run.
+(run ``r08``), unless a row names another run.
 
 The block
 ---------
@@ -215,7 +215,7 @@ counted from the mean clock arrival at the block's registers, with a
 The block's own link between the spine and each slice has budgets of its own;
 the one-page summary below sets each against its flat timing.
 
-Slice port budgets against flat timing of run ``r07`` (written by ``flow/budget_table.py``; the full table is ``runs/r07_budget_table.rst``):
+Slice port budgets against flat timing of run ``r08`` (written by ``flow/budget_table.py``; the full table is ``runs/r08_budget_table.rst``):
 
 .. list-table::
    :header-rows: 1
@@ -361,7 +361,11 @@ Corners and parasitics
 
 Setup is signed off at SS, hold at FF and power at TT. The kit gives one set of
 wire rules, so one extraction of each level serves every corner, in sign-off
-and in flat timing. The SRAMs have only a typical timing view; sign-off and
+and in flat timing. The hand-off's SPEFs and timing models come from that
+sign-off extraction. The layout flow extracts with a tool of its own, which
+reads about 1% slower (648.7 against 641.2 ps at SS on the slice's worst
+``hout_data`` path); the slice's views that the top's layout and sign-off
+read were written from the flow's extraction. The SRAMs have only a typical timing view; sign-off and
 flat timing derate their cells by 10% early and late.
 
 What is not signed off
@@ -379,7 +383,7 @@ What is not signed off
    * - one extraction for every corner
      - the kit has one set of wire rules
    * - the hand-off's timing models
-     - estimates: the slice's SS view is 13.6 ps more pessimistic than flat timing on the worst path through a slice pin, over the hand-off check's 10 ps; the views time the clock port as ideal, and the top's view is written with ``scan_en`` free and without the ``reg_clk`` to ``clk`` exceptions
+     - estimates: on the worst path through a slice pin, the top timed with the slices' views is within 1.6 ps of flat timing at SS and 0.6 ps at FF (the hand-off check allows 10 ps); the views time the clock port as ideal, and the top's view is written with ``scan_en`` free and without the ``reg_clk`` to ``clk`` exceptions
    * - static drop
      - conservative: the SRAM power is the specification's full-activity estimate
    * - top mutant 108

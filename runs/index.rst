@@ -149,7 +149,27 @@ view, derated by 10%, so timing next to the SRAMs is an estimate.
      - 8,912 (pending)
      - 20,636 (spine)
      - 2,935
+   * - :doc:`r08_release`
+     - slice
+     - clean rebuild of the release commit, whole sign-off, SIGNOFF PASS; figures equal to ``r07``'s
+     - +92.5
+     - 0
+     - +8.5 (FF)
+     - 0
+     - 0
+     - 31,324
+     - 5,255
+   * - :doc:`r08_release`
+     - top
+     - clean rebuild of the release commit, open only the pending drc row; hand-off's seven checks pass
+     - +59.5
+     - 0
+     - +14.8 (FF)
+     - 0
+     - 8,912 (pending)
+     - 20,636 (spine)
+     - 2,935
 
 The survivors of the top's mutants are examined in :doc:`r06_mutants`; the
-port budget table of the release run is :doc:`r07_budget_table`, with its
-one-page summary :doc:`r07_budget_summary`.
+port budget table of the release run is :doc:`r08_budget_table`, with its
+one-page summary :doc:`r08_budget_summary`.
