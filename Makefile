@@ -7,7 +7,6 @@ include tests/checks.mk
 FLAT_SOURCE := signoff
 include flow/flat.mk
 include flow/frozen_abstract.mk
-include flow/handoff.mk
 
 SHELL := bash
 .SHELLFLAGS := -eu -o pipefail -c
@@ -71,7 +70,7 @@ BENCH_CHECKS = lock,design,bench,coverage,mutants
 
 .PHONY: bench bench-slice bench-top
 bench:
-	$(MAKE) --no-print-directory -j2 bench-slice bench-top
+	$(MAKE) --no-print-directory -j3 bench-slice bench-top bench-eco
 
 bench-slice:
 	$(SIGNOFF) run signoff/bimini_slice.toml --only $(BENCH_CHECKS) -j $(TOOL_THREADS) --out build/signoff/bench-bimini_slice
@@ -202,7 +201,7 @@ early-top: $(TOP_NETLIST)
 # Continuous integration: every step runs, and the last line counts them
 
 SLICE_PLACED_NETLIST ?= build/bimini_slice/place.v
-CI_STEPS = bench cases-check synth-slice place-slice equivalence-placed frozen-abstract-placed synth-top early \
+CI_STEPS = eco-patch-check eco-patch-check-bad-input bench cases-check synth-slice place-slice equivalence-placed frozen-abstract-placed synth-top early \
   floorplan-check
 
 .PHONY: ci equivalence-placed frozen-abstract-placed
@@ -223,11 +222,12 @@ ci:
 	test $$failed -eq 0
 
 # Sign-off of every level from the committed files: the slice first, since the
-# top's check of its levels reads the slice's run
+# top's check of its levels reads the slice's run; then the 1.0 top and ECO 1
+# on it (release 1.1), each with the project's own checks
 
 .PHONY: signoff signoff-slice signoff-top
 signoff: signoff-slice signoff-top checks floorplan-check-routed memory-markers flat-timing budget-table \
-  frozen-abstract-routed
+  frozen-abstract-routed signoff-eco eco-checks
 
 # The scan shift runs on the routed netlists of both levels
 scan-shift: layout-top
@@ -270,3 +270,6 @@ signoff-top: layout-top signoff-slice bumps
 .PHONY: clean
 clean:
 	rm -rf build/bimini_slice/synth build/bimini_top/synth build/bimini_slice/equivalence* build/signoff
+
+# ECO 1 on the routed top (release 1.1)
+include eco/eco.mk
