@@ -5,7 +5,8 @@ The plan was reviewed against the requirements before design work, by reading
 concrete cases through it. Each row gives the failing case, its severity, the
 fix now in the plan or the interface document, and the testbench run
 (``+test=NAME``) or flow run that covers it. Rows R1 to R14 come from the first
-review of the plan, rows C1 to C6 from a second one.
+review of the plan, rows C1 to C6 from a second one, and rows E1 to E3 from the
+review of ECO 1, which adds ``IRQ_ENABLE`` in release 1.1.
 
 .. list-table::
    :header-rows: 1
@@ -116,3 +117,21 @@ review of the plan, rows C1 to C6 from a second one.
      - serious
      - candidate order own, right, lower, upper, left, which starts the upper warp 15 cycles after the last read
      - ``narrow`` (one tile wide)
+   * - E1
+     - with ``IRQ_ENABLE`` at its reset value, an ``irq`` that differs from release 1.0 in any cycle, for example one raised by a refused start, breaks SoC software written for release 1.0
+     - serious
+     - the reset value 0x1 enables ``DONE`` alone, and the ``irq`` flop then equals ``DONE`` at every edge; a read of 0x018 is the one access that differs
+     - the twelve runs of the release 1.0 bench, unchanged, on the patched RTL; equivalence of the ECO netlist with the patched RTL
+   * - E2
+     - an ``irq`` flop loaded from the present values of the status bits rises one cycle after ``DONE`` and stays high one cycle after a ``STATUS`` clear, so a handler that clears ``DONE`` and returns at once sees ``irq`` still high
+     - serious
+     - the ``irq`` flop is loaded from the next values of ``DONE`` and ``ERROR``, so a pass end, a refused start or a ``STATUS`` clear reaches ``irq`` at the same edge as ``STATUS``; an ``IRQ_ENABLE`` write acts one edge later, as the interface document states
+     - ``irq_enable``, ``irq_meet``
+   * - E3
+     - an ``IRQ_ENABLE`` reset by ``reg_rst_n``, as the crossing's core-side state is, loses the SoC's enables at a register port reset while a pass runs; one that a core reset leaves as it is can keep ``ERROR_ENABLE`` set after the reset, where software written for release 1.0 expects every register at its reset value
+     - serious
+     - ``IRQ_ENABLE`` is a core-side register: the core reset returns it to 0x1, and the register port reset leaves it as it is
+     - ``irq_resets``
+
+.. ECO RUNS: confirm names (irq_enable, irq_meet, irq_resets), and that
+   each run of rows E1 to E3 passes on the patched RTL before release.

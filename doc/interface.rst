@@ -5,7 +5,10 @@ Bimini-SDE refines slanted-plane disparity hypotheses for the 4x4-pixel tiles
 of a rectified stereo pair. The SoC streams feature maps and last-pass
 hypotheses in, configures and starts a pass over the register port, and reads
 the updated hypotheses from the output stream. This document gives what is
-seen at the ports and registers, and is the reference for the testbench.
+seen at the ports and registers, and is the reference for the testbench. It
+describes release 1.1, which adds one register, ``IRQ_ENABLE``, to release 1.0
+by ECO 1. With that register at its reset value, every port behaves cycle for
+cycle as in release 1.0, except that a read of its address returns its value.
 
 Ports
 -----
@@ -71,7 +74,9 @@ drops valid or changes data before its beat transfers.
      - out
      - 1
      - ``clk``
-     - end of pass, level, cleared by a write to ``STATUS``
+     - interrupt, level, from a flop: high while a status bit that
+       ``IRQ_ENABLE`` enables is set; at the reset value, end of pass, as in
+       release 1.0
    * - ``scan_en``, ``scan_in``, ``scan_out``
      - in, in, out
      - 1, 4, 4
@@ -224,7 +229,7 @@ acknowledged.
      - ``STATUS``
      - read, write 1 to clear
      - 0
-     - [0] ``BUSY``; [1] ``DONE``, the level on ``irq``; [2] ``ERROR``, last start refused
+     - [0] ``BUSY``; [1] ``DONE``, pass ended; [2] ``ERROR``, last start refused; each of ``DONE`` and ``ERROR`` drives ``irq`` when ``IRQ_ENABLE`` enables it
    * - 0x008
      - ``WIDTH``
      - read/write
@@ -245,6 +250,11 @@ acknowledged.
      - read/write
      - 0
      - [0] pass kind: 0 propagation, 1 initialization
+   * - 0x018
+     - ``IRQ_ENABLE``
+     - read/write
+     - 0x1
+     - [0] ``DONE_ENABLE``; [1] ``ERROR_ENABLE``; added in release 1.1 by ECO 1
 
 Bits outside a register's fields read as zero and ignore writes, and ``BUSY``
 can't be written.
@@ -255,19 +265,38 @@ returns the register, not the shadow, so it shows a value written during a pass
 at once. Writing ``START`` while ``BUSY`` is high has no effect. A start is
 refused, and sets ``ERROR``, if ``WIDTH`` or ``HEIGHT`` is out of range, or if an
 initialization pass has ``dstep`` = 0 or ``dmin`` > ``dmax``. A refused start
-changes nothing else, so ``DONE`` and ``irq`` keep their values. An accepted
-start clears ``ERROR`` and ``DONE`` and sets ``BUSY``.
+changes nothing else: ``DONE`` keeps its value, so ``DONE`` and ``ERROR`` can
+both be set. An accepted start clears ``ERROR`` and ``DONE`` and sets
+``BUSY``.
 
 A pass ends when its last output beat is accepted. ``BUSY`` then falls and
-``DONE`` and ``irq`` rise. Writing ``STATUS`` with bit 1 set clears ``DONE``
-and ``irq``, and bit 2 clears ``ERROR``.
+``DONE`` rises. Writing ``STATUS`` with bit 1 set clears ``DONE``, and bit 2
+clears ``ERROR``.
+
+``irq`` is high while ``DONE`` and ``DONE_ENABLE`` are both set, or ``ERROR``
+and ``ERROR_ENABLE``. It is the output of a flop of ``clk``, so it can't
+glitch. The flop is loaded from the next values of the status bits, so a pass
+end, a refused start or a ``STATUS`` write that clears a bit reaches ``irq`` at
+the same ``clk`` edge as ``STATUS``. Since an accepted start clears both bits,
+``irq`` is low throughout a pass. At the reset value of ``IRQ_ENABLE``,
+``DONE_ENABLE`` alone, ``irq`` is ``DONE``: it rises at the end of a pass,
+keeps its value at a refused start and falls when ``DONE`` is cleared, as in
+release 1.0. A read of 0x018, which was outside the map in release 1.0 and read
+zero, is the one access that differs.
+
+``IRQ_ENABLE`` is not a configuration register and has no shadow: it acts at
+once, during a pass too. It takes the new value at the end of the ``clk``
+cycle in which the write is executed, and ``irq`` follows the new enables at
+the next ``clk`` edge. ``irq`` thus follows a write of ``IRQ_ENABLE`` one
+``clk`` cycle later than a write of ``STATUS``.
 
 Requests that meet
 ~~~~~~~~~~~~~~~~~~
 
 The register port executes one access at a time, so two accesses can't meet on
 a register inside the block. The cases where a register access meets the
-engine's own activity have these outcomes:
+engine's own activity, or a status bit that is already set, have these
+outcomes:
 
 .. list-table::
    :header-rows: 1
@@ -277,13 +306,29 @@ engine's own activity have these outcomes:
    * - ``START`` in the same cycle as the end of a pass
      - the pass ends first, so the start is accepted
    * - ``STATUS`` write clearing ``DONE`` in the cycle in which a pass ends
-     - the end of the pass wins: ``DONE`` and ``irq`` stay set
+     - the end of the pass wins: ``DONE`` stays set, and so does ``irq`` if
+       ``DONE_ENABLE`` is set (at the reset value of ``IRQ_ENABLE``, as in
+       release 1.0)
    * - write of a configuration register during a pass
      - the register changes and reads back the new value; the pass keeps its shadow copy
    * - ``START`` while ``BUSY``
      - no effect, ``ERROR`` unchanged
    * - read of ``STATUS`` in the cycle in which a pass ends
      - either the old or the new value, each bit consistent with one of the two
+   * - write of ``IRQ_ENABLE`` in the cycle in which a pass ends
+     - ``DONE`` rises; ``irq`` follows the old ``DONE_ENABLE`` for one cycle,
+       then the new one
+   * - write of ``IRQ_ENABLE`` in the cycle in which a start is refused
+     - can't happen: a start is refused in the cycle in which its own
+       ``START`` write is executed, and accesses are executed one at a time;
+       ``ERROR`` and, if ``ERROR_ENABLE`` is set, ``irq`` rise at that cycle's
+       end
+   * - ``STATUS`` write clearing an enabled status bit while the other bit is
+       set and enabled
+     - ``irq`` stays high
+   * - ``STATUS`` write clearing a status bit whose enable is off while the
+       other bit is set and enabled
+     - ``irq`` stays high, unchanged
 
 Resets
 ------
@@ -293,10 +338,11 @@ through a synchronizer two ``clk`` or ``reg_clk`` cycles after the input
 rises, then held for two more cycles of that clock.
 
 Core reset (``rst_n`` low). The pass in progress is aborted, and the slices,
-the spine, the configuration registers and ``irq`` return to their reset
-values. ``feat_ready``, ``hyp_in_ready`` and ``hyp_out_valid`` fall at the
-third ``clk`` edge after ``rst_n`` falls, because the reset reaches the logic
-through synchronous stages, and stay low until a new pass starts. A beat
+the spine, the configuration registers, ``IRQ_ENABLE`` and ``irq`` return to
+their reset values. ``IRQ_ENABLE`` is then 0x1, so ``irq`` follows ``DONE``
+alone, as in release 1.0. ``feat_ready``, ``hyp_in_ready`` and
+``hyp_out_valid`` fall at the third ``clk`` edge after ``rst_n`` falls,
+because the reset reaches the logic through synchronous stages, and stay low until a new pass starts. A beat
 transferred before they fall belongs to the aborted pass and is lost. The register port
 keeps working. An access that was executed before the reset is acknowledged
 once and never repeated. An access that arrives during the reset waits and is
@@ -307,7 +353,8 @@ crossing into the core domain are cleared. ``reg_ack`` is low during the reset.
 An access that was not yet executed is dropped. The reset reaches the core
 side of the crossing two ``clk`` cycles late, so an access can still be
 executed in that window, and it is then not acknowledged. The configuration registers,
-``STATUS``, ``irq`` and a running pass are not affected. A request must not be
+``STATUS``, ``irq`` and a running pass are not affected, nor is
+``IRQ_ENABLE``, which is one of the core-side registers. A request must not be
 raised until two ``reg_clk`` cycles after ``reg_rst_n`` rises.
 
 An access may start in the first ``reg_clk`` cycle in which the front end is

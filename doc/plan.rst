@@ -627,6 +627,79 @@ of each level). The frozen slice outline of 24,087 um2 runs at 57.4%, within
 that bound, and routes without violations; the die of 123,844 um2 is within
 its bound too.
 
+ECO 1 (release 1.1)
+-------------------
+
+Release 1.1 adds the interrupt enable register ``IRQ_ENABLE`` at 0x018 by a
+functional ECO on the routed top of release 1.0 (Bimini-SDE interface,
+Register port). Three parts of the spine change:
+
+- registers (``bimini_registers``): the ``IRQ_ENABLE`` register, with its two
+  enable bits, reset to 0x1 by the core reset and not by the register port
+  reset;
+- band sequencer (``bimini_band_sequencer``): the ``irq`` flop, loaded from the
+  next values of ``DONE`` and ``ERROR`` and the two enables, in place of
+  ``DONE`` alone;
+- the read multiplexer, which returns ``IRQ_ENABLE`` at 0x018.
+
+The frozen design's RTL and layout scripts are not edited, so the release 1.0
+design still rebuilds from them as before. ``eco/`` holds the change as
+patches, applied to a copy of the RTL under ``build/``, and a script that works
+on the routed top's database. The script synthesizes the patched RTL, copies
+the fan-in cones of the changed registers into the database, removes the gates
+that no longer drive anything, places the new cells with every cell of the
+starting database locked, reroutes only the nets that the change touches,
+fills, and writes the database, netlist, DEF and GDS. The new flops are scan
+flops, stitched into one of the spine's chains. The slice is unchanged.
+
+Sign-off of the ECO top has its own configuration. Its frozen table holds the
+ports, pins, pin order, outline, placement and clock tree of the release 1.0
+top, which stay unchanged except for the cells that the ECO adds or removes.
+
+The changed endpoints are listed in ``eco/endpoints.txt``: the new registers
+``u_registers.done_enable``, ``u_registers.error_enable`` and
+``u_band_sequencer.irq``, the read-back registers
+``u_register_port.read_hold[0]`` and ``[1]``, whose read multiplexer gains
+0x018, and the output ``irq``, which the new flop drives in place of
+``DONE``. Every other register keeps its next-state function, so a copied cone
+ends at register outputs, at input ports and slice pins, and at the ``D``
+input of an unchanged register, which computes the same function in both
+netlists: the ``irq`` cone so reuses the ``D`` inputs of ``status_done`` and
+``status_error``. The equivalence check of the ECO's sign-off proves the
+result against the patched RTL.
+
+The cones in the patched RTL's netlist set the target for the cells that the
+ECO may add, before the layout run:
+
+.. list-table::
+   :header-rows: 1
+
+   * - endpoint
+     - gates in its cone
+   * - ``u_registers.done_enable``
+     - 17
+   * - ``u_registers.error_enable``
+     - 16
+   * - ``u_band_sequencer.irq``
+     - 3
+   * - ``u_register_port.read_hold[0]``
+     - 28
+   * - ``u_register_port.read_hold[1]``
+     - 26
+   * - ``irq`` (output)
+     - 1
+   * - gates copied, each shared gate once
+     - 50
+   * - registers added
+     - 3
+
+The copy adds 53 cells. One inverter keeps the polarity of the scan chain that
+gains three flops, since each scan flop inverts, and the repair of the touched
+paths may add a tenth of the copied cells, 6, so ``cells_added`` may reach 60.
+No start cell may move (``cells_moved`` at most 0). The three flops enter chain
+2 of the spine between two registers of ``bimini_registers``, which takes its
+part of the chain from 1,026 to 1,029 flops (8,845 with the slices' segments).
+
 Verification
 ------------
 

@@ -95,7 +95,7 @@ eco-levels:
 	@ln -sfn ../../signoff/bimini_top_eco1 $(ECO_LEVELS)/bimini_top
 
 # The slice's views that ship, which the ECO top's sign-off reads
-handoff-slice: eco-levels
+handoff-slice: eco-levels signoff-slice
 	$(HANDOFF_MAKE) $(HANDOFF_SLICE_FILES)
 
 # Sign-off of the ECO top, after the slice's, whose views it reads
@@ -163,7 +163,7 @@ port_path = PORT_LIBERTY='$(call flat_cell_liberty,$(2)) build/handoff/bimini_sl
   || { tail -5 $(3:.txt=.log); exit 1; }
 
 .PHONY: eco-irq-path
-eco-irq-path: signoff-eco
+eco-irq-path: signoff-eco signoff-top
 	@mkdir -p $(PORT_PATH_DIR)
 	@$(foreach corner,SS FF,$(call port_path,build/signoff/bimini_top,$(corner),$(PORT_PATH_DIR)/release_1.0_$(corner).txt) && \
 	  $(call port_path,$(ECO_SIGNOFF),$(corner),$(PORT_PATH_DIR)/eco1_$(corner).txt) &&) true

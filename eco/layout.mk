@@ -29,6 +29,7 @@ eco-layout: $(ECO_DIR)/final.gds $(ECO_DIR)/final.png $(ECO_DIR)/final_eco.png
 
 # Cones of the changed endpoints, as the router's commands
 $(ECO_DIR)/edits.tcl: eco/cones.py eco/endpoints.txt $(ECO_NETLIST) $(ECO_START_DIR)/final.v
+	@mkdir -p $(@D)
 	$(PYTHON) eco/cones.py --netlist $(ECO_NETLIST) --start $(ECO_START_DIR)/final.v --endpoints eco/endpoints.txt \
 	  $(foreach f,$(filter-out %tech_1x_201209.lef,$(CELL_LEFS)),--lef $(f)) --tcl $@ --table $(ECO_DIR)/cones.txt
 

@@ -22,7 +22,7 @@ if {[catch {
     if {$inst eq "NULL"} {
       error "no cell $name in $::env(PICTURE_DEF)"
     }
-    gui::select $name
+    gui::select Inst [string map {\\ {} \[ {\[} \] {\]}} $name]
     set box [$inst getBBox]
     set x0 [expr {min($x0, [$box xMin])}]
     set y0 [expr {min($y0, [$box yMin])}]
