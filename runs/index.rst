@@ -169,6 +169,16 @@ view, derated by 10%, so timing next to the SRAMs is an estimate.
      - 8,912 (pending)
      - 20,636 (spine)
      - 2,935
+   * - :doc:`r09_eco1`
+     - ECO top
+     - ECO 1 on a copy of ``r08``'s build; sign-off run in parts, no clean release run yet
+     - +59.8
+     - 0
+     - +15.0 (FF)
+     - 0
+     - 8,912 (pending)
+     - 20,686 (spine)
+     - 2,939
 
 The survivors of the top's mutants are examined in :doc:`r06_mutants`; the
 port budget table of the release run is :doc:`r08_budget_table`, with its
