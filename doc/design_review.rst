@@ -133,5 +133,5 @@ review of ECO 1, which adds ``IRQ_ENABLE`` in release 1.1.
      - ``IRQ_ENABLE`` is a core-side register: the core reset returns it to 0x1, and the register port reset leaves it as it is
      - ``irq_resets``
 
-The runs of rows E1 to E3 pass on the patched RTL (run ``r09``), the new
-ones as the extra bench of the ECO's configuration.
+The runs of rows E1 to E3 pass on the patched RTL (runs ``r09`` and
+``r10``), the new ones as the extra bench of the ECO's configuration.

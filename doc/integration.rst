@@ -5,8 +5,16 @@ These notes are for the SoC's integration team. They say how to place, power,
 clock, constrain and test the Bimini-SDE block from its hand-off views. Port
 and register behaviour stays in the Bimini-SDE interface (the single place
 for it); the reasons behind the numbers are in the Bimini-SDE plan. Every
-figure below comes from the sign-off and hand-off runs of release 1.0
-(run ``r08``), unless a row names another run.
+figure below comes from the sign-off and hand-off runs of release 1.1
+(run ``r10``), unless a row names another run.
+
+Release 1.1 is release 1.0 with ECO 1, which adds the ``IRQ_ENABLE``
+register and lets ``STATUS.ERROR`` raise ``irq`` (Bimini-SDE interface,
+Register port). The ECO changed only logic in the spine, on the routed 1.0
+database: the slices, the outline, the ports and pins, the supply grid and
+the place of every cell that it kept are those of release 1.0. With
+``IRQ_ENABLE`` at its reset value, the block behaves at every port cycle for
+cycle as release 1.0; only a read of 0x018 differs.
 
 The block
 ---------
@@ -28,7 +36,7 @@ block on layers above M9 only.
    * - outline, area
      - 318.528 x 388.8 um, 123,844 um2
    * - cells placed (without fill)
-     - 20,636 in the spine and 31,324 in each slice (145,932 in all)
+     - 20,686 in the spine and 31,324 in each slice (145,982 in all)
    * - macros
      - 48 SRAMs, inside the four slices
    * - routing layers
@@ -160,17 +168,17 @@ synchronizers; its paths are bounded by one ``clk`` period.
      - ``u_slice_2``
      - ``u_slice_3``
    * - SS
-     - 459.5
-     - 461.3
-     - 456.2
-     - 462.3
-     - 459.7
+     - 460.0
+     - 461.6
+     - 456.5
+     - 462.6
+     - 460.1
    * - FF
-     - 266.8
-     - 261.7
-     - 262.4
-     - 262.2
-     - 263.0
+     - 267.1
+     - 262.0
+     - 262.7
+     - 262.5
+     - 263.3
 
 Each clock domain has its own reset, ``rst_n`` for ``clk`` and ``reg_rst_n``
 for ``reg_clk``, asserted asynchronously and released through a synchronizer.
@@ -215,7 +223,7 @@ counted from the mean clock arrival at the block's registers, with a
 The block's own link between the spine and each slice has budgets of its own;
 the one-page summary below sets each against its flat timing.
 
-Slice port budgets against flat timing of run ``r08`` (written by ``flow/budget_table.py``; the full table is ``runs/r08_budget_table.rst``):
+Slice port budgets against flat timing of run ``r10`` (written by ``flow/budget_table.py``; the full table is ``runs/r10_budget_table.rst``):
 
 .. list-table::
    :header-rows: 1
@@ -230,70 +238,70 @@ Slice port budgets against flat timing of run ``r08`` (written by ``flow/budget_
    * - ``rst_n``
      - in
      - 325 / 0
-     - +229.7 (u_slice_0, SS)
+     - +229.8 (u_slice_0, SS)
      - +511.5 (u_slice_0, SS)
      - +122.4 (u_slice_3, FF)
      - +76.2 (u_slice_3, FF)
    * - ``cfg_*``
      - in
      - 225/325 / 0
-     - margin +37.8 (u_slice_0, SS)
+     - margin +37.5 (u_slice_0, SS)
      - +450.7 (u_slice_1, SS)
      - +75.9 (u_slice_1, FF)
-     - +39.2 (u_slice_0, FF)
+     - +39.3 (u_slice_0, FF)
    * - ``ctl_busy``
      - out
      - 350 / 0
-     - +287.5 (u_slice_0, SS)
-     - +455.1 (u_slice_0, SS)
+     - +287.2 (u_slice_0, SS)
+     - +455.3 (u_slice_0, SS)
      - +108.5 (u_slice_3, FF)
      - +81.6 (u_slice_3, FF)
    * - ``ctl_start``
      - in
      - 325 / 0
-     - +207.1 (u_slice_0, SS)
+     - +207.2 (u_slice_0, SS)
      - +496.5 (u_slice_0, SS)
      - +131.9 (u_slice_3, FF)
      - +71.8 (u_slice_3, FF)
    * - ``feed_credit``
      - out
      - 350 / 0
-     - +266.0 (u_slice_1, SS)
+     - +265.9 (u_slice_1, SS)
      - +453.9 (u_slice_1, SS)
      - +99.5 (u_slice_2, FF)
      - +64.9 (u_slice_2, FF)
    * - ``feed_data``
      - in
      - 225 / 0
-     - +189.8 (u_slice_1, SS)
+     - +189.9 (u_slice_1, SS)
      - +525.5 (u_slice_0, SS)
      - +69.5 (u_slice_0, FF)
      - +28.4 (u_slice_0, FF)
    * - ``feed_valid``
      - in
      - 225 / 0
-     - +173.0 (u_slice_1, SS)
-     - +543.1 (u_slice_1, SS)
+     - +173.1 (u_slice_1, SS)
+     - +543.0 (u_slice_1, SS)
      - +68.2 (u_slice_2, FF)
      - +29.1 (u_slice_2, FF)
    * - ``hin_credit``
      - out
      - 350 / 0
-     - +302.2 (u_slice_3, SS)
+     - +302.3 (u_slice_3, SS)
      - +461.6 (u_slice_3, SS)
-     - +89.7 (u_slice_0, FF)
+     - +89.8 (u_slice_0, FF)
      - +70.4 (u_slice_0, FF)
    * - ``hin_data``
      - in
      - 225 / 0
      - +170.2 (u_slice_3, SS)
      - +540.9 (u_slice_1, SS)
-     - +72.2 (u_slice_2, FF)
+     - +72.1 (u_slice_2, FF)
      - +29.1 (u_slice_2, FF)
    * - ``hin_valid``
      - in
      - 225 / 0
-     - +162.8 (u_slice_1, SS)
+     - +162.9 (u_slice_1, SS)
      - +568.7 (u_slice_3, SS)
      - +70.8 (u_slice_0, FF)
      - +32.4 (u_slice_0, FF)
@@ -307,17 +315,17 @@ Slice port budgets against flat timing of run ``r08`` (written by ``flow/budget_
    * - ``hout_data``
      - out
      - 350 / 0
-     - +319.7 (u_slice_1, SS)
+     - +319.6 (u_slice_1, SS)
      - +266.0 (u_slice_1, SS)
      - +80.2 (u_slice_2, FF)
      - +62.0 (u_slice_0, FF)
    * - ``hout_valid``
      - out
      - 350 / 0
-     - +260.7 (u_slice_1, SS)
+     - +260.6 (u_slice_1, SS)
      - +483.2 (u_slice_1, SS)
      - +95.8 (u_slice_0, FF)
-     - +67.3 (u_slice_0, FF)
+     - +67.4 (u_slice_0, FF)
 
 No port has a negative slack or margin.
 
@@ -330,7 +338,9 @@ spine's part of chain i, then through chain i of ``u_slice_0`` to
 functional mode. Chain 0 changes clock domain once in the spine, from
 ``reg_clk`` to ``clk``, through two lockup latches; the other chains hold
 ``clk`` registers only. The reset synchronizers and the crossing's
-synchronizers are not on a chain.
+synchronizers are not on a chain. ECO 1's three flops (the two enable bits
+and the ``irq`` flop) sit in chain 2's spine part, between
+``height_setting[4]`` and ``height_setting[3]``.
 
 .. list-table::
    :header-rows: 1
@@ -348,9 +358,9 @@ synchronizers are not on a chain.
      - 1,954
      - 8,842
    * - 2
-     - 1,026
+     - 1,029
      - 1,954
-     - 8,842
+     - 8,845
    * - 3
      - 1,029
      - 1,961
@@ -364,9 +374,10 @@ wire rules, so one extraction of each level serves every corner, in sign-off
 and in flat timing. The hand-off's SPEFs and timing models come from that
 sign-off extraction. The layout flow extracts with a tool of its own, which
 reads about 1% slower (648.7 against 641.2 ps at SS on the slice's worst
-``hout_data`` path); the slice's views that the top's layout and sign-off
-read were written from the flow's extraction. The SRAMs have only a typical timing view; sign-off and
-flat timing derate their cells by 10% early and late.
+``hout_data`` path). The 1.0 top and the ECO's repair read the slice's views
+from the flow's extraction; the 1.1 top's sign-off reads the views from the
+sign-off extraction, which ship. The SRAMs have only a typical timing
+view; sign-off and flat timing derate their cells by 10% early and late.
 
 What is not signed off
 ----------------------
@@ -386,5 +397,7 @@ What is not signed off
      - estimates: on the worst path through a slice pin, the top timed with the slices' views is within 1.6 ps of flat timing at SS and 0.6 ps at FF (the hand-off check allows 10 ps); the views time the clock port as ideal, and the top's view is written with ``scan_en`` free and without the ``reg_clk`` to ``clk`` exceptions
    * - static drop
      - conservative: the SRAM power is the specification's full-activity estimate
+   * - ECO 1's bench runs
+     - ``irq_enable``, ``irq_meet`` and ``irq_resets`` pass and count for coverage and mutants, but as an extra bench: the sign-off command takes at most twelve runs a configuration, which release 1.0's bench fills, so gate-level simulation and a release run take only those twelve
    * - top mutant 108
      - survives: it delays ``hyp_in_ready`` in a first pass after a core reset at ``HEIGHT`` 1, which the specification does not time

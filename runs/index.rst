@@ -179,7 +179,38 @@ view, derated by 10%, so timing next to the SRAMs is an estimate.
      - 8,912 (pending)
      - 20,686 (spine)
      - 2,939
+   * - :doc:`r10_release`
+     - slice
+     - release 1.1 from a clean checkout, SIGNOFF PASS; databases equal to ``r08``'s
+     - +92.5
+     - 0
+     - +8.5 (FF)
+     - 0
+     - 0
+     - 31,324
+     - 5,255
+   * - :doc:`r10_release`
+     - top 1.0
+     - rebuilt in the same run, open only the pending drc row; databases equal to ``r08``'s
+     - +59.5
+     - 0
+     - +14.8 (FF)
+     - 0
+     - 8,912 (pending)
+     - 20,636 (spine)
+     - 2,935
+   * - :doc:`r10_release`
+     - ECO top
+     - release 1.1: ECO 1 on the rebuilt top, open only the pending drc row; hand-off's seven checks pass
+     - +59.8
+     - 0
+     - +15.0 (FF)
+     - 0
+     - 8,912 (pending)
+     - 20,686 (spine)
+     - 2,939
 
 The survivors of the top's mutants are examined in :doc:`r06_mutants`; the
-port budget table of the release run is :doc:`r08_budget_table`, with its
-one-page summary :doc:`r08_budget_summary`.
+port budget table of release 1.0 is :doc:`r08_budget_table`, with its
+one-page summary :doc:`r08_budget_summary`; those of release 1.1 are
+:doc:`r10_budget_table` and :doc:`r10_budget_summary`.
