@@ -91,6 +91,8 @@ module bimini_top (
   logic       start_write;
   logic       clear_done;
   logic       clear_error;
+  logic       done_enable;
+  logic       error_enable;
   logic       status_busy;
   logic       status_done;
   logic       status_error;
@@ -115,6 +117,8 @@ module bimini_top (
     .start_write    (start_write),
     .clear_done     (clear_done),
     .clear_error    (clear_error),
+    .done_enable    (done_enable),
+    .error_enable   (error_enable),
     .width_setting  (width_setting),
     .height_setting (height_setting),
     .dmin_setting   (dmin_setting),
@@ -147,6 +151,8 @@ module bimini_top (
     .start_write        (start_write),
     .clear_done         (clear_done),
     .clear_error        (clear_error),
+    .done_enable        (done_enable),
+    .error_enable       (error_enable),
     .width_setting      (width_setting),
     .height_setting     (height_setting),
     .dmin_setting       (dmin_setting),

@@ -3,6 +3,8 @@
 // steps; the start pulse to the slices and the stream units follows once that
 // is done and the link stages are out of reset. The pass ends when the merge reports its last beat
 // accepted and no slice is busy, and the sequencer keeps STATUS and irq.
+// The irq flop takes the status bits' next values, so that with only the
+// DONE cause enabled it equals DONE in every cycle.
 module bimini_band_sequencer (
   input  logic            clk,
   input  logic            rst_n,
@@ -11,6 +13,8 @@ module bimini_band_sequencer (
   input  logic            start_write,
   input  logic            clear_done,
   input  logic            clear_error,
+  input  logic            done_enable,
+  input  logic            error_enable,
   input  logic [6:0]      width_setting,
   input  logic [7:0]      height_setting,
   input  logic [7:0]      dmin_setting,
@@ -51,6 +55,8 @@ module bimini_band_sequencer (
   logic       shadow_settled;
   logic       last_seen;
   logic [3:0] slice_busy;
+  logic       done_next;
+  logic       error_next;
 
   assign setting_valid = width_setting != 7'd0 && width_setting <= 7'd120 && height_setting != 8'd0
                          && (!init_setting || (dstep_setting != 8'd0 && dmin_setting <= dmax_setting));
@@ -58,6 +64,8 @@ module bimini_band_sequencer (
   assign idle = !status_busy || pass_end;
   assign start_accept = start_write && idle && setting_valid;
   assign start_refuse = start_write && idle && !setting_valid;
+  assign done_next = !start_accept && (pass_end || (status_done && !clear_done));
+  assign error_next = !start_accept && (start_refuse || (status_error && !clear_error));
 
   // The end of a pass goes first: a START in the same cycle is accepted and
   // clears DONE again, while a STATUS clear of DONE in that cycle is lost.
@@ -70,18 +78,18 @@ module bimini_band_sequencer (
       shadow_settled <= 1'b0;
       last_seen <= 1'b0;
       pass_start <= 1'b0;
+      irq <= 1'b0;
     end else begin
       status_busy <= start_accept || (status_busy && !pass_end);
-      status_done <= !start_accept && (pass_end || (status_done && !clear_done));
-      status_error <= !start_accept && (start_refuse || (status_error && !clear_error));
+      status_done <= done_next;
+      status_error <= error_next;
       start_waiting <= start_accept || (start_waiting && !(shadow_settled && link_rst_n));
       shadow_settled <= !start_accept;
       last_seen <= !start_accept && (last_seen || pass_last_accepted);
       pass_start <= start_waiting && shadow_settled && link_rst_n;
+      irq <= (done_next && done_enable) || (error_next && error_enable);
     end
   end
-
-  assign irq = status_done;
 
   always_ff @(posedge clk) begin
     if (!link_rst_n) begin

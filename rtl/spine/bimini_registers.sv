@@ -1,4 +1,4 @@
-// Configuration and status registers on clk
+// Configuration, status and interrupt enable registers on clk
 module bimini_registers (
   input  logic        clk,
   input  logic        rst_n,
@@ -15,6 +15,8 @@ module bimini_registers (
   output logic        start_write,
   output logic        clear_done,
   output logic        clear_error,
+  output logic        done_enable,
+  output logic        error_enable,
 
   output logic [6:0]  width_setting,
   output logic [7:0]  height_setting,
@@ -31,6 +33,7 @@ module bimini_registers (
   localparam logic [9:0] HEIGHT = 10'h003;
   localparam logic [9:0] DISPARITY = 10'h004;
   localparam logic [9:0] MODE = 10'h005;
+  localparam logic [9:0] IRQ_ENABLE = 10'h006;
 
   logic write_strobe;
 
@@ -47,6 +50,8 @@ module bimini_registers (
       dmax_setting <= 8'hFF;
       dstep_setting <= 8'h01;
       init_setting <= 1'b0;
+      done_enable <= 1'b1;
+      error_enable <= 1'b0;
     end else if (write_strobe) begin
       case (access_word)
         WIDTH: begin
@@ -63,6 +68,10 @@ module bimini_registers (
         MODE: begin
           init_setting <= access_wdata[0];
         end
+        IRQ_ENABLE: begin
+          done_enable <= access_wdata[0];
+          error_enable <= access_wdata[1];
+        end
         default: begin
         end
       endcase
@@ -77,6 +86,7 @@ module bimini_registers (
       HEIGHT: read_data = {16'd0, height_setting};
       DISPARITY: read_data = {dstep_setting, dmax_setting, dmin_setting};
       MODE: read_data = {23'd0, init_setting};
+      IRQ_ENABLE: read_data = {22'd0, error_enable, done_enable};
       default: read_data = 24'd0;
     endcase
   end
