@@ -70,7 +70,11 @@ def main():
         sys.exit("cells read twice under new names: %s" % " ".join(sorted(renamed)[:20]))
 
     instances = sum(1 for _ in top.each_inst())
-    layout.write(args.out)
+    # Zero time stamps, so that the same database always gives the same bytes
+    save = db.SaveLayoutOptions()
+    save.format = "GDS2"
+    save.gds2_write_timestamps = False
+    layout.write(args.out, save)
     print("%s: top cell %s, %d instances, %d cells" % (args.out, top.name, instances, len(top.called_cells())))
 
 

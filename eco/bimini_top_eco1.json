@@ -1,105 +1,0 @@
-{
-  "top": "bimini_top",
-  "files": [
-    "build/eco1/src/rtl/bimini_pkg.sv",
-    "build/eco1/src/rtl/spine/bimini_spine_pkg.sv",
-    "build/eco1/src/rtl/common/bimini_clock_gate.sv",
-    "build/eco1/src/rtl/common/bimini_bank_ram.sv",
-    "build/eco1/src/rtl/common/bimini_left_ram.sv",
-    "build/eco1/src/rtl/common/bimini_hypothesis_ram.sv",
-    "build/eco1/src/rtl/slice/bimini_warp.sv",
-    "build/eco1/src/rtl/slice/bimini_read_aligner.sv",
-    "build/eco1/src/rtl/slice/bimini_cost_lane.sv",
-    "build/eco1/src/rtl/slice/bimini_cost_array.sv",
-    "build/eco1/src/rtl/slice/bimini_selector.sv",
-    "build/eco1/src/rtl/slice/bimini_bank_loader.sv",
-    "build/eco1/src/rtl/slice/bimini_hypothesis_rows.sv",
-    "build/eco1/src/rtl/slice/bimini_tile_control.sv",
-    "build/eco1/src/rtl/slice/bimini_slice.sv",
-    "build/eco1/src/rtl/common/bimini_sync.sv",
-    "build/eco1/src/rtl/spine/bimini_reset_sync.sv",
-    "build/eco1/src/rtl/spine/bimini_reset_pipeline.sv",
-    "build/eco1/src/rtl/spine/bimini_register_port.sv",
-    "build/eco1/src/rtl/spine/bimini_registers.sv",
-    "build/eco1/src/rtl/spine/bimini_band_sequencer.sv",
-    "build/eco1/src/rtl/spine/bimini_feature_feed.sv",
-    "build/eco1/src/rtl/spine/bimini_hypothesis_split.sv",
-    "build/eco1/src/rtl/spine/bimini_hypothesis_merge.sv",
-    "build/eco1/src/rtl/bimini_top.sv"
-  ],
-  "inc": [],
-  "clocks": [
-    {
-      "port": "clk",
-      "period_ns": 0.943,
-      "target_ns": 0.943
-    },
-    {
-      "port": "reg_clk",
-      "period_ns": 4.0,
-      "target_ns": 4.0
-    }
-  ],
-  "reset": {
-    "port": "rst_n",
-    "active": "low",
-    "sync": false
-  },
-  "more_resets": [
-    {
-      "port": "reg_rst_n",
-      "active": "low",
-      "sync": false
-    }
-  ],
-  "bench": {
-    "top": "bimini_tb",
-    "files": [
-      "build/eco1/src/tb/bimini_scene_pkg.sv",
-      "build/eco1/src/tb/bimini_tb.sv"
-    ],
-    "inc": [],
-    "data": [
-      "tests/cases"
-    ],
-    "seconds": 40,
-    "plusargs": [
-      "+test=workload",
-      "+test=init",
-      "+test=stalls",
-      "+test=core_reset",
-      "+test=reg_reset",
-      "+test=config_writes",
-      "+test=borders_clamps",
-      "+test=tall",
-      "+test=narrow",
-      "+test=odd_packing",
-      "+test=registers",
-      "+test=extremes"
-    ],
-    "timescale": "1ns/1ps"
-  },
-  "spec": "doc/plan.rst",
-  "model": "model/bimini_model.py",
-  "macros": [
-    "fakeram_256x64",
-    "fakeram7_64x256",
-    "fakeram7_128x64",
-    "bimini_slice"
-  ],
-  "platform": "asap7",
-  "flow": {
-    "config": "eco/eco.mk",
-    "sdc": [
-      "constraints/bimini_top.func.sdc"
-    ]
-  },
-  "goal": {
-    "figure": "bench_tile_cycles",
-    "claimed": null
-  },
-  "lineage": {
-    "kind": "own",
-    "documents": []
-  }
-}
