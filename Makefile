@@ -7,6 +7,7 @@ include tests/checks.mk
 FLAT_SOURCE := signoff
 include flow/flat.mk
 include flow/frozen_abstract.mk
+include flow/handoff.mk
 
 SHELL := bash
 .SHELLFLAGS := -eu -o pipefail -c
@@ -70,7 +71,7 @@ BENCH_CHECKS = lock,design,bench,coverage,mutants
 
 .PHONY: bench bench-slice bench-top
 bench:
-	$(MAKE) --no-print-directory -j3 bench-slice bench-top bench-eco
+	$(MAKE) --no-print-directory -j2 bench-slice bench-top
 
 bench-slice:
 	$(SIGNOFF) run signoff/bimini_slice.toml --only $(BENCH_CHECKS) -j $(TOOL_THREADS) --out build/signoff/bench-bimini_slice
@@ -201,7 +202,7 @@ early-top: $(TOP_NETLIST)
 # Continuous integration: every step runs, and the last line counts them
 
 SLICE_PLACED_NETLIST ?= build/bimini_slice/place.v
-CI_STEPS = eco-patch-check eco-patch-check-bad-input bench cases-check synth-slice place-slice equivalence-placed frozen-abstract-placed synth-top early \
+CI_STEPS = bench cases-check synth-slice place-slice equivalence-placed frozen-abstract-placed synth-top early \
   floorplan-check
 
 .PHONY: ci equivalence-placed frozen-abstract-placed
@@ -222,12 +223,12 @@ ci:
 	test $$failed -eq 0
 
 # Sign-off of every level from the committed files: the slice first, since the
-# top's check of its levels reads the slice's run; then the 1.0 top and ECO 1
-# on it (release 1.1), each with the project's own checks
+# top's check of its levels reads the slice's run and its sign-off reads the
+# slice's shipped views; then the project's own checks
 
 .PHONY: signoff signoff-slice signoff-top
 signoff: signoff-slice signoff-top checks floorplan-check-routed memory-markers flat-timing budget-table \
-  frozen-abstract-routed signoff-eco eco-checks
+  frozen-abstract-routed
 
 # The scan shift runs on the routed netlists of both levels
 scan-shift: layout-top
@@ -264,12 +265,17 @@ bumps: layout-top
 	$(PYTHON) flow/bump_sources.py build/bimini_top/final.def build/bimini_top/bumps.toml
 	cmp build/bimini_top/bumps.toml signoff/bimini_top.bumps.toml
 
-signoff-top: layout-top signoff-slice bumps
+# The slice's views that ship, written from its sign-off extraction, which
+# the top's sign-off reads
+HANDOFF_SLICE_FILES = $(slice_out).lef $(slice_out).gds $(foreach corner,SS TT FF,$(slice_out)_$(corner).lib)
+
+.PHONY: handoff-slice
+handoff-slice: signoff-slice
+	$(MAKE) --no-print-directory $(HANDOFF_SLICE_FILES)
+
+signoff-top: layout-top signoff-slice handoff-slice bumps
 	$(SIGNOFF) run signoff/bimini_top.toml --record -j $(TOOL_THREADS)
 
 .PHONY: clean
 clean:
 	rm -rf build/bimini_slice/synth build/bimini_top/synth build/bimini_slice/equivalence* build/signoff
-
-# ECO 1 on the routed top (release 1.1)
-include eco/eco.mk

@@ -3,6 +3,7 @@ design = "design.json"
 
 [vars]
 slice = "build/bimini_slice"
+handoff = "build/handoff"
 
 [files]
 synth = "build/bimini_top/synth/bimini_top.v"
@@ -64,11 +65,12 @@ model = ["rtl/models/fakeram7_64x256.sv"]
 name = "fakeram7_128x64"
 model = ["rtl/models/fakeram7_128x64.sv"]
 
+# The slice's views that ship, written from its sign-off extraction
 [[macro]]
 name = "bimini_slice"
-lef = "$slice/views/bimini_slice.lef"
-gds = "$slice/final.gds"
-lib = { slow = "$slice/views/bimini_slice_SS.lib", typical = "$slice/views/bimini_slice_TT.lib", fast = "$slice/views/bimini_slice_FF.lib" }
+lef = "$handoff/bimini_slice.lef"
+gds = "$handoff/bimini_slice.gds"
+lib = { slow = "$handoff/bimini_slice_SS.lib", typical = "$handoff/bimini_slice_TT.lib", fast = "$handoff/bimini_slice_FF.lib" }
 report = "build/signoff/bimini_slice/report.json"
 
 [[inserted]]
