@@ -39,6 +39,12 @@ The 1.0 databases are byte for byte those of the clean rebuild of ``v1.0``
    * - ``eco1/final.gds``
      - 9a67bd0520d74c45c4cbe41f3c1a6989655220151cc91da708d93dffe632a027
 
+The ``final.def`` and ``final.v`` sums compare across runs. The three
+``final.gds`` sums are this run's alone: the GDS writer of this release put
+its write time into each file's header (``BGNLIB``) and structures, so a
+rebuild of the same database gives another sum. Later runs write every GDS
+with zero time stamps, and their GDS sums compare too.
+
 .. image:: pictures/eco1_top_final.png
    :width: 320
 
