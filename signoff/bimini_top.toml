@@ -118,3 +118,36 @@ reason = "the access that the front end holds from the request until the served 
 scheme = "qualified"
 from = ["u_register_port.read_hold"]
 reason = "read data that the core side holds while served is high; the front end loads it only under the synchronized served level"
+
+# Faults in the interrupt logic of ECO 1 (Bimini-SDE interface, Register port)
+[[fault]]
+patch = "tests/faults/irq_present_status.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/irq_enable_reset_both.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/irq_enable_swapped.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/irq_enable_shadowed.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/irq_enable_port_reset.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/irq_enable_read_zero.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/irq_enable_partial_decode.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/irq_refuse_unmasked.patch"
+fails = "bench"
