@@ -82,15 +82,51 @@ bench-top:
 # no view of the slice, so that its netlist does not depend on the slice's
 # layout; every slice input and output is registered at the slice's edge.
 
-SLICE_SYNTH := build/bimini_slice/synth
-TOP_SYNTH := build/bimini_top/synth
+# Core clock period (ps). At the specification's 943, synthesis and layout
+# read the committed constraints and build in build/. Any other period is a
+# trial of a speed grade, built in a folder of its own from copies of the
+# functional constraints (below); sign-off and the other checks stay at 943.
+CLOCK_PERIOD_PS ?= 943
+ifeq ($(CLOCK_PERIOD_PS),943)
+LEVELS_DIR := build
+CONSTRAINTS_DIR := constraints
+else
+LEVELS_DIR := build/period_$(CLOCK_PERIOD_PS)
+CONSTRAINTS_DIR := $(LEVELS_DIR)/constraints
+TRIAL_GOALS = synth synth-slice synth-top cells place-slice place-top layout-slice layout-top $(CONSTRAINTS_DIR)/%.func.sdc
+ifneq ($(filter-out $(TRIAL_GOALS),$(MAKECMDGOALS)),)
+$(error at CLOCK_PERIOD_PS=$(CLOCK_PERIOD_PS) only $(TRIAL_GOALS) run)
+endif
+endif
+
+SLICE_SYNTH := $(LEVELS_DIR)/bimini_slice/synth
+TOP_SYNTH := $(LEVELS_DIR)/bimini_top/synth
 SLICE_NETLIST := $(SLICE_SYNTH)/bimini_slice.v
 TOP_NETLIST := $(TOP_SYNTH)/bimini_top.v
 
-SLICE_SYNTH_INPUTS = $(call synth_rtl,$(SLICE_RTL)) constraints/bimini_slice.func.sdc tools/synthesis.tcl
-SLICE_SYNTH_COMMAND = $(call synthesize,bimini_slice,$(SLICE_SYNTH),constraints/bimini_slice.func.sdc,$(call synth_rtl,$(SLICE_RTL)),,rst_n)
-TOP_SYNTH_INPUTS = $(call synth_rtl,$(TOP_RTL)) constraints/bimini_top.func.sdc tools/synthesis.tcl
-TOP_SYNTH_COMMAND = $(call synthesize,bimini_top,$(TOP_SYNTH),constraints/bimini_top.func.sdc,$(call synth_rtl,$(TOP_RTL)),bimini_slice,rst_n reg_rst_n)
+SLICE_SYNTH_INPUTS = $(call synth_rtl,$(SLICE_RTL)) $(CONSTRAINTS_DIR)/bimini_slice.func.sdc tools/synthesis.tcl
+SLICE_SYNTH_COMMAND = $(call synthesize,bimini_slice,$(SLICE_SYNTH),$(CONSTRAINTS_DIR)/bimini_slice.func.sdc,$(call synth_rtl,$(SLICE_RTL)),,rst_n)
+TOP_SYNTH_INPUTS = $(call synth_rtl,$(TOP_RTL)) $(CONSTRAINTS_DIR)/bimini_top.func.sdc tools/synthesis.tcl
+TOP_SYNTH_COMMAND = $(call synthesize,bimini_top,$(TOP_SYNTH),$(CONSTRAINTS_DIR)/bimini_top.func.sdc,$(call synth_rtl,$(TOP_RTL)),bimini_slice,rst_n reg_rst_n)
+
+# Trial constraints: the core clock's period and the set_max_delay bounds of
+# one core period (the crossings and the reset release) at the trial's
+# period. Uncertainties, reg_clk and the port budgets stay as committed, and
+# a 943 left anywhere else fails the copy. The top's layout reads both.
+ifneq ($(CLOCK_PERIOD_PS),943)
+$(CONSTRAINTS_DIR)/%.func.sdc: constraints/%.func.sdc Makefile
+	@[[ '$(CLOCK_PERIOD_PS)' =~ ^[1-9][0-9]*$$ ]] || { echo "CLOCK_PERIOD_PS: '$(CLOCK_PERIOD_PS)' is not a period in ps"; exit 1; }
+	@mkdir -p $(@D)
+	@{ echo "# Trial copy of $<, core period $(CLOCK_PERIOD_PS) ps, written by make"; \
+	  sed -e 's/^create_clock -name clk -period 943 /create_clock -name clk -period $(CLOCK_PERIOD_PS) /' \
+	    -e 's/^set_max_delay 943 /set_max_delay $(CLOCK_PERIOD_PS) /' $<; } > $@.new
+	@if grep -nw 943 $@.new; then echo "$@: 943 left in place"; rm $@.new; exit 1; fi
+	@mv $@.new $@
+	@echo "$@: $$(diff $< $@ | grep -c '^<') lines set to $(CLOCK_PERIOD_PS) ps"
+
+$(SLICE_SYNTH)/inputs.sha256 $(TOP_SYNTH)/inputs.sha256: \
+  $(CONSTRAINTS_DIR)/bimini_slice.func.sdc $(CONSTRAINTS_DIR)/bimini_top.func.sdc
+endif
 
 .PHONY: synth synth-slice synth-top cells
 synth: synth-slice synth-top cells
@@ -155,12 +191,12 @@ build/bimini_slice/equivalence/pass: build/bimini_slice/equivalence.sha256 $(SLI
 # Placement and layout are the physical flow's, under flow/. It takes each
 # level's folder, synthesized netlist and functional constraints from here.
 
-export SLICE_DIR := build/bimini_slice
+export SLICE_DIR := $(LEVELS_DIR)/bimini_slice
 export SLICE_NETLIST
-export SLICE_SDC := constraints/bimini_slice.func.sdc
-export TOP_DIR := build/bimini_top
+export SLICE_SDC := $(CONSTRAINTS_DIR)/bimini_slice.func.sdc
+export TOP_DIR := $(LEVELS_DIR)/bimini_top
 export TOP_NETLIST
-export TOP_SDC := constraints/bimini_top.func.sdc
+export TOP_SDC := $(CONSTRAINTS_DIR)/bimini_top.func.sdc
 FLOW_MAKE = $(MAKE) -f flow/Makefile
 
 .PHONY: place-slice place-top layout-slice layout-top floorplan-check floorplan-check-routed
