@@ -209,8 +209,29 @@ view, derated by 10%, so timing next to the SRAMs is an estimate.
      - 8,912 (pending)
      - 20,686 (spine)
      - 2,939
+   * - :doc:`r12_trial_833`
+     - slice
+     - trial at 833 ps: routed, filled, GDS and views; no sign-off (constraints stay at 943 ps)
+     - +41.6
+     - 0
+     - +1.8 (FF)
+     - 0
+     - 0 (router)
+     - 31,757
+     - 5,303
+   * - :doc:`r12_trial_833`
+     - top
+     - trial at 833 ps on the trial slice: routed, filled, GDS; flat timing +4.4 (SS) / +7.7 (FF)
+     - +25.4
+     - 0
+     - +16.4 (FF)
+     - 0
+     - 0 (router)
+     - 19,957 (spine)
+     - 2,907
 
 The survivors of the top's mutants are examined in :doc:`r06_mutants`; the
 port budget table of release 1.0 is :doc:`r08_budget_table`, with its
 one-page summary :doc:`r08_budget_summary`; those of release 1.1 are
-:doc:`r10_budget_table` and :doc:`r10_budget_summary`.
+:doc:`r10_budget_table` and :doc:`r10_budget_summary`; those of the 833 ps
+trial are :doc:`r12_budget_table` and :doc:`r12_budget_summary`.
