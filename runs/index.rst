@@ -214,3 +214,6 @@ The survivors of the top's mutants are examined in :doc:`r06_mutants`; the
 port budget table of release 1.0 is :doc:`r08_budget_table`, with its
 one-page summary :doc:`r08_budget_summary`; those of release 1.1 are
 :doc:`r10_budget_table` and :doc:`r10_budget_summary`.
+
+The bench's failures away from the default clk period, and their causes, are
+in :doc:`r11_bench_periods`.

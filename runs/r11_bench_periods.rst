@@ -1,0 +1,170 @@
+r11: the bench away from the default clk period
+================================================
+
+The bench of commit ``e638cad`` (release 1.1's RTL with ECO 1 folded in, and
+its fifteen runs) passes at the default ``+period_ns`` of 0.943 and fails some
+runs at other periods. This record gives the cause of each failure. Every run
+was built with Verilator 5.046 and run from the project's root.
+
+Commands
+--------
+
+The bench as committed, every run at each period of the table::
+
+    verilator --binary --timing --build-jobs 4 -Wno-fatal -Mdir build/bench/obj --top bimini_tb \
+        -f rtl/top.f -f rtl/models.f tb/bimini_scene_pkg.sv tb/bimini_tb.sv -o simv
+    build/bench/obj/simv +test=RUN +period_ns=PERIOD +verilator+quiet
+
+A scratch copy of the bench under ``build/scratch/probe`` adds, for this
+diagnosis only, prints of the cycle in which ``u_registers`` sees ``access``,
+of the cycle of ``u_band_sequencer``'s ``pass_end``, of every change of
+``irq`` and of each ``reg_clk`` edge that samples a new request, with the
+number of clk edges so far::
+
+    always @(negedge clk) begin
+      if (dut.u_registers.access) $display("PROBE cycle %0d access ...", probe_edge, ...);
+      if (dut.u_band_sequencer.pass_end) $display("PROBE cycle %0d pass_end", probe_edge);
+    end
+    always @(irq) $display("PROBE edge %0d irq -> %b", probe_edge, irq);
+
+A cycle is counted from the clk edge that starts it; an access or a pass end
+in cycle N changes ``STATUS`` and ``irq`` at edge N + 1, as the interface
+specifies. The offset is that of the bench: the cycle of the pass end minus
+the cycle of the access (-1: the pass ends one cycle before the access).
+
+Landing of the meeting cases
+----------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - period
+     - run, case
+     - aimed
+     - landed
+     - ``irq`` at the ports
+     - bench's verdict
+   * - 0.9
+     - ``registers``, ``STATUS`` clear
+     - -1, 0, +1
+     - 0, +1, +2
+     - high, high, high (the end wins)
+     - fails -1
+   * - 0.9
+     - ``registers``, ``START``
+     - -1, 0, +1
+     - -2, -1, 0
+     - high 2, high 1, no rise
+     - fails 0 and +1
+   * - 0.9
+     - ``registers``, ``STATUS`` read
+     - -1, 0, +1
+     - 0, +1, +2
+     - (read data not printed; the bench accepts either value at any offset)
+     - passes, never at -1
+   * - 0.9
+     - ``irq_meet``, ``IRQ_ENABLE`` 2 to 1 and 3 to 0
+     - -1, 0, +1
+     - 0, +1, +2
+     - rise 1, 0, 0 cycles late; high 1 cycle, no rise, no rise
+     - fails three, passes 3 to 0 at -1 by fault 3
+   * - 0.833
+     - ``irq_meet``, ``IRQ_ENABLE`` 3 to 0
+     - -1, 0, +1
+     - -1, 0, +1
+     - high 2, 1, 0 cycles
+     - counts 2, 2, 0: fails 0
+   * - 0.75, 1.25
+     - ``irq_meet``, ``IRQ_ENABLE`` 3 to 0
+     - -1, 0, +1
+     - -1, 0, +1
+     - high 2, 1, 0 cycles
+     - counts 3, 2, 0: fails -1 and 0
+   * - 0.943
+     - all meeting cases
+     - -1, 0, +1
+     - -1, 0, +1
+     - as specified
+     - passes
+
+In every row the ports show the outcome that the interface gives for the
+offset at which the access landed. The design is right in every case.
+
+Crossing latency against the request phase
+------------------------------------------
+
+Cycles from the last clk edge at or before the ``reg_clk`` edge that samples
+``reg_req`` to the cycle in which the access is executed, over all accesses
+of a run; the phase is that of the sampling edge, in clk periods.
+
+.. list-table::
+   :header-rows: 1
+
+   * - period
+     - run
+     - cycles: phases
+   * - 0.9
+     - ``registers``
+     - 6: 0.111 to 0.444; 7: 0.556 to 0.778 and 0.0
+   * - 0.943
+     - ``registers``
+     - 6: 0.004 to 0.737; 7: 0.769 to 0.993
+   * - 0.833
+     - ``irq_meet``
+     - 6: 0.013 to 0.188; 7: 0.209 to 0.999
+   * - 0.75
+     - ``irq_enable``
+     - 7: 0.067 and 0.4; 8: 0.733
+   * - 1.25
+     - ``irq_meet``
+     - 5: 0.04 to 0.64; 6: 0.84
+   * - 0.8, 1.0, 2.0
+     - ``registers``
+     - 7, 6 and 4 at the one phase 0.375, 0.3 and 0.15
+
+The latency changes where the ``reg_clk`` edge one period after the sampling
+edge crosses a clk edge; at 0.9 the phase 0.556 puts that edge exactly on a
+clk edge.
+
+Causes
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - period
+     - failing runs
+     - cause
+   * - 0.833
+     - ``irq_meet``
+     - 3: rounding of ``irq``'s high time
+   * - 0.9
+     - ``registers``, ``irq_enable``, ``irq_meet``
+     - 1: the ``STATUS`` clear that set the aim crossed in 7 cycles, the
+       meeting requests in 6; ``irq_enable`` expects edges from that one clear
+   * - 0.75
+     - ``irq_enable``, ``irq_meet``
+     - 2: the search for a request phase stops finding the phase on the
+       window's bound (watchdog); 3 for ``irq_meet``
+   * - 0.8, 1.0, 2.0
+     - ``registers``, ``irq_enable``, ``irq_meet``
+     - 2: one phase at every ``reg_clk`` edge, outside the window; each run
+       ends on the 5,000-cycle watchdog
+   * - 1.25
+     - ``irq_meet``
+     - 3
+
+The faults:
+
+1. ``wait_request_phase`` judges the phase of the edge that samples
+   ``reg_req``, but the request crosses from the next ``reg_clk`` edge, 4 ns
+   later, a non-whole number of clk periods. A window of 0.40 to 0.60 periods
+   around the sampling edge can hold requests of two latencies.
+2. The window is never met where every ``reg_clk`` edge has the same phase
+   outside it, or where the only phase inside it lies on its bound.
+3. ``int'(x + 0.5)`` rounds twice: a high time of exactly one or two periods
+   counts one cycle more. Where it meets fault 1, the two can cancel.
+
+Also weak: the aim is set in nanoseconds, the aim check allows 0.55 cycles
+and so misses a whole cycle; ``irq_enable`` compares with release 1.0's
+latencies at the default period alone.
