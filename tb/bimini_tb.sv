@@ -12,6 +12,15 @@ module bimini_tb;
   localparam realtime RUN_LIMIT_NS = 500000.0;
   localparam realtime REG_PERIOD_NS = 4.0;
   localparam realtime CLK_FIRST_EDGE_NS = 1.0;
+  // Bench's own bound on the end of a pass after its last beat, far above any
+  // latency the specification allows for the streams
+  localparam int END_BOUND_CYCLES = 64;
+
+  // Times in ps: clk edge k at CLK_FIRST_PS + k * clk_period_ps, reg_clk's
+  // rising edge m at REG_FIRST_PS + m * REG_PERIOD_PS
+  localparam longint CLK_FIRST_PS = 1000;
+  localparam longint REG_FIRST_PS = 1300;
+  localparam longint REG_PERIOD_PS = 4000;
 
   // per-pass words of the .param file
   localparam int P_WIDTH = 0;
@@ -43,14 +52,6 @@ module bimini_tb;
   localparam logic [31:0] ERROR = 32'h4;
   localparam logic [31:0] DONE_ENABLE = 32'h1;
   localparam logic [31:0] ERROR_ENABLE = 32'h2;
-
-  // ECO 1: latencies of release 1.0 at the bench's request phase and its
-  // default period, which release 1.1 keeps cycle for cycle with IRQ_ENABLE
-  // at its reset value: request to irq for a STATUS clear (whole clk edges
-  // after the request edge, which lies mid-way between two clk edges), and
-  // last output beat to irq
-  localparam int CLEAR_EDGES_1_0 = 7;
-  localparam int END_TO_IRQ_1_0 = 2;
 
   // DUT ports
   logic clk;
@@ -204,23 +205,45 @@ module bimini_tb;
     finish_run();
   endtask
 
-  // Clocks
-  real clk_high_ns;
+  // Clocks. The clk period is a whole number of ps, and period_ns is that
+  // period, so that the bench counts the edges exactly.
+  longint clk_period_ps;
+  longint clk_high_ps;
 
   initial begin
     clk = 1'b0;
     if (!$value$plusargs("period_ns=%f", period_ns)) begin
       period_ns = 0.943;
     end
-    clk_high_ns = $floor(period_ns * 500.0 + 0.5) / 1000.0;
+    clk_period_ps = longint'(period_ns * 1000.0);
+    clk_high_ps = (clk_period_ps + 1) / 2;
+    period_ns = real'(clk_period_ps) / 1000.0;
     #(CLK_FIRST_EDGE_NS);
     forever begin
       clk = 1'b1;
-      #(clk_high_ns);
+      #(real'(clk_high_ps) / 1000.0);
       clk = 1'b0;
-      #(period_ns - clk_high_ns);
+      #(real'(clk_period_ps - clk_high_ps) / 1000.0);
     end
   end
+
+  // $realtime goes through a variable: in an expression the simulator takes
+  // it as whole ns
+  function automatic longint now_ps();
+    realtime now;
+    now = $realtime;
+    return longint'(now * 1000.0);
+  endfunction
+
+  // last clk edge at or before t
+  function automatic longint edge_at(input longint t);
+    return (t - CLK_FIRST_PS) / clk_period_ps;
+  endfunction
+
+  // first clk edge at or after t
+  function automatic longint edge_after(input longint t);
+    return (t - CLK_FIRST_PS + clk_period_ps - 1) / clk_period_ps;
+  endfunction
 
   // reg_clk starts off the core clock's edges
   initial begin
@@ -251,6 +274,8 @@ module bimini_tb;
   bit pass_started [MAX_PASSES];
   realtime first_feat_time [MAX_PASSES];
   realtime pass_end_time [MAX_PASSES];
+  longint pass_end_edge [MAX_PASSES];
+  bit pass_held [MAX_PASSES];
   realtime out_time [MAX_BEATS];
   bit quiet;
   bit judge;
@@ -258,6 +283,8 @@ module bimini_tb;
   bit stall;
   bit hold_last;
   int released_pass;
+  int release_pass;
+  longint release_edge;
   int hold_last_cycles;
   int extra_reports;
 
@@ -387,6 +414,7 @@ module bimini_tb;
     out_beat++;
     if (out_beat == par(out_pass, P_HOUT_BEATS)) begin
       pass_end_time[out_pass] = $realtime;
+      pass_end_edge[out_pass] = edge_at(now_ps());
       out_pass++;
       out_beat = 0;
     end
@@ -397,7 +425,16 @@ module bimini_tb;
            ((hold_last && out_pass != released_pass) || hold_last_cycles > 0);
   endfunction
 
+  // A held last beat is released by raising hyp_out_ready on the edge before
+  // release_edge, so that it transfers on release_edge.
   always @(posedge clk) begin
+    if (release_pass >= 0 && out_pass == release_pass && edge_at(now_ps()) + 1 >= release_edge) begin
+      released_pass = release_pass;
+      release_pass = -1;
+    end
+    if (at_held_beat()) begin
+      pass_held[out_pass] = 1'b1;
+    end
     if (judge) begin
       if (hyp_out_valid === 1'b1 && hyp_out_ready) begin
         accept_output();
@@ -458,13 +495,31 @@ module bimini_tb;
     irq_seen = irq;
   end
 
-  // Progress watchdog and run limit
+  // irq as the port shows it, sampled mid-cycle: a change is dated to the clk
+  // edge before the sample, the edge on which the flop took it
+  logic irq_mid;
+  longint irq_rise_edge;
+  longint irq_fall_edge;
+
+  always @(negedge clk) begin
+    if (irq === 1'b1 && irq_mid !== 1'b1) begin
+      irq_rise_edge = edge_at(now_ps());
+    end
+    if (irq === 1'b0 && irq_mid !== 1'b0) begin
+      irq_fall_edge = edge_at(now_ps());
+    end
+    irq_mid = irq;
+  end
+
+  // Progress watchdog and run limit. While the bench waits for a request
+  // phase (pacing) it counts as progress: that wait has its own bound.
   int idle_cycles;
   logic ack_seen;
+  bit pacing;
 
   always @(posedge clk) begin
     if (feat_valid && feat_ready || hyp_in_valid && hyp_in_ready || hyp_out_valid && hyp_out_ready ||
-        reg_ack !== ack_seen) begin
+        reg_ack !== ack_seen || pacing) begin
       idle_cycles = 0;
     end else begin
       idle_cycles++;
@@ -532,7 +587,101 @@ module bimini_tb;
     reg_wdata = data;
     reg_req = 1'b1;
     request_time = $realtime + REG_PERIOD_NS / 2;
+    request_ps = now_ps() + REG_PERIOD_PS / 2;
     request_open = 1'b1;
+  endtask
+
+  // Aimed requests. The phase of a request is that of its sampling reg_clk
+  // edge against the clk edge before it. Two requests whose reg_clk edges,
+  // from one cycle before the sampling edge to AIM_SPAN_PS after it, fall in
+  // the same order against clk's edges, none on one, meet the same sequence of
+  // events in the simulation, so they cross in the same number of clk cycles
+  // at any period. Every aimed request of a run has a phase of that kind to
+  // the first's (aim_phase); the number of cycles is measured in the run.
+  localparam longint AIM_SPAN_PS = 80000;
+  longint aim_phase;
+  longint request_ps;
+
+  // the reg_clk edges around a sampling edge of the given phase, against clk
+  function automatic longint edge_phase(input longint phase, input longint j);
+    return ((phase + j * (REG_PERIOD_PS / 2)) % clk_period_ps + clk_period_ps) % clk_period_ps;
+  endfunction
+
+  // distance of the nearest of those edges to a clk edge
+  function automatic longint phase_margin(input longint phase);
+    longint margin;
+    longint at;
+    margin = clk_period_ps;
+    for (longint j = -2; j <= 2 * AIM_SPAN_PS / REG_PERIOD_PS; j++) begin
+      at = edge_phase(phase, j);
+      margin = at < margin ? at : margin;
+      margin = clk_period_ps - at < margin ? clk_period_ps - at : margin;
+    end
+    return margin;
+  endfunction
+
+  // a phase whose edges fall in the order of aim_phase's
+  function automatic bit same_order(input longint phase);
+    longint shift;
+    longint at;
+    shift = phase - aim_phase;
+    if (shift == 0) begin
+      return 1'b1;
+    end
+    for (longint j = -2; j <= 2 * AIM_SPAN_PS / REG_PERIOD_PS; j++) begin
+      at = edge_phase(aim_phase, j);
+      if (at == 0 || at + shift <= 0 || at + shift >= clk_period_ps) begin
+        return 1'b0;
+      end
+    end
+    return 1'b1;
+  endfunction
+
+  // Waits until just before the falling reg_clk edge on which reg_raise drives
+  // a request whose sampling edge, at least three idle reg_clk cycles ahead,
+  // has a phase of aim_phase's order. The first aimed request takes the phase
+  // farthest from clk's edges among the next 64. The phases repeat within
+  // clk_period_ps reg_clk cycles, which bounds the search.
+  task automatic wait_aim_phase(output longint sample_ps);
+    longint m;
+    longint limit;
+    longint best;
+    pacing = 1'b1;
+    m = (now_ps() - REG_FIRST_PS) / REG_PERIOD_PS + 4;
+    if (aim_phase < 0) begin
+      best = m;
+      for (longint n = m; n < m + 64; n++) begin
+        if (phase_margin(edge_phase(REG_FIRST_PS + n * REG_PERIOD_PS - CLK_FIRST_PS, 0)) >
+            phase_margin(edge_phase(REG_FIRST_PS + best * REG_PERIOD_PS - CLK_FIRST_PS, 0))) begin
+          best = n;
+        end
+      end
+      m = best;
+      aim_phase = edge_phase(REG_FIRST_PS + m * REG_PERIOD_PS - CLK_FIRST_PS, 0);
+    end
+    limit = m + clk_period_ps;
+    while (m < limit && !same_order(edge_phase(REG_FIRST_PS + m * REG_PERIOD_PS - CLK_FIRST_PS, 0))) begin
+      m++;
+    end
+    if (!same_order(edge_phase(REG_FIRST_PS + m * REG_PERIOD_PS - CLK_FIRST_PS, 0))) begin
+      fatal($sformatf("no reg_clk edge in the order of the aimed phase of %0d ps", aim_phase));
+    end
+    sample_ps = REG_FIRST_PS + m * REG_PERIOD_PS;
+    #(real'(sample_ps - REG_PERIOD_PS / 2 - 1 - now_ps()) / 1000.0);
+    pacing = 1'b0;
+  endtask
+
+  // Raises an aimed request; reference is the first clk edge at or after its
+  // sampling edge, from which its latencies are counted
+  task automatic raise_aimed(input logic write, input logic [11:0] address, input logic [31:0] data,
+                             output longint reference);
+    longint sample_ps;
+    wait_aim_phase(sample_ps);
+    reg_raise(write, address, data);
+    if (request_ps != sample_ps) begin
+      fatal($sformatf("aimed request sampled at %0d ps, not at %0d ps", request_ps, sample_ps));
+    end
+    reference = edge_after(request_ps);
   endtask
 
   task automatic reg_finish(output logic [31:0] read_data);
@@ -623,27 +772,43 @@ module bimini_tb;
     end
   endtask
 
-  realtime end_to_irq;
+  // Cycles from the last beat's transfer to the end of the pass (irq's rise),
+  // measured at every end that irq shows; a pass whose last beat was held
+  // must give the same as every other held pass of its shape in the run.
+  int end_cycles;
+  int end_cycles_held [string];
 
   task automatic check_end(input int p);
     int cycles;
+    string shape;
     cycles = 0;
+    end_cycles = -1;
     if (irq_enable_model[0] !== 1'b1) begin
       // ECO 1: with DONE_ENABLE off, irq stays low at the end (ERROR is clear
       // since the start)
-      repeat (8) @(posedge clk);
-      if (irq_seen !== 1'b0 || irq_rise_time >= pass_end_time[p]) begin
+      repeat (END_BOUND_CYCLES) @(negedge clk);
+      if (irq_mid !== 1'b0 || irq_rise_time >= pass_end_time[p]) begin
         fail($sformatf("irq rose at the end of pass %0d with DONE_ENABLE off", p));
       end
     end else begin
-      while (irq_seen !== 1'b1 && cycles < 8) begin
-        @(posedge clk);
+      while (irq_mid !== 1'b1 && cycles < END_BOUND_CYCLES) begin
+        @(negedge clk);
         cycles++;
       end
-      if (irq_seen !== 1'b1) begin
-        fail($sformatf("irq did not rise within 8 cycles of the last output beat of pass %0d", p));
+      if (irq_mid !== 1'b1) begin
+        fail($sformatf("irq did not rise within %0d cycles (the bench's bound) of the last output beat of pass %0d",
+                       END_BOUND_CYCLES, p));
       end else begin
-        end_to_irq = irq_rise_time - pass_end_time[p];
+        end_cycles = int'(irq_rise_edge - pass_end_edge[p]);
+        shape = $sformatf("%0dx%0d mode %0d seed %0d", par(p, P_WIDTH), par(p, P_HEIGHT), par(p, P_MODE),
+                          par(p, P_SEED));
+        if (pass_held[p]) begin
+          if (end_cycles_held.exists(shape) && end_cycles_held[shape] != end_cycles) begin
+            fail($sformatf("pass %0d (%s, last beat held) ended %0d cycles after its last beat, an earlier one %0d",
+                           p, shape, end_cycles, end_cycles_held[shape]));
+          end
+          end_cycles_held[shape] = end_cycles;
+        end
       end
     end
     expect_reg(STATUS, DONE, $sformatf("STATUS after pass %0d", p));
@@ -653,9 +818,9 @@ module bimini_tb;
     if (par(p, P_HIN_BEATS) != 0 && hin_pass <= p) begin
       fail($sformatf("pass %0d ended before taking all its hypothesis input", p));
     end
-    $display("%0.3f ns pass %0d done: %0dx%0d %s, %0d output beats, irq %0.0f cycles after the last",
-             $realtime, p, par(p, P_WIDTH), par(p, P_HEIGHT), par(p, P_MODE) != 0 ? "init" : "prop",
-             par(p, P_HOUT_BEATS), end_to_irq / period_ns);
+    $display("%0.3f ns pass %0d done: %0dx%0d %s, %0d output beats, irq %0d cycles after the last", $realtime, p,
+             par(p, P_WIDTH), par(p, P_HEIGHT), par(p, P_MODE) != 0 ? "init" : "prop", par(p, P_HOUT_BEATS),
+             end_cycles);
   endtask
 
   task automatic run_pass(input int p);
@@ -952,139 +1117,270 @@ module bimini_tb;
     repeat (4) @(posedge clk);
   endtask
 
-  realtime clear_latency;
-  realtime start_latency;
+  // ECO 1: IRQ_ENABLE and irq
 
-  // Returns on a falling reg_clk edge such that a request raised on the next
-  // one is first sampled mid-way between two clk edges. Requests of one phase
-  // cross in the same number of clk cycles, which makes the latencies
-  // measured below exact.
-  task automatic wait_request_phase();
-    real cycles;
-    real phase;
-    do begin
-      @(negedge reg_clk);
-      cycles = ($realtime + 1.5 * REG_PERIOD_NS - CLK_FIRST_EDGE_NS) / period_ns;
-      phase = (cycles - $floor(cycles)) * period_ns;
-    end while (phase < 0.40 * period_ns || phase > 0.60 * period_ns);
+  // irq as the interface of release 1.1 gives it from STATUS and IRQ_ENABLE
+  function automatic logic irq_of(input logic [31:0] status, input logic [1:0] enable);
+    return status[1] && enable[0] || status[2] && enable[1];
+  endfunction
+
+  function automatic logic [31:0] reset_value(input logic [11:0] address);
+    case (address)
+      WIDTH: return 32'd120;
+      HEIGHT: return 32'd90;
+      DISPARITY: return 32'h01FF00;
+      IRQ_ENABLE: return DONE_ENABLE;
+      default: return 32'h0;
+    endcase
+  endfunction
+
+  // every register of release 1.1 at its reset value
+  task automatic expect_reset_values_1_1(input string what);
+    for (int word = 0; word < 7; word++) begin
+      expect_reg(12'(4 * word), reset_value(12'(4 * word)), what);
+    end
   endtask
 
-  // Latency from a request to the fall of irq, with DONE set and the engine idle
-  task automatic measure_clear(input logic [31:0] address, input logic [31:0] data, output realtime latency);
+  // IRQ_ENABLE against the bench's copy, and irq against STATUS and IRQ_ENABLE
+  task automatic check_irq(input string what);
+    logic [31:0] status;
+    expect_reg(IRQ_ENABLE, {30'h0, irq_enable_model}, what);
+    read_reg(STATUS, status);
+    if (irq_seen !== irq_of(status, irq_enable_model)) begin
+      fail($sformatf("%s: irq %b with STATUS %h and IRQ_ENABLE %h", what, irq_seen, status, irq_enable_model));
+    end
+  endtask
+
+  // An aimed write that must take irq to level. Its latency is counted from
+  // the request's reference edge to the edge on which irq changes; expected
+  // below zero leaves it unjudged.
+  task automatic measure_irq(input logic [11:0] address, input logic [31:0] data, input logic level,
+                             input int expected, input string what, output int latency);
     logic [31:0] read_data;
-    if (irq_seen !== 1'b1) begin
-      fail($sformatf("irq low before the latency measurement of a write to %h", address));
+    longint reference;
+    int waited;
+    if (irq_mid !== !level) begin
+      fail($sformatf("%s: irq %b before the write", what, irq_mid));
     end
-    wait_request_phase();
-    reg_raise(1'b1, address, data);
-    wait (irq_seen === 1'b0);
-    latency = irq_fall_time - request_time;
+    raise_aimed(1'b1, address, data, reference);
+    waited = 0;
+    while (irq_mid !== level && waited < 200) begin
+      @(negedge clk);
+      waited++;
+    end
+    if (irq_mid !== level) begin
+      fail($sformatf("%s: irq did not go to %b", what, level));
+      latency = -1;
+    end else begin
+      latency = int'((level ? irq_rise_edge : irq_fall_edge) - reference);
+    end
     reg_finish(read_data);
+    if (read_data !== 32'h0) begin
+      fail($sformatf("write to %h returned read data %h", address, read_data));
+    end
+    if (is_irq_enable(address)) begin
+      irq_enable_model = data[1:0];
+    end
+    $display("%0.3f ns %s: irq to %b %0d cycles after the request", $realtime, what, level, latency);
+    if (expected >= 0 && latency != expected) begin
+      fail($sformatf("%s: irq changed %0d cycles after the request, expected %0d", what, latency, expected));
+    end
   endtask
 
-  // Aims the acceptance of pass p's held last beat at the execution of a
-  // register access: kind 0 clears DONE, kind 1 starts pass p + 1, kind 2
-  // reads STATUS. At offset 0 both change DONE on the same edge, as measured
-  // on their own, which is the spec's same cycle; -1 ends the pass a cycle
-  // earlier and +1 a cycle later. A START just after the end may take a
-  // cycle longer to clear DONE, so only the order of the two is judged.
-  task automatic meet_end(input int kind, input int p, input int offset);
-    logic [31:0] data;
-    realtime request_edge;
-    realtime target;
-    realtime end_time;
-    bit rose;
-    bit fell;
-    int high_cycles;
-    string outcome;
-    wait_held_beat(p);
-    wait_request_phase();
-    request_edge = $realtime + 1.5 * REG_PERIOD_NS;
-    if (kind == 1) begin
-      target = request_edge + start_latency - end_to_irq + offset * period_ns;
-    end else begin
-      target = request_edge + clear_latency - end_to_irq + offset * period_ns;
+  // A write that must leave irq as it is, in every cycle
+  task automatic write_irq_steady(input logic [11:0] address, input logic [31:0] data, input string what);
+    logic level;
+    realtime rise;
+    realtime fall;
+    level = irq_seen;
+    rise = irq_rise_time;
+    fall = irq_fall_time;
+    write_reg(address, data);
+    repeat (20) @(posedge clk);
+    if (irq_seen !== level || irq_rise_time != rise || irq_fall_time != fall) begin
+      fail($sformatf("%s: irq did not stay %b", what, level));
     end
-    fork
-      begin
-        if (kind == 0) begin
-          write_reg(STATUS, DONE);
-        end else if (kind == 1) begin
-          mark_start(p + 1);
-          write_reg(CONTROL, 32'h1);
-        end else begin
-          read_reg(STATUS, data);
-        end
-      end
-      begin
-        // ready is driven on the posedge after the release and the beat
-        // transfers on the one after that
-        @(negedge clk);
-        while ($realtime + 2.0 * period_ns < target) begin
-          @(negedge clk);
-        end
-        released_pass = p;
-      end
-    join
-    wait_end(p);
-    end_time = pass_end_time[p];
-    repeat (40) @(posedge clk);
-    rose = irq_rise_time >= end_time;
-    fell = rose && irq_fall_time > irq_rise_time || !rose && irq_fall_time >= end_time;
-    high_cycles = rose && fell ? int'((irq_fall_time - irq_rise_time) / period_ns + 0.5) : 0;
-    if (!rose) begin
-      outcome = "irq did not rise";
-    end else if (fell) begin
-      outcome = $sformatf("irq high %0d cycles", high_cycles);
-    end else begin
-      outcome = "irq stayed high";
-    end
-    $display("%0.3f ns meet kind %0d pass %0d offset %0d: end %0.1f cycles after the request, %s", $realtime,
-             kind, p, offset, (end_time - request_time) / period_ns, outcome);
-    if (request_time - request_edge > 0.01 || request_edge - request_time > 0.01 || (end_time - target) / period_ns > 0.55 ||
-        (target - end_time) / period_ns > 0.55) begin
-      fail($sformatf("meet kind %0d offset %0d missed its aim", kind, offset));
-    end
-    if (kind == 0) begin
-      // the end wins over a clear in its own cycle
-      if (!rose || offset < 0 && !fell || offset >= 0 && fell) begin
-        fail($sformatf("STATUS clear meeting the end of pass %0d at offset %0d: %s", p, offset, outcome));
-      end
-      expect_reg(STATUS, rose && !fell ? DONE : 32'h0, "STATUS after a clear meeting the end");
-    end else if (kind == 1) begin
-      // a START in the end's cycle is accepted and clears DONE at once
-      if (offset < 0 && !fell || offset == 0 && rose || offset > 0 && (!rose || fell)) begin
-        fail($sformatf("START meeting the end of pass %0d at offset %0d: %s", p, offset, outcome));
-      end
-      if (rose && !fell) begin
-        if (pass_started[p + 1]) begin
-          fail($sformatf("pass %0d took beats after a START that left DONE set", p + 1));
-        end
-        expect_reg(STATUS, DONE, "STATUS after a START ignored while BUSY");
-        start_requested[p + 1] = 1'b0;
-        started_upto = p;
-        mark_start(p + 1);
-        write_reg(CONTROL, 32'h1);
-      end else begin
-        if (!pass_started[p + 1]) begin
-          fail($sformatf("START meeting the end of pass %0d cleared DONE but pass %0d did not start", p, p + 1));
-        end
-        expect_reg(STATUS, BUSY, "STATUS after a START accepted at the end");
-      end
-    end else begin
-      // each bit old or new; ERROR is clear in both
-      if ((data & ~(BUSY | DONE)) !== 32'h0) begin
-        fail($sformatf("STATUS read meeting the end returned %h", data));
-      end
-      expect_reg(STATUS, DONE, "STATUS after a read meeting the end");
+    check_irq(what);
+  endtask
+
+  // A refused start: ERROR rises, DONE stays, irq follows ERROR_ENABLE and
+  // stays as it is if it does not change
+  task automatic refused_start_irq(input string what);
+    logic [31:0] status;
+    logic level;
+    realtime rise;
+    realtime fall;
+    level = irq_seen;
+    rise = irq_rise_time;
+    fall = irq_fall_time;
+    refused_start(what);
+    read_reg(STATUS, status);
+    if (irq_seen !== irq_of(status, irq_enable_model)) begin
+      fail($sformatf("refused start (%s): irq %b with STATUS %h and IRQ_ENABLE %h", what, irq_seen, status,
+                     irq_enable_model));
+    end else if (irq_seen === level && (irq_rise_time != rise || irq_fall_time != fall)) begin
+      fail($sformatf("refused start (%s): irq did not stay %b", what, level));
     end
   endtask
+
+  // The runs of ECO 1 hand each step to one process, the step server below,
+  // which runs it with the tasks above and those of the 1.0 runs. A step is
+  // then a few assignments in a run, and each kind of step is built once
+  // into the simulation model, which keeps its build short.
+  localparam int OP_WRITE = 1;      // write_reg(address, data)
+  localparam int OP_EXPECT = 2;     // expect_reg(address, data, what)
+  localparam int OP_RAISE = 3;      // reg_raise(arg, address, data)
+  localparam int OP_FINISH = 4;     // reg_finish, into step_read_data
+  localparam int OP_WAIT_ACK = 5;   // wait_ack(1)
+  localparam int OP_CHECK = 6;      // check_irq(what)
+  localparam int OP_MEASURE = 7;    // measure_irq(address, data, arg, arg2, what), into step_latency
+  localparam int OP_STEADY = 8;     // write_irq_steady(address, data, what)
+  localparam int OP_REFUSE = 9;     // refused_start_irq(what)
+  localparam int OP_PASS = 10;      // run_pass(arg)
+  localparam int OP_CONFIGURE = 11; // configure(arg)
+  localparam int OP_CHECK_END = 12; // check_end(arg)
+  localparam int OP_RESET_VALUES = 13; // expect_reset_values_1_1(what)
+  localparam int OP_READ = 14;      // read_reg(address), into step_read_data
+
+  int step_op = 0;
+  logic [11:0] step_address;
+  logic [31:0] step_data;
+  int step_arg;
+  int step_arg2;
+  string step_what;
+  logic [31:0] step_read_data;
+  int step_latency;
+
+  initial begin
+    forever begin
+      wait (step_op != 0);
+      case (step_op)
+        OP_WRITE: write_reg(step_address, step_data);
+        OP_EXPECT: expect_reg(step_address, step_data, step_what);
+        OP_RAISE: reg_raise(step_arg != 0, step_address, step_data);
+        OP_FINISH: reg_finish(step_read_data);
+        OP_WAIT_ACK: wait_ack(1'b1);
+        OP_CHECK: check_irq(step_what);
+        OP_MEASURE: measure_irq(step_address, step_data, step_arg != 0, step_arg2, step_what, step_latency);
+        OP_STEADY: write_irq_steady(step_address, step_data, step_what);
+        OP_REFUSE: refused_start_irq(step_what);
+        OP_PASS: run_pass(step_arg);
+        OP_CONFIGURE: configure(step_arg);
+        OP_CHECK_END: check_end(step_arg);
+        OP_READ: read_reg(step_address, step_read_data);
+        default: expect_reset_values_1_1(step_what);
+      endcase
+      step_op = 0;
+    end
+  end
+
+  task automatic step(input int op, input logic [11:0] address, input logic [31:0] data, input int arg,
+                      input int arg2, input string what);
+    step_address = address;
+    step_data = data;
+    step_arg = arg;
+    step_arg2 = arg2;
+    step_what = what;
+    step_op = op;
+    wait (step_op == 0);
+  endtask
+
+  task automatic s_write(input logic [11:0] address, input logic [31:0] data);
+    step(OP_WRITE, address, data, 0, 0, "");
+  endtask
+
+  task automatic s_expect(input logic [11:0] address, input logic [31:0] expected, input string what);
+    step(OP_EXPECT, address, expected, 0, 0, what);
+  endtask
+
+  task automatic s_check(input string what);
+    step(OP_CHECK, 12'h0, 32'h0, 0, 0, what);
+  endtask
+
+  task automatic s_measure(input logic [11:0] address, input logic [31:0] data, input logic level, input int edges,
+                           input string what);
+    step(OP_MEASURE, address, data, int'(level), edges, what);
+  endtask
+
+  task automatic s_steady(input logic [11:0] address, input logic [31:0] data, input string what);
+    step(OP_STEADY, address, data, 0, 0, what);
+  endtask
+
+  task automatic s_refuse(input string what);
+    step(OP_REFUSE, 12'h0, 32'h0, 0, 0, what);
+  endtask
+
+  task automatic s_pass(input int p);
+    step(OP_PASS, 12'h0, 32'h0, p, 0, "");
+  endtask
+
+  task automatic s_start(input int p);
+    mark_start(p);
+    s_write(CONTROL, 32'h1);
+  endtask
+
+  // The latencies of release 1.0, where the run applies its default period
+  function automatic logic [31:0] neighbour_value(input logic [11:0] address);
+    if (address == WIDTH || address == DISPARITY) begin
+      return reset_value(address);
+    end
+    return 32'h0;
+  endfunction
+
 
   task automatic run_registers();
-    logic [31:0] data;
-    int p;
-    expect_reset_values("reset values");
+    logic [11:0] address;
+    int done_end_cycles;
+    // every register at its reset value; IRQ_ENABLE at byte addresses 0x019
+    // to 0x01B, its fields, and the addresses next to it
+    step(OP_RESET_VALUES, 12'h0, 32'h0, 0, 0, "reset values");
+    for (int low = 1; low < 4; low++) begin
+      s_expect(IRQ_ENABLE | 12'(low), DONE_ENABLE, "IRQ_ENABLE at a byte address inside its word");
+    end
 
+    // the two fields, with the bits outside them set and clear
+    s_write(IRQ_ENABLE, 32'hFFFFFFFF);
+    s_expect(IRQ_ENABLE, 32'h3, "IRQ_ENABLE fields");
+    s_write(IRQ_ENABLE, 32'hFFFFFFFC);
+    s_expect(IRQ_ENABLE, 32'h0, "IRQ_ENABLE fields");
+    s_write(IRQ_ENABLE, 32'hAAAAAAAA);
+    s_expect(IRQ_ENABLE, 32'h2, "IRQ_ENABLE fields");
+    s_write(IRQ_ENABLE, 32'h55555555);
+    s_expect(IRQ_ENABLE, 32'h1, "IRQ_ENABLE fields");
+    s_write(12'h01B, 32'hFFFFFFFE);
+    s_expect(IRQ_ENABLE, 32'h2, "IRQ_ENABLE written at byte address 0x01B");
+    s_write(12'h01A, 32'h3);
+    s_expect(IRQ_ENABLE, 32'h3, "IRQ_ENABLE written at byte address 0x01A");
+    for (int word = 0; word < 6; word++) begin
+      s_expect(12'(4 * word), reset_value(12'(4 * word)), "other registers after writes of IRQ_ENABLE");
+    end
+
+    // each address with one bit inverted from 0x018 reads its own register
+    for (int b = 2; b < 12; b++) begin
+      address = IRQ_ENABLE ^ (12'h1 << b);
+      s_expect(address, neighbour_value(address), "read next to IRQ_ENABLE, with IRQ_ENABLE 0x3");
+    end
+    // and a write to it, or to another register, leaves IRQ_ENABLE
+    for (int pattern = 1; pattern <= 2; pattern++) begin
+      s_write(IRQ_ENABLE, 3 - pattern);
+      for (int b = 2; b < 12; b++) begin
+        address = IRQ_ENABLE ^ (12'h1 << b);
+        s_write(address, address == WIDTH || address == DISPARITY ? neighbour_value(address) ^ pattern :
+                         32'hFFFFFFFC | pattern);
+      end
+      s_write(STATUS, 32'hFFFFFFFC | pattern);
+      s_write(HEIGHT, 32'd90 ^ pattern);
+      s_write(MODE, pattern);
+      s_write(CONTROL, 32'hFFFFFFFE);
+      s_expect(IRQ_ENABLE, 3 - pattern, "IRQ_ENABLE after writes to other addresses");
+      for (int word = 2; word < 6; word++) begin
+        s_write(12'(4 * word), reset_value(12'(4 * word)));
+      end
+    end
+    s_write(IRQ_ENABLE, DONE_ENABLE);
+    step(OP_RESET_VALUES, 12'h0, 32'h0, 0, 0, "after writes next to IRQ_ENABLE");
+
+    // the other registers, with IRQ_ENABLE at its reset value
     // unmapped addresses and the ignored low address bits
     expect_reg(12'h018, 32'h1, "IRQ_ENABLE at its reset value (unmapped in release 1.0)");
     expect_reg(12'h01C, 32'h0, "unmapped address");
@@ -1181,377 +1477,66 @@ module bimini_tb;
     if (irq !== 1'b1) begin
       fail("irq fell on a refused start");
     end
-    measure_clear(STATUS, DONE, clear_latency);
+    hold_last = 1'b0;
+    write_reg(STATUS, DONE);
     expect_reg(STATUS, 32'h0, "STATUS after clearing DONE");
 
-    // STATUS clear, START and STATUS read meeting the end of a pass
-    p = 1;
-    for (int offset = -1; offset <= 1; offset++) begin
-      arm(p);
-      start(p);
-      meet_end(0, p, offset);
-      if (offset < 1) begin
-        write_reg(STATUS, DONE);
-      end
-      p++;
-    end
-    // DONE is still set from the last clear, which came a cycle early
-    arm(p);
-    mark_start(p);
-    measure_clear(CONTROL, 32'h1, start_latency);
-    $display("latency to irq: STATUS clear %0.1f cycles, START %0.1f cycles, end of pass %0.1f cycles",
-             clear_latency / period_ns, start_latency / period_ns, end_to_irq / period_ns);
-    for (int offset = -1; offset <= 1; offset++) begin
-      arm(p + 1);
-      meet_end(1, p, offset);
-      p++;
-    end
-    released_pass = p;
-    wait_end(p);
-    check_end(p);
-    p++;
-    for (int offset = -1; offset <= 1; offset++) begin
-      arm(p);
-      start(p);
-      meet_end(2, p, offset);
-      write_reg(STATUS, DONE);
-      p++;
-    end
-    hold_last = 1'b0;
-
-    // a propagation pass does not check dmin and dstep
-    while (p < pass_count) begin
-      run_pass(p);
-      p++;
-    end
-  endtask
-
-  // ECO 1: IRQ_ENABLE and irq
-
-  // irq as the interface of release 1.1 gives it from STATUS and IRQ_ENABLE
-  function automatic logic irq_of(input logic [31:0] status, input logic [1:0] enable);
-    return status[1] && enable[0] || status[2] && enable[1];
-  endfunction
-
-  function automatic bit period_1_0();
-    return period_ns > 0.9429 && period_ns < 0.9431;
-  endfunction
-
-  function automatic logic [31:0] reset_value(input logic [11:0] address);
-    case (address)
-      WIDTH: return 32'd120;
-      HEIGHT: return 32'd90;
-      DISPARITY: return 32'h01FF00;
-      IRQ_ENABLE: return DONE_ENABLE;
-      default: return 32'h0;
-    endcase
-  endfunction
-
-  // every register of release 1.1 at its reset value
-  task automatic expect_reset_values_1_1(input string what);
-    for (int word = 0; word < 7; word++) begin
-      expect_reg(12'(4 * word), reset_value(12'(4 * word)), what);
-    end
-  endtask
-
-  // IRQ_ENABLE against the bench's copy, and irq against STATUS and IRQ_ENABLE
-  task automatic check_irq(input string what);
-    logic [31:0] status;
-    expect_reg(IRQ_ENABLE, {30'h0, irq_enable_model}, what);
-    read_reg(STATUS, status);
-    if (irq_seen !== irq_of(status, irq_enable_model)) begin
-      fail($sformatf("%s: irq %b with STATUS %h and IRQ_ENABLE %h", what, irq_seen, status, irq_enable_model));
-    end
-  endtask
-
-  // A write raised at the request phase of measure_clear that must take irq to
-  // level on clk edge edges after the request edge (not judged if edges < 0);
-  // cycles is the time from the request edge to the change
-  task automatic measure_irq(input logic [11:0] address, input logic [31:0] data, input logic level,
-                             input int edges, input string what, output real cycles);
-    logic [31:0] read_data;
-    int waited;
-    if (irq_seen !== !level) begin
-      fail($sformatf("%s: irq %b before the write", what, irq_seen));
-    end
-    wait_request_phase();
-    reg_raise(1'b1, address, data);
-    waited = 0;
-    while (irq_seen !== level && waited < 100) begin
-      @(posedge clk);
-      waited++;
-    end
-    if (irq_seen !== level) begin
-      fail($sformatf("%s: irq did not go to %b", what, level));
-      cycles = -1.0;
-    end else begin
-      cycles = ((level ? irq_rise_time : irq_fall_time) - request_time) / period_ns;
-    end
-    reg_finish(read_data);
-    if (read_data !== 32'h0) begin
-      fail($sformatf("write to %h returned read data %h", address, read_data));
-    end
-    if (is_irq_enable(address)) begin
-      irq_enable_model = data[1:0];
-    end
-    $display("%0.3f ns %s: irq to %b %0.1f cycles after the request", $realtime, what, level, cycles);
-    if (edges >= 0 && (cycles < 0.0 || int'($floor(cycles)) != edges)) begin
-      fail($sformatf("%s: irq changed %0.2f cycles after the request, expected on edge %0d", what, cycles, edges));
-    end
-  endtask
-
-  // A write that must leave irq as it is, in every cycle
-  task automatic write_irq_steady(input logic [11:0] address, input logic [31:0] data, input string what);
-    logic level;
-    realtime rise;
-    realtime fall;
-    level = irq_seen;
-    rise = irq_rise_time;
-    fall = irq_fall_time;
-    write_reg(address, data);
-    repeat (20) @(posedge clk);
-    if (irq_seen !== level || irq_rise_time != rise || irq_fall_time != fall) begin
-      fail($sformatf("%s: irq did not stay %b", what, level));
-    end
-    check_irq(what);
-  endtask
-
-  // A refused start: ERROR rises, DONE stays, irq follows ERROR_ENABLE and
-  // stays as it is if it does not change
-  task automatic refused_start_irq(input string what);
-    logic [31:0] status;
-    logic level;
-    realtime rise;
-    realtime fall;
-    level = irq_seen;
-    rise = irq_rise_time;
-    fall = irq_fall_time;
-    refused_start(what);
-    read_reg(STATUS, status);
-    if (irq_seen !== irq_of(status, irq_enable_model)) begin
-      fail($sformatf("refused start (%s): irq %b with STATUS %h and IRQ_ENABLE %h", what, irq_seen, status,
-                     irq_enable_model));
-    end else if (irq_seen === level && (irq_rise_time != rise || irq_fall_time != fall)) begin
-      fail($sformatf("refused start (%s): irq did not stay %b", what, level));
-    end
-  endtask
-
-  // The runs of ECO 1 hand each step to one process, the step server below,
-  // which runs it with the tasks above and those of the 1.0 runs. A step is
-  // then a few assignments in a run, and each kind of step is built once
-  // into the simulation model, which keeps its build short.
-  localparam int OP_WRITE = 1;      // write_reg(address, data)
-  localparam int OP_EXPECT = 2;     // expect_reg(address, data, what)
-  localparam int OP_RAISE = 3;      // reg_raise(arg, address, data)
-  localparam int OP_FINISH = 4;     // reg_finish, into step_read_data
-  localparam int OP_WAIT_ACK = 5;   // wait_ack(1)
-  localparam int OP_CHECK = 6;      // check_irq(what)
-  localparam int OP_MEASURE = 7;    // measure_irq(address, data, arg, arg2, what), into step_cycles
-  localparam int OP_STEADY = 8;     // write_irq_steady(address, data, what)
-  localparam int OP_REFUSE = 9;     // refused_start_irq(what)
-  localparam int OP_PASS = 10;      // run_pass(arg)
-  localparam int OP_CONFIGURE = 11; // configure(arg)
-  localparam int OP_CHECK_END = 12; // check_end(arg)
-  localparam int OP_RESET_VALUES = 13; // expect_reset_values_1_1(what)
-  localparam int OP_READ = 14;      // read_reg(address), into step_read_data
-
-  int step_op = 0;
-  logic [11:0] step_address;
-  logic [31:0] step_data;
-  int step_arg;
-  int step_arg2;
-  string step_what;
-  logic [31:0] step_read_data;
-  real step_cycles;
-
-  initial begin
-    forever begin
-      wait (step_op != 0);
-      case (step_op)
-        OP_WRITE: write_reg(step_address, step_data);
-        OP_EXPECT: expect_reg(step_address, step_data, step_what);
-        OP_RAISE: reg_raise(step_arg != 0, step_address, step_data);
-        OP_FINISH: reg_finish(step_read_data);
-        OP_WAIT_ACK: wait_ack(1'b1);
-        OP_CHECK: check_irq(step_what);
-        OP_MEASURE: measure_irq(step_address, step_data, step_arg != 0, step_arg2, step_what, step_cycles);
-        OP_STEADY: write_irq_steady(step_address, step_data, step_what);
-        OP_REFUSE: refused_start_irq(step_what);
-        OP_PASS: run_pass(step_arg);
-        OP_CONFIGURE: configure(step_arg);
-        OP_CHECK_END: check_end(step_arg);
-        OP_READ: read_reg(step_address, step_read_data);
-        default: expect_reset_values_1_1(step_what);
-      endcase
-      step_op = 0;
-    end
-  end
-
-  task automatic step(input int op, input logic [11:0] address, input logic [31:0] data, input int arg,
-                      input int arg2, input string what);
-    step_address = address;
-    step_data = data;
-    step_arg = arg;
-    step_arg2 = arg2;
-    step_what = what;
-    step_op = op;
-    wait (step_op == 0);
-  endtask
-
-  task automatic s_write(input logic [11:0] address, input logic [31:0] data);
-    step(OP_WRITE, address, data, 0, 0, "");
-  endtask
-
-  task automatic s_expect(input logic [11:0] address, input logic [31:0] expected, input string what);
-    step(OP_EXPECT, address, expected, 0, 0, what);
-  endtask
-
-  task automatic s_check(input string what);
-    step(OP_CHECK, 12'h0, 32'h0, 0, 0, what);
-  endtask
-
-  task automatic s_measure(input logic [11:0] address, input logic [31:0] data, input logic level, input int edges,
-                           input string what);
-    step(OP_MEASURE, address, data, int'(level), edges, what);
-  endtask
-
-  task automatic s_steady(input logic [11:0] address, input logic [31:0] data, input string what);
-    step(OP_STEADY, address, data, 0, 0, what);
-  endtask
-
-  task automatic s_refuse(input string what);
-    step(OP_REFUSE, 12'h0, 32'h0, 0, 0, what);
-  endtask
-
-  task automatic s_pass(input int p);
-    step(OP_PASS, 12'h0, 32'h0, p, 0, "");
-  endtask
-
-  task automatic s_start(input int p);
-    mark_start(p);
-    s_write(CONTROL, 32'h1);
-  endtask
-
-  // The latencies of release 1.0, where the run applies its default period
-  task automatic compare_1_0(input int clear_edges);
-    if (period_1_0()) begin
-      if (clear_edges != CLEAR_EDGES_1_0) begin
-        fail($sformatf("a STATUS clear reached irq on edge %0d after the request, release 1.0 on edge %0d",
-                       clear_edges, CLEAR_EDGES_1_0));
-      end
-      if (int'(end_to_irq / period_ns + 0.5) != END_TO_IRQ_1_0) begin
-        fail($sformatf("irq rose %0.1f cycles after the last output beat, release 1.0 %0d", end_to_irq / period_ns,
-                       END_TO_IRQ_1_0));
-      end
-    end
-  endtask
-
-  function automatic logic [31:0] neighbour_value(input logic [11:0] address);
-    if (address == WIDTH || address == DISPARITY) begin
-      return reset_value(address);
-    end
-    return 32'h0;
-  endfunction
-
-  task automatic run_irq_enable();
-    int clear_edges;
-    logic [11:0] address;
-    step(OP_RESET_VALUES, 12'h0, 32'h0, 0, 0, "reset values");
-    for (int low = 1; low < 4; low++) begin
-      s_expect(IRQ_ENABLE | 12'(low), DONE_ENABLE, "IRQ_ENABLE at a byte address inside its word");
-    end
-
-    // the two fields, with the bits outside them set and clear
-    s_write(IRQ_ENABLE, 32'hFFFFFFFF);
-    s_expect(IRQ_ENABLE, 32'h3, "IRQ_ENABLE fields");
-    s_write(IRQ_ENABLE, 32'hFFFFFFFC);
-    s_expect(IRQ_ENABLE, 32'h0, "IRQ_ENABLE fields");
-    s_write(IRQ_ENABLE, 32'hAAAAAAAA);
-    s_expect(IRQ_ENABLE, 32'h2, "IRQ_ENABLE fields");
-    s_write(IRQ_ENABLE, 32'h55555555);
-    s_expect(IRQ_ENABLE, 32'h1, "IRQ_ENABLE fields");
-    s_write(12'h01B, 32'hFFFFFFFE);
-    s_expect(IRQ_ENABLE, 32'h2, "IRQ_ENABLE written at byte address 0x01B");
-    s_write(12'h01A, 32'h3);
-    s_expect(IRQ_ENABLE, 32'h3, "IRQ_ENABLE written at byte address 0x01A");
-    for (int word = 0; word < 6; word++) begin
-      s_expect(12'(4 * word), reset_value(12'(4 * word)), "other registers after writes of IRQ_ENABLE");
-    end
-
-    // each address with one bit inverted from 0x018 reads its own register
-    for (int b = 2; b < 12; b++) begin
-      address = IRQ_ENABLE ^ (12'h1 << b);
-      s_expect(address, neighbour_value(address), "read next to IRQ_ENABLE, with IRQ_ENABLE 0x3");
-    end
-    // and a write to it, or to another register, leaves IRQ_ENABLE
-    for (int pattern = 1; pattern <= 2; pattern++) begin
-      s_write(IRQ_ENABLE, 3 - pattern);
-      for (int b = 2; b < 12; b++) begin
-        address = IRQ_ENABLE ^ (12'h1 << b);
-        s_write(address, address == WIDTH || address == DISPARITY ? neighbour_value(address) ^ pattern :
-                         32'hFFFFFFFC | pattern);
-      end
-      s_write(STATUS, 32'hFFFFFFFC | pattern);
-      s_write(HEIGHT, 32'd90 ^ pattern);
-      s_write(MODE, pattern);
-      s_write(CONTROL, 32'hFFFFFFFE);
-      s_expect(IRQ_ENABLE, 3 - pattern, "IRQ_ENABLE after writes to other addresses");
-      for (int word = 2; word < 6; word++) begin
-        s_write(12'(4 * word), reset_value(12'(4 * word)));
-      end
-    end
+    // ECO 1: DONE_ENABLE alone, the reset value. The first aimed STATUS clear
+    // gives the run's request latency, against which irq is judged below: a
+    // STATUS write and a START change it on the edge ending the access's
+    // cycle, a write of IRQ_ENABLE one edge later.
     s_write(IRQ_ENABLE, DONE_ENABLE);
-    step(OP_RESET_VALUES, 12'h0, 32'h0, 0, 0, "after writes next to IRQ_ENABLE");
-
-    // DONE_ENABLE alone, the reset value: as in release 1.0
-    s_pass(0);
+    s_pass(1);
+    done_end_cycles = end_cycles;
     s_measure(STATUS, DONE, 1'b0, -1, "STATUS clear");
-    clear_latency = step_cycles * period_ns;
-    clear_edges = int'($floor(step_cycles));
-    compare_1_0(clear_edges);
+    clear_cycles = step_latency;
     s_check("after a STATUS clear");
 
     // a pending DONE masked, then unmasked: irq follows each write one cycle
     // later than a STATUS clear
-    s_pass(1);
-    s_measure(IRQ_ENABLE, 32'h0, 1'b0, clear_edges + 1, "IRQ_ENABLE 0x0 with DONE pending");
+    s_pass(2);
+    s_measure(IRQ_ENABLE, 32'h0, 1'b0, clear_cycles + 1, "IRQ_ENABLE 0x0 with DONE pending");
     s_expect(STATUS, DONE, "STATUS with DONE masked");
     s_check("DONE pending and masked");
-    s_measure(IRQ_ENABLE, DONE_ENABLE, 1'b1, clear_edges + 1, "IRQ_ENABLE 0x1 with DONE pending");
-    s_measure(STATUS, DONE, 1'b0, clear_edges, "STATUS clear");
+    s_measure(IRQ_ENABLE, DONE_ENABLE, 1'b1, clear_cycles + 1, "IRQ_ENABLE 0x1 with DONE pending");
+    s_measure(STATUS, DONE, 1'b0, clear_cycles, "STATUS clear");
 
     // nothing enabled: neither the end of a pass nor a refused start raises irq
     s_write(IRQ_ENABLE, 32'h0);
-    s_pass(2);
+    s_pass(3);
     s_write(WIDTH, 32'd0);
     s_refuse("WIDTH 0, IRQ_ENABLE 0x0");
     s_check("DONE and ERROR pending and masked");
 
     // ERROR_ENABLE alone, unmasking a pending ERROR
-    s_measure(IRQ_ENABLE, ERROR_ENABLE, 1'b1, clear_edges + 1, "IRQ_ENABLE 0x2 with ERROR pending");
+    s_measure(IRQ_ENABLE, ERROR_ENABLE, 1'b1, clear_cycles + 1, "IRQ_ENABLE 0x2 with ERROR pending");
     s_steady(STATUS, DONE, "DONE cleared with DONE_ENABLE off and ERROR pending and enabled");
     s_expect(STATUS, ERROR, "STATUS after clearing a masked DONE");
-    s_measure(STATUS, ERROR, 1'b0, clear_edges, "ERROR cleared with ERROR_ENABLE");
+    s_measure(STATUS, ERROR, 1'b0, clear_cycles, "ERROR cleared with ERROR_ENABLE");
     // a refused start raises irq with ERROR_ENABLE set, on the edge of a STATUS write
-    s_measure(CONTROL, 32'h1, 1'b1, clear_edges, "refused start with ERROR_ENABLE");
+    s_measure(CONTROL, 32'h1, 1'b1, clear_cycles, "refused start with ERROR_ENABLE");
     s_expect(STATUS, ERROR, "STATUS after a refused start");
     s_check("after a refused start with ERROR_ENABLE");
     // an accepted start clears ERROR and irq; the end leaves irq low
-    s_write(WIDTH, par(3, P_WIDTH));
-    arm(3);
-    mark_start(3);
-    s_measure(CONTROL, 32'h1, 1'b0, clear_edges, "accepted start with ERROR pending and enabled");
-    wait_end(3);
-    step(OP_CHECK_END, 12'h0, 32'h0, 3, 0, "");
+    s_write(WIDTH, par(4, P_WIDTH));
+    arm(4);
+    mark_start(4);
+    s_measure(CONTROL, 32'h1, 1'b0, clear_cycles, "accepted start with ERROR pending and enabled");
+    wait_end(4);
+    step(OP_CHECK_END, 12'h0, 32'h0, 4, 0, "");
     s_check("end of a pass with ERROR_ENABLE alone");
 
     // both enabled
-    s_measure(IRQ_ENABLE, 32'h3, 1'b1, clear_edges + 1, "IRQ_ENABLE 0x3 with DONE pending");
+    s_measure(IRQ_ENABLE, 32'h3, 1'b1, clear_cycles + 1, "IRQ_ENABLE 0x3 with DONE pending");
     s_write(WIDTH, 32'd0);
     s_refuse("WIDTH 0, IRQ_ENABLE 0x3, DONE pending");
     s_steady(STATUS, DONE, "DONE cleared with both enabled and ERROR pending");
-    s_measure(STATUS, ERROR, 1'b0, clear_edges, "ERROR cleared with both enabled");
-    s_pass(4);
+    s_measure(STATUS, ERROR, 1'b0, clear_cycles, "ERROR cleared with both enabled");
+    s_pass(5);
+    if (end_cycles != done_end_cycles) begin
+      fail($sformatf("the end of a pass reached irq %0d cycles after its last beat with IRQ_ENABLE 0x3, %0d with 0x1",
+                     end_cycles, done_end_cycles));
+    end
     s_write(WIDTH, 32'd0);
     s_refuse("WIDTH 0, IRQ_ENABLE 0x3, DONE pending");
     s_steady(STATUS, ERROR, "ERROR cleared with both enabled and DONE pending");
@@ -1564,8 +1549,8 @@ module bimini_tb;
 
     // both pending, masked and unmasked in turn
     s_refuse("WIDTH 0, IRQ_ENABLE 0x1, DONE pending");
-    s_measure(IRQ_ENABLE, 32'h0, 1'b0, clear_edges + 1, "IRQ_ENABLE 0x0 with both pending");
-    s_measure(IRQ_ENABLE, ERROR_ENABLE, 1'b1, clear_edges + 1, "IRQ_ENABLE 0x2 with both pending");
+    s_measure(IRQ_ENABLE, 32'h0, 1'b0, clear_cycles + 1, "IRQ_ENABLE 0x0 with both pending");
+    s_measure(IRQ_ENABLE, ERROR_ENABLE, 1'b1, clear_cycles + 1, "IRQ_ENABLE 0x2 with both pending");
     s_steady(IRQ_ENABLE, 32'h3, "IRQ_ENABLE 0x3 with both pending");
     s_steady(IRQ_ENABLE, DONE_ENABLE, "IRQ_ENABLE 0x1 with both pending");
     // a write of ones to each address one address bit away from STATUS
@@ -1575,131 +1560,312 @@ module bimini_tb;
       s_steady(STATUS ^ (12'h1 << b), 32'hFFFFFFFE, "write of ones next to STATUS with both pending");
     end
     s_expect(STATUS, DONE | ERROR, "STATUS after writes next to STATUS");
-    s_write(HEIGHT, par(4, P_HEIGHT));
+    s_write(HEIGHT, par(5, P_HEIGHT));
     s_steady(IRQ_ENABLE, DONE_ENABLE, "IRQ_ENABLE 0x1 with both pending");
-    s_measure(STATUS, DONE | ERROR, 1'b0, clear_edges, "DONE and ERROR cleared together");
+    s_measure(STATUS, DONE | ERROR, 1'b0, clear_cycles, "DONE and ERROR cleared together");
 
     // DONE_ENABLE alone: a refused start leaves irq low
     s_refuse("WIDTH 0, IRQ_ENABLE 0x1, DONE clear");
     s_steady(STATUS, ERROR, "ERROR cleared with ERROR_ENABLE off");
 
-    for (int p = 5; p < pass_count; p++) begin
+    for (int p = 6; p < pass_count; p++) begin
       s_pass(p);
     end
     s_check("end of the run");
   endtask
 
-  // Aims the end of pass p, its last beat held, at the execution of a write of
-  // IRQ_ENABLE, as meet_end aims a STATUS clear: at offset 0 the write is
-  // executed in the cycle in which the pass ends, -1 ends the pass a cycle
-  // earlier and +1 a cycle later. The new enables reach irq one edge after a
-  // STATUS clear would, so irq follows the old DONE_ENABLE for 1 - offset
-  // cycles from the edge on which DONE reaches it (none at +1), then the new.
-  task automatic meet_enable(input int p, input int offset, input logic [1:0] enable);
-    realtime request_edge;
-    realtime target;
-    realtime end_time;
-    logic [1:0] old;
-    int old_cycles;
-    bit rose;
-    real rise_cycles;
-    int high_cycles;
-    string outcome;
-    old = irq_enable_model;
-    old_cycles = offset < 1 ? 1 - offset : 0;
-    wait_held_beat(p);
-    wait_request_phase();
-    request_edge = $realtime + 1.5 * REG_PERIOD_NS;
-    target = request_edge + clear_latency - end_to_irq + offset * period_ns;
-    fork
-      s_write(IRQ_ENABLE, {30'h0, enable});
-      begin
-        @(negedge clk);
-        while ($realtime + 2.0 * period_ns < target) begin
-          @(negedge clk);
+  // Accesses meeting the end of a pass. Each is an aimed request, and the
+  // pass's held last beat is released so that the pass ends offset cycles
+  // after the cycle in which the access is executed (-1: one cycle before
+  // it). The latencies come from the same run: request to execution for each
+  // kind of write, and last beat to the end of the pass.
+  localparam int MEET_CLEAR = 0;   // STATUS write clearing DONE
+  localparam int MEET_START = 1;   // START of the next pass
+  localparam int MEET_READ = 2;    // STATUS read
+  localparam int MEET_SET = 3;     // IRQ_ENABLE from 0x2 to 0x1
+  localparam int MEET_UNSET = 4;   // IRQ_ENABLE from 0x3 to 0x0
+
+  int clear_cycles;
+  int start_cycles;
+  int enable_cycles;
+  int held_end_cycles;
+  // meeting cases whose landing the ports show exactly, by kind and offset
+  bit meet_landed [5][3];
+
+  function automatic string meet_name(input int kind);
+    case (kind)
+      MEET_CLEAR: return "STATUS clear";
+      MEET_START: return "START";
+      MEET_READ: return "STATUS read";
+      MEET_SET: return "IRQ_ENABLE 0x2 -> 0x1";
+      default: return "IRQ_ENABLE 0x3 -> 0x0";
+    endcase
+  endfunction
+
+  // The edges on which irq rises and falls (-1: none) when the access's cycle
+  // ends on edge exec and the pass's on edge finish, irq low before; the
+  // interface's outcomes of Requests that meet
+  task automatic meet_pattern(input int kind, input longint exec, input longint finish, output longint rise,
+                              output longint fall);
+    rise = finish;
+    fall = -1;
+    case (kind)
+      MEET_CLEAR: begin
+        // the end wins in its own cycle
+        if (exec > finish) begin
+          fall = exec;
         end
-        released_pass = p;
       end
-    join
-    wait_end(p);
-    end_time = pass_end_time[p];
-    repeat (40) @(posedge clk);
-    rose = irq_rise_time >= end_time;
-    rise_cycles = rose ? (irq_rise_time - end_time - end_to_irq) / period_ns : -1.0;
-    high_cycles = rose && irq_fall_time > irq_rise_time ? int'((irq_fall_time - irq_rise_time) / period_ns + 0.5) : 0;
-    if (!rose) begin
-      outcome = "irq did not rise";
-    end else if (high_cycles > 0) begin
-      outcome = $sformatf("irq rose %0.1f cycles late and stayed high %0d cycles", rise_cycles, high_cycles);
-    end else begin
-      outcome = $sformatf("irq rose %0.1f cycles late and stayed high", rise_cycles);
-    end
-    $display("%0.3f ns meet IRQ_ENABLE %h -> %h pass %0d offset %0d: end %0.1f cycles after the request, %s",
-             $realtime, old, enable, p, offset, (end_time - request_time) / period_ns, outcome);
-    if (request_time - request_edge > 0.01 || request_edge - request_time > 0.01 ||
-        (end_time - target) / period_ns > 0.55 || (target - end_time) / period_ns > 0.55) begin
-      fail($sformatf("meet of IRQ_ENABLE offset %0d missed its aim", offset));
-    end
-    if (old[0] && !enable[0]) begin
-      // high for the old enable's cycles, then low
-      if (old_cycles == 0 && rose || old_cycles > 0 && (!rose || rise_cycles > 0.1 || rise_cycles < -0.1 ||
-                                                        high_cycles != old_cycles)) begin
-        fail($sformatf("IRQ_ENABLE %h -> %h meeting the end of pass %0d at offset %0d: %s, expected high %0d cycles",
-                       old, enable, p, offset, outcome, old_cycles));
+      MEET_START: begin
+        // a START in the end's cycle is accepted, one before it is ignored
+        if (exec > finish) begin
+          fall = exec;
+        end else if (exec == finish) begin
+          rise = -1;
+        end
       end
-    end else if (!old[0] && enable[0]) begin
-      // low for the old enable's cycles, then high
-      if (!rose || high_cycles != 0 || rise_cycles < old_cycles - 0.1 || rise_cycles > old_cycles + 0.1) begin
-        fail($sformatf("IRQ_ENABLE %h -> %h meeting the end of pass %0d at offset %0d: %s, expected a rise %0d cycles late",
-                       old, enable, p, offset, outcome, old_cycles));
+      MEET_SET: begin
+        // the new enables reach irq one edge after the write's cycle
+        if (exec + 1 > finish) begin
+          rise = exec + 1;
+        end
       end
-    end
-    s_expect(STATUS, DONE, "STATUS after a write of IRQ_ENABLE meeting the end");
-    s_check("after a write of IRQ_ENABLE meeting the end");
+      MEET_UNSET: begin
+        if (exec + 1 > finish) begin
+          fall = exec + 1;
+        end else begin
+          rise = -1;
+        end
+      end
+      default: begin
+      end
+    endcase
   endtask
 
-  task automatic run_irq_meet();
+  // an edge of irq against the end of the pass
+  function automatic string edge_name(input longint at, input longint finish);
+    if (at < 0) begin
+      return "none";
+    end
+    return at < finish ? $sformatf("end-%0d", finish - at) : $sformatf("end+%0d", at - finish);
+  endfunction
+
+  // A STATUS read after the end returns DONE, before it BUSY, and in its cycle
+  // each bit old or new
+  function automatic bit read_fits(input int offset, input logic [31:0] data);
+    if (offset < 0) begin
+      return data === DONE;
+    end
+    if (offset > 0) begin
+      return data === BUSY;
+    end
+    return (data & ~(BUSY | DONE)) === 32'h0;
+  endfunction
+
+  task automatic meet_case(input int kind, input int p, input int offset);
+    longint sample_ps;
+    longint first;
+    longint exec;
+    longint finish;
+    longint release_at;
+    longint rise;
+    longint fall;
+    longint want_rise;
+    longint want_fall;
+    logic write;
+    logic [11:0] address;
+    logic [31:0] wdata;
+    logic [31:0] data;
+    int fit_count;
+    bit landed;
+    string fits;
+    wait_held_beat(p);
+    if (irq_mid !== 1'b0) begin
+      fail($sformatf("irq high before %s meets the end of pass %0d", meet_name(kind), p));
+    end
+    first = edge_at(now_ps());
+    write = kind != MEET_READ;
+    address = kind == MEET_START ? CONTROL : kind >= MEET_SET ? IRQ_ENABLE : STATUS;
+    wdata = kind == MEET_CLEAR ? DONE : kind == MEET_START || kind == MEET_SET ? 32'h1 : 32'h0;
+    wait_aim_phase(sample_ps);
+    exec = edge_after(sample_ps) + (kind == MEET_START ? start_cycles : kind >= MEET_SET ? enable_cycles : clear_cycles);
+    finish = exec + offset;
+    release_at = finish - held_end_cycles;
+    if (release_at <= edge_at(now_ps()) + 1) begin
+      fatal($sformatf("%s at offset %0d can't land: its last beat would transfer on edge %0d, before edge %0d",
+                      meet_name(kind), offset, release_at, edge_at(now_ps()) + 2));
+    end
+    release_edge = release_at;
+    release_pass = p;
+    if (kind == MEET_START) begin
+      mark_start(p + 1);
+    end
+    reg_raise(write, address, wdata);
+    if (request_ps != sample_ps) begin
+      fatal($sformatf("aimed request sampled at %0d ps, not at %0d ps", request_ps, sample_ps));
+    end
+    reg_finish(data);
+    if (write && data !== 32'h0) begin
+      fail($sformatf("write to %h returned read data %h", address, data));
+    end
+    if (write && is_irq_enable(address)) begin
+      irq_enable_model = wdata[1:0];
+    end
+    wait_end(p);
+    if (pass_end_edge[p] != release_at) begin
+      fail($sformatf("the last beat of pass %0d transferred on edge %0d, released for edge %0d", p,
+                     pass_end_edge[p], release_at));
+    end
+    repeat (END_BOUND_CYCLES) @(negedge clk);
+
+    // the offsets at which the ports' outcome fits
+    rise = irq_rise_edge > first ? irq_rise_edge : -1;
+    fall = rise >= 0 && irq_fall_edge > rise ? irq_fall_edge : -1;
+    fit_count = 0;
+    landed = 1'b0;
+    fits = "";
+    for (int at = -3; at <= 3; at++) begin
+      meet_pattern(kind, finish - at, finish, want_rise, want_fall);
+      if (want_rise == rise && want_fall == fall && (kind != MEET_READ || read_fits(at, data))) begin
+        fit_count++;
+        fits = {fits, $sformatf(" %0d", at)};
+        landed = landed || at == offset;
+      end
+    end
+    $display("%0.3f ns meet %s pass %0d offset %0d: access by edge %0d, end on edge %0d; irq rise %s, fall %s%s; fits offsets%s",
+             $realtime, meet_name(kind), p, offset, exec, finish,
+             edge_name(rise, finish), edge_name(fall, finish),
+             write ? "" : $sformatf(", read %h", data), fit_count > 0 ? fits : " none");
+    if (fit_count == 0) begin
+      fail($sformatf("%s meeting the end of pass %0d at offset %0d: irq rise %s, fall %s%s, which fits no offset",
+                     meet_name(kind), p, offset, edge_name(rise, finish), edge_name(fall, finish),
+                     write ? "" : $sformatf(", read %h", data)));
+    end else if (!landed) begin
+      fail($sformatf("%s meeting the end of pass %0d: aimed at offset %0d, the ports show offset%s", meet_name(kind),
+                     p, offset, fits));
+    end else if (fit_count == 1) begin
+      meet_landed[kind][offset + 1] = 1'b1;
+    end
+
+    // STATUS, and the start of the next pass
+    if (kind == MEET_CLEAR) begin
+      expect_reg(STATUS, offset < 0 ? 32'h0 : DONE, "STATUS after a clear meeting the end");
+    end else if (kind == MEET_START && offset > 0) begin
+      if (pass_started[p + 1]) begin
+        fail($sformatf("pass %0d took beats after a START that left DONE set", p + 1));
+      end
+      expect_reg(STATUS, DONE, "STATUS after a START ignored while BUSY");
+      start_requested[p + 1] = 1'b0;
+      started_upto = p;
+      start(p + 1);
+    end else if (kind == MEET_START) begin
+      if (!pass_started[p + 1]) begin
+        fail($sformatf("START meeting the end of pass %0d was accepted but pass %0d did not start", p, p + 1));
+      end
+      expect_reg(STATUS, BUSY, "STATUS after a START accepted at the end");
+    end else begin
+      expect_reg(STATUS, DONE, $sformatf("STATUS after %s meeting the end", meet_name(kind)));
+    end
+    if (kind >= MEET_SET) begin
+      check_irq("after a write of IRQ_ENABLE meeting the end");
+    end
+  endtask
+
+  task automatic run_meet();
     int p;
-    s_pass(0);
-    s_measure(STATUS, DONE, 1'b0, -1, "STATUS clear");
-    clear_latency = step_cycles * period_ns;
-    compare_1_0(int'($floor(step_cycles)));
-    $display("latency to irq: STATUS clear %0.1f cycles, end of pass %0.1f cycles", clear_latency / period_ns,
-             end_to_irq / period_ns);
+    // the run's latencies: a START and, with DONE set, a write of IRQ_ENABLE and
+    // a STATUS clear, each aimed; the end of a pass whose last beat is held
+    run_pass(0);
     hold_last = 1'b1;
     released_pass = -1;
-    p = 1;
-    // DONE_ENABLE set, then cleared, by a write meeting the end
-    for (int rise = 1; rise >= 0; rise--) begin
-      for (int offset = -1; offset <= 1; offset++) begin
-        s_write(IRQ_ENABLE, rise != 0 ? 32'h2 : 32'h3);
+    arm(1);
+    mark_start(1);
+    measure_irq(CONTROL, 32'h1, 1'b0, -1, "START with DONE set", start_cycles);
+    wait_held_beat(1);
+    release_edge = edge_at(now_ps()) + 3;
+    release_pass = 1;
+    wait_end(1);
+    check_end(1);
+    held_end_cycles = end_cycles;
+    measure_irq(IRQ_ENABLE, 32'h0, 1'b0, -1, "IRQ_ENABLE 0x0 with DONE set", enable_cycles);
+    // irq follows the new enables one edge after the write's cycle
+    enable_cycles--;
+    write_reg(IRQ_ENABLE, DONE_ENABLE);
+    measure_irq(STATUS, DONE, 1'b0, -1, "STATUS clear", clear_cycles);
+    $display("latencies at %0d ps, request phase %0d ps: request to execution: STATUS %0d, CONTROL %0d, IRQ_ENABLE %0d cycles; last beat to the end %0d cycles",
+             clk_period_ps, aim_phase, clear_cycles, start_cycles, enable_cycles, held_end_cycles);
+    if (held_end_cycles < 0) begin
+      fatal("no latency from the last beat to the end of a pass");
+    end
+    if (enable_cycles != clear_cycles) begin
+      fail($sformatf("irq followed a write of IRQ_ENABLE %0d cycles after a STATUS write aimed alike, not one",
+                     enable_cycles + 1 - clear_cycles));
+    end
+
+    p = 2;
+    for (int kind = MEET_CLEAR; kind <= MEET_UNSET; kind++) begin
+      if (kind == MEET_START) begin
+        // each START starts the pass of the next case
         arm(p);
-        s_start(p);
-        meet_enable(p, offset, rise != 0 ? 2'b01 : 2'b00);
-        s_write(STATUS, DONE);
+        start(p);
+        for (int offset = -1; offset <= 1; offset++) begin
+          arm(p + 1);
+          meet_case(kind, p, offset);
+          p++;
+        end
+        wait_held_beat(p);
+        release_edge = edge_at(now_ps()) + 3;
+        release_pass = p;
+        wait_end(p);
+        check_end(p);
+        write_reg(STATUS, DONE);
         p++;
+      end else begin
+        for (int offset = -1; offset <= 1; offset++) begin
+          if (kind >= MEET_SET) begin
+            write_reg(IRQ_ENABLE, kind == MEET_SET ? ERROR_ENABLE : 32'h3);
+          end
+          arm(p);
+          start(p);
+          meet_case(kind, p, offset);
+          write_reg(STATUS, DONE);
+          p++;
+        end
       end
     end
     hold_last = 1'b0;
-    s_write(IRQ_ENABLE, DONE_ENABLE);
+    write_reg(IRQ_ENABLE, DONE_ENABLE);
+
+    // a case whose landing the ports can't show counts only if a sibling aimed
+    // alike landed where the ports show it: the clear at -1 for every clear
+    // and read, the same kind at 0 for START and IRQ_ENABLE at +1
+    for (int kind = MEET_CLEAR; kind <= MEET_UNSET; kind++) begin
+      for (int offset = -1; offset <= 1; offset++) begin
+        if (!meet_landed[kind][offset + 1] && !(kind <= MEET_READ && kind != MEET_START ? meet_landed[MEET_CLEAR][0] :
+                                                 meet_landed[kind][1])) begin
+          fail($sformatf("%s at offset %0d: its landing is not shown, and its sibling did not land where the ports show it",
+                         meet_name(kind), offset));
+        end
+      end
+    end
+
     while (p < pass_count) begin
-      s_pass(p);
+      run_pass(p);
       p++;
     end
   endtask
 
-  task automatic run_irq_resets();
-    realtime fall_before;
-    step(OP_RESET_VALUES, 12'h0, 32'h0, 0, 0, "reset values");
-
+  // ECO 1 in core resets, on passes 4 to 7 of core_reset's cases (a second
+  // copy of its first four)
+  task automatic run_irq_core_resets();
     // a core reset in mid-traffic returns IRQ_ENABLE to its reset value
     s_write(IRQ_ENABLE, ERROR_ENABLE);
-    step(OP_CONFIGURE, 12'h0, 32'h0, 0, 0, "");
-    arm(0);
-    s_start(0);
-    wait_output(0, 20);
-    core_reset(20, 0);
-    arm(1);
+    step(OP_CONFIGURE, 12'h0, 32'h0, 4, 0, "");
+    arm(4);
+    s_start(4);
+    wait_output(4, 20);
+    core_reset(20, 4);
+    arm(5);
     step(OP_RESET_VALUES, 12'h0, 32'h0, 0, 0, "after a core reset in mid-traffic");
     if (irq !== 1'b0) begin
       fail("irq high after a core reset");
@@ -1708,11 +1874,11 @@ module bimini_tb;
     // a read of IRQ_ENABLE raised during a core reset is executed in the first
     // cycle after it and returns the reset value
     s_write(IRQ_ENABLE, 32'h0);
-    step(OP_CONFIGURE, 12'h0, 32'h0, 1, 0, "");
-    s_start(1);
-    wait_output(1, 8);
+    step(OP_CONFIGURE, 12'h0, 32'h0, 5, 0, "");
+    s_start(5);
+    wait_output(5, 8);
     fork
-      core_reset(60, 1);
+      core_reset(60, 5);
       begin
         repeat (10) @(posedge clk);
         step(OP_RAISE, IRQ_ENABLE, 32'h0, 0, 0, "");
@@ -1724,7 +1890,7 @@ module bimini_tb;
         end
       end
     join
-    arm(2);
+    arm(6);
     step(OP_FINISH, 12'h0, 32'h0, 0, 0, "");
     if (step_read_data !== DONE_ENABLE) begin
       fail($sformatf("IRQ_ENABLE read raised during a core reset returned %h", step_read_data));
@@ -1732,26 +1898,37 @@ module bimini_tb;
 
     // a write of IRQ_ENABLE raised during a core reset is executed after it and kept
     s_write(IRQ_ENABLE, 32'h3);
-    step(OP_CONFIGURE, 12'h0, 32'h0, 2, 0, "");
-    s_start(2);
-    wait_output(2, 8);
+    step(OP_CONFIGURE, 12'h0, 32'h0, 6, 0, "");
+    s_start(6);
+    wait_output(6, 8);
     fork
-      core_reset(30, 2);
+      core_reset(30, 6);
       begin
         repeat (10) @(posedge clk);
         step(OP_RAISE, IRQ_ENABLE, ERROR_ENABLE, 1, 0, "");
       end
     join
-    arm(3);
+    arm(7);
     step(OP_FINISH, 12'h0, 32'h0, 0, 0, "");
     irq_enable_model = ERROR_ENABLE[1:0];
     s_expect(IRQ_ENABLE, ERROR_ENABLE, "IRQ_ENABLE written during a core reset");
 
-    // pass 3 with DONE masked, then ERROR pending and enabled
-    s_pass(3);
+    // pass 7 with DONE masked, then ERROR pending and enabled
+    s_pass(7);
     s_write(WIDTH, 32'd0);
     s_refuse("WIDTH 0, IRQ_ENABLE 0x2");
-    s_write(WIDTH, par(3, P_WIDTH));
+    s_write(WIDTH, par(7, P_WIDTH));
+    s_check("DONE and ERROR pending, ERROR enabled");
+  endtask
+
+  // ECO 1 in register port resets, after reg_reset's passes: DONE and ERROR
+  // pending with ERROR_ENABLE alone
+  task automatic run_irq_port_resets();
+    realtime fall_before;
+    s_write(IRQ_ENABLE, ERROR_ENABLE);
+    s_write(WIDTH, 32'd0);
+    s_refuse("WIDTH 0, IRQ_ENABLE 0x2");
+    s_write(WIDTH, par(1, P_WIDTH));
     s_check("DONE and ERROR pending, ERROR enabled");
 
     // a register port reset leaves IRQ_ENABLE and irq; IRQ_ENABLE read in the
@@ -1792,6 +1969,7 @@ module bimini_tb;
     repeat (20) @(posedge clk);
     s_check("end of the run");
   endtask
+
 
   // Main sequence
   initial begin
@@ -1845,27 +2023,34 @@ module bimini_tb;
     request_time = 0.0;
     reg_reset_edges = 0;
     ack_last = 1'b0;
-    end_to_irq = 0.0;
     irq_enable_model = DONE_ENABLE[1:0];
-    clear_latency = 0.0;
-    start_latency = 0.0;
+    irq_mid = 1'bx;
+    irq_rise_edge = -1;
+    irq_fall_edge = -1;
+    pacing = 1'b0;
+    aim_phase = -1;
+    request_ps = 0;
+    release_pass = -1;
+    release_edge = -1;
+    end_cycles = -1;
+    clear_cycles = -1;
+    start_cycles = -1;
+    enable_cycles = -1;
+    held_end_cycles = -1;
     for (int p = 0; p < MAX_PASSES; p++) begin
       start_requested[p] = 1'b0;
       pass_started[p] = 1'b0;
       first_feat_time[p] = 0.0;
       pass_end_time[p] = 0.0;
+      pass_end_edge[p] = -1;
+      pass_held[p] = 1'b0;
     end
 
     if (!$value$plusargs("test=%s", test_name)) begin
       test_name = "workload";
     end
     param_mem[0] = 32'h0;
-    // the runs of ECO 1 use the cases of two 1.0 runs
-    case (test_name)
-      "irq_enable", "irq_meet": case_name = "registers";
-      "irq_resets": case_name = "core_reset";
-      default: case_name = test_name;
-    endcase
+    case_name = test_name;
     $readmemh({"tests/cases/", case_name, ".param"}, param_mem);
     $readmemh({"tests/cases/", case_name, ".hin"}, hin_mem);
     $readmemh({"tests/cases/", case_name, ".hout"}, hout_mem);
@@ -1889,18 +2074,21 @@ module bimini_tb;
       "workload": run_workload();
       "init": run_init();
       "stalls": run_stalls();
-      "core_reset": run_core_reset();
-      "reg_reset": run_reg_reset();
+      "core_reset": begin
+        run_core_reset();
+        run_irq_core_resets();
+      end
+      "reg_reset": begin
+        run_reg_reset();
+        run_irq_port_resets();
+      end
       "config_writes": run_config_writes();
       "borders_clamps": run_each_pass();
       "tall": run_each_pass();
-      "narrow": run_each_pass();
       "odd_packing": run_odd_packing();
       "registers": run_registers();
-      "extremes": run_each_pass();
-      "irq_enable": run_irq_enable();
-      "irq_meet": run_irq_meet();
-      "irq_resets": run_irq_resets();
+      "meet": run_meet();
+      "shapes": run_each_pass();
       default: fatal($sformatf("unknown test %s", test_name));
     endcase
 

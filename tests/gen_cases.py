@@ -122,12 +122,13 @@ RUNS = {
         prop(24, 7, 80, scene(31, 25, -20, 30)),
         init(10, 5, 4, 40, 9, scene(32, 20, 30, 10)),
     ],
+    # the second four for IRQ_ENABLE in core resets
     "core_reset": [
         prop(30, 8, 100, scene(41, 22, 16, 8)),
         init(16, 6, 0, 60, 15, scene(42, 30, -10, 0)),
         prop(20, 6, 80, scene(44, 26, -12, 20)),
         prop(12, 6, 70, scene(43, 35, 40, -40)),
-    ],
+    ] * 2,
     "reg_reset": [
         prop(24, 6, 90, scene(51, 28, 12, 12)),
         prop(5, 3, 50, scene(52, 10, 64, 0)),
@@ -146,19 +147,21 @@ RUNS = {
         prop(4, 90, 60, scene(81, 12, 0, 6)),
         prop(4, 75, 60, scene(82, 20, 10, -8)),
     ],
-    "narrow": [
-        prop(64, 8, 255, scene(91, 250), Styles(plane=3, near=3, wild=4, extreme=1)),
-        prop(1, 14, 10, scene(92, 2, 0, 30)),
-    ],
     "odd_packing": [
         prop(119, 5, 90, scene(101, 32, -16, 10)),
         prop(3, 5, 30, scene(102, 6, 20, 20)),
         init(7, 6, 1, 31, 5, scene(103, 14, 50, 0)),
     ],
-    "registers": [prop(1, 1, 20, scene(111, 5, 30, -30))] * 11 + [
+    "registers": [prop(1, 1, 20, scene(111, 5, 30, -30))] * 6 + [
         prop(2, 3, 20, scene(112, 8), dmin=50, dstep=0),
     ],
-    "extremes": [
+    # two calibration passes, fifteen meeting cases, the pass that the last
+    # START starts, and a closing pass
+    "meet": [prop(1, 1, 20, scene(111, 5, 30, -30))] * 19,
+    # the narrow images, then the extremes
+    "shapes": [
+        prop(64, 8, 255, scene(91, 250), Styles(plane=3, near=3, wild=4, extreme=1)),
+        prop(1, 14, 10, scene(92, 2, 0, 30)),
         prop(5, 1, 60, scene(121, 10, 20, 0)),
         prop(6, 2, 255, scene(122, 12, 0, 60), Styles(plane=2, near=2, wild=1, extreme=4)),
         init(7, 3, 0, 255, 128, scene(123, 3, 0, 0)),
@@ -172,8 +175,7 @@ RUNS = {
 REQUIRED = {
     "borders_clamps": ("column_clamp", "disparity_low", "disparity_high", "slope_clamp", "d0_clamp",
                        "substituted", "ties", "all_sources", "held_at_dmax"),
-    "narrow": ("column_clamp",),
-    "extremes": ("d0_clamp",),
+    "shapes": ("column_clamp", "d0_clamp"),
 }
 
 
