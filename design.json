@@ -72,10 +72,10 @@
       "+test=config_writes",
       "+test=borders_clamps",
       "+test=tall",
-      "+test=narrow",
+      "+test=shapes",
       "+test=odd_packing",
       "+test=registers",
-      "+test=extremes"
+      "+test=meet"
     ],
     "timescale": "1ns/1ps"
   },
