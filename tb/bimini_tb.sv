@@ -1700,11 +1700,12 @@ module bimini_tb;
     if (kind == MEET_START) begin
       mark_start(p + 1);
     end
-    reg_raise(write, address, wdata);
+    step(OP_RAISE, address, wdata, int'(write), 0, "");
     if (request_ps != sample_ps) begin
       fatal($sformatf("aimed request sampled at %0d ps, not at %0d ps", request_ps, sample_ps));
     end
-    reg_finish(data);
+    step(OP_FINISH, 12'h0, 32'h0, 0, 0, "");
+    data = step_read_data;
     if (write && data !== 32'h0) begin
       fail($sformatf("write to %h returned read data %h", address, data));
     end
@@ -1748,111 +1749,109 @@ module bimini_tb;
     end
 
     // STATUS, and the start of the next pass
-    if (kind == MEET_CLEAR) begin
-      expect_reg(STATUS, offset < 0 ? 32'h0 : DONE, "STATUS after a clear meeting the end");
-    end else if (kind == MEET_START && offset > 0) begin
-      if (pass_started[p + 1]) begin
-        fail($sformatf("pass %0d took beats after a START that left DONE set", p + 1));
-      end
-      expect_reg(STATUS, DONE, "STATUS after a START ignored while BUSY");
+    if (kind == MEET_START && offset > 0 && pass_started[p + 1]) begin
+      fail($sformatf("pass %0d took beats after a START that left DONE set", p + 1));
+    end
+    if (kind == MEET_START && offset <= 0 && !pass_started[p + 1]) begin
+      fail($sformatf("START meeting the end of pass %0d was accepted but pass %0d did not start", p, p + 1));
+    end
+    s_expect(STATUS, kind == MEET_CLEAR && offset < 0 ? 32'h0 : kind == MEET_START && offset <= 0 ? BUSY : DONE,
+             $sformatf("STATUS after %s meeting the end at offset %0d", meet_name(kind), offset));
+    if (kind == MEET_START && offset > 0) begin
       start_requested[p + 1] = 1'b0;
       started_upto = p;
-      start(p + 1);
-    end else if (kind == MEET_START) begin
-      if (!pass_started[p + 1]) begin
-        fail($sformatf("START meeting the end of pass %0d was accepted but pass %0d did not start", p, p + 1));
-      end
-      expect_reg(STATUS, BUSY, "STATUS after a START accepted at the end");
-    end else begin
-      expect_reg(STATUS, DONE, $sformatf("STATUS after %s meeting the end", meet_name(kind)));
+      s_start(p + 1);
     end
     if (kind >= MEET_SET) begin
-      check_irq("after a write of IRQ_ENABLE meeting the end");
+      s_check("after a write of IRQ_ENABLE meeting the end");
     end
   endtask
 
   task automatic run_meet();
     int p;
+    int kind;
+    int offset;
     // the run's latencies: a START and, with DONE set, a write of IRQ_ENABLE and
     // a STATUS clear, each aimed; the end of a pass whose last beat is held
-    run_pass(0);
+    s_pass(0);
     hold_last = 1'b1;
     released_pass = -1;
     arm(1);
     mark_start(1);
-    measure_irq(CONTROL, 32'h1, 1'b0, -1, "START with DONE set", start_cycles);
-    wait_held_beat(1);
-    release_edge = edge_at(now_ps()) + 3;
-    release_pass = 1;
-    wait_end(1);
-    check_end(1);
+    s_measure(CONTROL, 32'h1, 1'b0, -1, "START with DONE set");
+    start_cycles = step_latency;
+    release_held(1);
     held_end_cycles = end_cycles;
-    measure_irq(IRQ_ENABLE, 32'h0, 1'b0, -1, "IRQ_ENABLE 0x0 with DONE set", enable_cycles);
+    s_measure(IRQ_ENABLE, 32'h0, 1'b0, -1, "IRQ_ENABLE 0x0 with DONE set");
     // irq follows the new enables one edge after the write's cycle
-    enable_cycles--;
-    write_reg(IRQ_ENABLE, DONE_ENABLE);
-    measure_irq(STATUS, DONE, 1'b0, -1, "STATUS clear", clear_cycles);
+    enable_cycles = step_latency - 1;
+    s_write(IRQ_ENABLE, DONE_ENABLE);
+    s_measure(STATUS, DONE, 1'b0, -1, "STATUS clear");
+    clear_cycles = step_latency;
     $display("latencies at %0d ps, request phase %0d ps: request to execution: STATUS %0d, CONTROL %0d, IRQ_ENABLE %0d cycles; last beat to the end %0d cycles",
              clk_period_ps, aim_phase, clear_cycles, start_cycles, enable_cycles, held_end_cycles);
-    if (held_end_cycles < 0) begin
-      fatal("no latency from the last beat to the end of a pass");
+    if (held_end_cycles < 0 || clear_cycles < 0 || start_cycles < 0 || enable_cycles < 0) begin
+      fatal("a latency of the meeting cases was not measured");
     end
     if (enable_cycles != clear_cycles) begin
       fail($sformatf("irq followed a write of IRQ_ENABLE %0d cycles after a STATUS write aimed alike, not one",
                      enable_cycles + 1 - clear_cycles));
     end
 
+    // five kinds at three offsets; each START starts the pass of the next case
     p = 2;
-    for (int kind = MEET_CLEAR; kind <= MEET_UNSET; kind++) begin
+    for (int index = 0; index < 15; index++) begin
+      kind = index / 3;
+      offset = index % 3 - 1;
+      if (kind >= MEET_SET) begin
+        s_write(IRQ_ENABLE, kind == MEET_SET ? ERROR_ENABLE : 32'h3);
+      end
+      arm(p);
+      if (kind != MEET_START || offset < 0) begin
+        s_start(p);
+      end
       if (kind == MEET_START) begin
-        // each START starts the pass of the next case
-        arm(p);
-        start(p);
-        for (int offset = -1; offset <= 1; offset++) begin
-          arm(p + 1);
-          meet_case(kind, p, offset);
-          p++;
-        end
-        wait_held_beat(p);
-        release_edge = edge_at(now_ps()) + 3;
-        release_pass = p;
-        wait_end(p);
-        check_end(p);
-        write_reg(STATUS, DONE);
+        arm(p + 1);
+      end
+      meet_case(kind, p, offset);
+      p++;
+      if (kind == MEET_START && offset > 0) begin
+        release_held(p);
         p++;
-      end else begin
-        for (int offset = -1; offset <= 1; offset++) begin
-          if (kind >= MEET_SET) begin
-            write_reg(IRQ_ENABLE, kind == MEET_SET ? ERROR_ENABLE : 32'h3);
-          end
-          arm(p);
-          start(p);
-          meet_case(kind, p, offset);
-          write_reg(STATUS, DONE);
-          p++;
-        end
+      end
+      if (kind != MEET_START || offset > 0) begin
+        s_write(STATUS, DONE);
       end
     end
     hold_last = 1'b0;
-    write_reg(IRQ_ENABLE, DONE_ENABLE);
+    s_write(IRQ_ENABLE, DONE_ENABLE);
 
     // a case whose landing the ports can't show counts only if a sibling aimed
     // alike landed where the ports show it: the clear at -1 for every clear
     // and read, the same kind at 0 for START and IRQ_ENABLE at +1
-    for (int kind = MEET_CLEAR; kind <= MEET_UNSET; kind++) begin
-      for (int offset = -1; offset <= 1; offset++) begin
-        if (!meet_landed[kind][offset + 1] && !(kind <= MEET_READ && kind != MEET_START ? meet_landed[MEET_CLEAR][0] :
-                                                 meet_landed[kind][1])) begin
-          fail($sformatf("%s at offset %0d: its landing is not shown, and its sibling did not land where the ports show it",
-                         meet_name(kind), offset));
-        end
+    for (int index = 0; index < 15; index++) begin
+      kind = index / 3;
+      offset = index % 3 - 1;
+      if (!meet_landed[kind][offset + 1] && !(kind == MEET_CLEAR || kind == MEET_READ ? meet_landed[MEET_CLEAR][0] :
+                                               meet_landed[kind][1])) begin
+        fail($sformatf("%s at offset %0d: its landing is not shown, and its sibling did not land where the ports show it",
+                       meet_name(kind), offset));
       end
     end
 
     while (p < pass_count) begin
-      run_pass(p);
+      s_pass(p);
       p++;
     end
+  endtask
+
+  // Releases pass p's held last beat a few cycles on and checks its end
+  task automatic release_held(input int p);
+    wait_held_beat(p);
+    release_edge = edge_at(now_ps()) + 3;
+    release_pass = p;
+    wait_end(p);
+    step(OP_CHECK_END, 12'h0, 32'h0, p, 0, "");
   endtask
 
   // ECO 1 in core resets, on passes 4 to 7 of core_reset's cases (a second
