@@ -1577,8 +1577,9 @@ module bimini_tb;
   // Accesses meeting the end of a pass. Each is an aimed request, and the
   // pass's held last beat is released so that the pass ends offset cycles
   // after the cycle in which the access is executed (-1: one cycle before
-  // it). The latencies come from the same run: request to execution for each
-  // kind of write, and last beat to the end of the pass.
+  // it). The latencies come from the same run: request to execution of an
+  // aimed STATUS write, which every access is taken to share, and last beat
+  // to the end of the pass.
   localparam int MEET_CLEAR = 0;   // STATUS write clearing DONE
   localparam int MEET_START = 1;   // START of the next pass
   localparam int MEET_READ = 2;    // STATUS read
@@ -1688,7 +1689,7 @@ module bimini_tb;
     address = kind == MEET_START ? CONTROL : kind >= MEET_SET ? IRQ_ENABLE : STATUS;
     wdata = kind == MEET_CLEAR ? DONE : kind == MEET_START || kind == MEET_SET ? 32'h1 : 32'h0;
     wait_aim_phase(sample_ps);
-    exec = edge_after(sample_ps) + (kind == MEET_START ? start_cycles : kind >= MEET_SET ? enable_cycles : clear_cycles);
+    exec = edge_after(sample_ps) + clear_cycles;
     finish = exec + offset;
     release_at = finish - held_end_cycles;
     if (release_at <= edge_at(now_ps()) + 1) begin
@@ -1792,6 +1793,12 @@ module bimini_tb;
              clk_period_ps, aim_phase, clear_cycles, start_cycles, enable_cycles, held_end_cycles);
     if (held_end_cycles < 0 || clear_cycles < 0 || start_cycles < 0 || enable_cycles < 0) begin
       fatal("a latency of the meeting cases was not measured");
+    end
+    // every case is aimed from the STATUS clear: a START changes irq on the
+    // same edge as a STATUS write aimed alike, a write of IRQ_ENABLE one later
+    if (start_cycles != clear_cycles) begin
+      fail($sformatf("irq followed a START %0d cycles after a STATUS write aimed alike, not on the same edge",
+                     start_cycles - clear_cycles));
     end
     if (enable_cycles != clear_cycles) begin
       fail($sformatf("irq followed a write of IRQ_ENABLE %0d cycles after a STATUS write aimed alike, not one",

@@ -24,12 +24,13 @@ mapfile -t runs < <(python3 -c 'import json, sys; print("\n".join(json.load(open
 rm -rf "$log_dir"
 mkdir -p "$log_dir"
 
-# One run: its log, then a result line: period, run, verdict, seconds, last line.
+# One run: its log, then a result line: period, run, verdict, seconds, last line
+# (for a failing run, the bench's first error before it).
 # The last line is the bench's; the simulator's own report lines ("- ...")
 # come after it and are not the bench's. SWEEP_HANG=RUN@PERIOD replaces that
 # one run by a command that never ends, to show the timeout at work.
 one_run() {
-  local period=$1 plusargs=$2 name log start status last verdict
+  local period=$1 plusargs=$2 name log start status last verdict error
   name=$(printf '%s' "$plusargs" | sed 's/^+//; s/ +/,/g; s/[^A-Za-z0-9=,_.-]/_/g')
   log=$log_dir/${name}@${period}.log
   start=$(date +%s.%N)
@@ -48,6 +49,9 @@ one_run() {
   else
     verdict=FAIL
     [[ -n $last ]] || last="no output (exit $status)"
+    # the bench's first error says more than the simulator's closing words
+    error=$(grep -m 1 ' ERROR ' "$log" || true)
+    [[ -z $error ]] || last="$error (last line: $last)"
   fi
   printf '%s\t%s\t%s\t%.1f\t%s\n' "$period" "$name" "$verdict" "$(echo "$(date +%s.%N) - $start" | bc)" "$last"
 }
