@@ -168,3 +168,89 @@ The faults:
 Also weak: the aim is set in nanoseconds, the aim check allows 0.55 cycles
 and so misses a whole cycle; ``irq_enable`` compares with release 1.0's
 latencies at the default period alone.
+
+The bench that holds at every period
+------------------------------------
+
+Commit ``1fa8f38`` replaces the aim in nanoseconds by one in clk cycles
+(Bimini-SDE testbench, Requests that meet the end of a pass): every aimed request
+is sampled on a ``reg_clk`` edge whose neighbouring edges fall in the same
+order against clk's as the first aimed request's, the latencies are measured
+in the same run, the held last beat is released on a chosen edge, and each
+case is judged by the offsets that the ports' outcome fits. The fifteen runs
+become twelve:
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - holds
+   * - ``workload``, ``init``, ``stalls``, ``config_writes``,
+       ``borders_clamps``, ``tall``, ``odd_packing``
+     - as before
+   * - ``core_reset``
+     - its own cases, then those of ``irq_resets`` in core resets, on a second
+       copy of its four passes
+   * - ``reg_reset``
+     - its own cases, then those of ``irq_resets`` in register port resets
+   * - ``registers``
+     - the register cases of ``irq_enable`` and ``registers``; ``irq``
+       against ``STATUS`` and ``IRQ_ENABLE`` for every aimed write
+   * - ``meet``
+     - every meeting case: ``STATUS`` clear, ``START``, ``STATUS`` read,
+       ``IRQ_ENABLE`` 0x2 to 0x1 and 0x3 to 0x0, each at -1, 0 and +1
+   * - ``shapes``
+     - ``narrow`` and ``extremes``
+
+Checks removed or changed: the comparison with release 1.0's latencies at the
+default period (7 edges, 2 cycles) became the check that the end of a pass
+reaches ``irq`` as many cycles after its last beat with ``IRQ_ENABLE`` 0x3 as
+with 0x1, and that every held pass of a shape ends alike; ``irq`` after the
+last beat is bounded by the bench's 64 cycles instead of 8; the aim check in
+ns is gone, replaced by the check that the held beat transferred on the edge
+it was released for and by the landing shown at the ports.
+
+Sweep
+-----
+
+``make -f tests/bench_sweep.mk bench-sweep`` on commit ``1fa8f38`` (the
+fragment works alone as well as included), 31 periods of
+``tests/cases/bench_periods.txt`` from 0.75 to 2.0 ns, twelve runs each,
+6 side by side, on the unoptimized model:
+
+::
+
+    sweep: 31 periods, 12 runs each, 372 runs in 79 s, logs in build/bench_sweep/rtl/full
+    BENCH SWEEP PASS
+
+Every period's line reads ``12 runs, 12 pass, 0 fail``. The periods include
+the whole fractions of 4 ns 0.8, 1.0 and 2.0; 4/3 ns is not a whole number
+of ps, so 1.333 stands for it, where the phase moves by 1 ps a ``reg_clk``
+cycle. Among the awkward ones, 0.86 and 0.9 put some ``reg_clk`` edges
+exactly on clk edges.
+
+``bench-sweep-ci`` (8 periods: 0.75, 0.8, 0.833, 0.9, 1.0, 1.25, 1.333, 2.0),
+build included: 62 s wall, 96 runs in 21 s, ``BENCH SWEEP PASS``.
+
+``bench-sweep-bad-input`` (``irq`` loaded from the status flops' present
+values) at 0.75, 0.943, 1.333 and 2.0: 52 s, the sweep fails, as it must:
+
+::
+
+    FAIL test=meet at 0.75 ns: 543.300 ns ERROR irq followed a write of IRQ_ENABLE 0 cycles after a STATUS write aimed alike, not one (last line: Aborting...)
+    FAIL test=registers at 0.75 ns: 7315.300 ns ERROR IRQ_ENABLE 0x0 with DONE pending: irq changed 8 cycles after the request, expected 9 (last line: Aborting...)
+
+In the same runs the ``IRQ_ENABLE`` meeting cases fail too (at 0.943: 0x3 to
+0x0 aimed at -1 and 0, the ports show 0 and "1 2 3").
+
+A hung run is caught by the timeout: ``SWEEP_HANG=test=meet@0.833`` replaces
+that run by a command that never ends, at a timeout of 10 s::
+
+    period 0.833 ns: 12 runs, 11 pass, 1 fail, 26.6 s in all, longest test=meet 10.0 s
+    FAIL test=meet at 0.833 ns: timeout after 10 s
+    BENCH SWEEP FAIL
+
+All twelve runs at 0.833 ns, one after the other, on the model built as
+the testbench's Running section gives it (optimized), from commit ``37b4aa9``: 2.2 s
+together (``registers`` 0.48 s, the longest). Commit ``1fa8f38`` changes only
+which measured latency the meeting cases are aimed from, not a wait.

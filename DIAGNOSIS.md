@@ -2,7 +2,7 @@
 
 Commit e638cad, Verilator 5.046. Every failing case of the table was traced to
 the clk cycle in which `u_registers` executed the access and `u_band_sequencer`
-ended the pass (run record r11, `runs/r11_bench_periods.rst`).
+ended the pass (run record r11).
 
 **No design fault was found.** In every failing case the ports do what the
 Bimini-SDE interface (Register port, Requests that meet) requires for the cycle
