@@ -49,3 +49,14 @@ cycles of the last beat, a bound of the bench's own.
 The new bench (task 2) aims in clk cycles from latencies measured in the same
 run at an identical request phase, and judges every meeting case by the cycle
 in which the ports show the access was executed.
+
+## Follow-up
+
+Offsets here are the bench's: the cycle of the pass end less that of the
+access (-1: the pass ends first). In that sign a `STATUS` clear shows its
+landing at -1 (`irq` high exactly one cycle) and not at 0 versus +1, and a
+read shows -1 (`DONE`) and +1 (`BUSY`); the brief's list is the same with the
+opposite sign.
+
+The bench of commit 1fa8f38 aims in clk cycles and passes all twelve runs at
+31 periods from 0.75 to 2.0 ns (run record r11). Still no design fault.
