@@ -254,3 +254,51 @@ All twelve runs at 0.833 ns, one after the other, on the model built as
 the testbench's Running section gives it (optimized), from commit ``37b4aa9``: 2.2 s
 together (``registers`` 0.48 s, the longest). Commit ``1fa8f38`` changes only
 which measured latency the meeting cases are aimed from, not a wait.
+
+Sign-off of the bench
+---------------------
+
+On commit ``1fa8f38`` (later commits change documents only)::
+
+    signoff run signoff/bimini_top.toml --only design,bench,coverage,mutants -j 4 --out build/signoff/bench-top
+    signoff run signoff/bimini_slice.toml --only design,bench,coverage,mutants -j 4 --out build/signoff/bench-slice
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - ``bimini_top``
+     - ``bimini_slice``
+   * - design, bench, coverage, mutants
+     - pass, pass, pass, pass
+     - pass, pass, pass, pass
+   * - bench runs
+     - 12 of 12 ``BENCH PASS``
+     - 12 of 12 ``BENCH PASS``
+   * - simulation time of the twelve runs (sign-off's figure)
+     - 1.5 s
+     - 1.5 s
+   * - lines
+     - 100 % (1,089 of 1,089)
+     - 100 % (645 of 645)
+   * - branches
+     - 100 % (360 of 360)
+     - 100 % (216 of 216)
+   * - mutants caught, all
+     - 93.3 % (28 of 30)
+     - 93.3 % (28 of 30)
+   * - mutants caught, control
+     - 90 % (18 of 20)
+     - 95 % (19 of 20)
+   * - survivors
+     - 7, 23, 99, 108
+     - 12, 26, 107
+   * - wall time of the run
+     - 602 s
+     - 359 s
+
+The survivors are those of release 1.0's bench: 7, 23 and 99 of the top are
+proved equivalent at every port and 108 changes only ``hyp_in_ready``'s
+timing in a first pass after reset, which the interface does not fix (run
+``r06``); the slice's 12, 26 and 107 are argued in run ``r05``. No survivor
+is new, and none touches the register port, the status bits or ``irq``.
