@@ -2,6 +2,7 @@
 
 include tools/tools.mk
 include tests/checks.mk
+include tests/bench_sweep.mk
 
 # Flat timing reads the netlists and parasitics of each level's sign-off run
 FLAT_SOURCE := signoff
@@ -67,7 +68,7 @@ cases-check:
 # Testbench on the RTL at both levels, side by side, with its coverage and
 # mutants. A run empties its folder, so each level has its own.
 
-BENCH_CHECKS = lock,design,bench,coverage,mutants
+BENCH_CHECKS = lock,design,bench,coverage,mutants,faults
 
 .PHONY: bench bench-slice bench-top
 bench:
@@ -238,7 +239,7 @@ early-top: $(TOP_NETLIST)
 # Continuous integration: every step runs, and the last line counts them
 
 SLICE_PLACED_NETLIST ?= build/bimini_slice/place.v
-CI_STEPS = bench cases-check synth-slice place-slice equivalence-placed frozen-abstract-placed synth-top early \
+CI_STEPS = bench bench-sweep-ci bench-sweep-bad-input cases-check synth-slice place-slice equivalence-placed frozen-abstract-placed synth-top early \
   floorplan-check
 
 .PHONY: ci equivalence-placed frozen-abstract-placed
@@ -264,7 +265,7 @@ ci:
 
 .PHONY: signoff signoff-slice signoff-top
 signoff: signoff-slice signoff-top checks floorplan-check-routed memory-markers flat-timing budget-table \
-  frozen-abstract-routed
+  frozen-abstract-routed bench-sweep
 
 # The scan shift runs on the routed netlists of both levels
 scan-shift: layout-top
