@@ -212,7 +212,8 @@ $(TOP_DIR)/groute.sha256: FORCE $(COMMON) $(LAYOUT) flow/bimini_top.mk flow/grou
 	$(stamp)
 $(TOP_DIR)/route.sha256: FORCE $(COMMON) $(LAYOUT) flow/bimini_top.mk flow/route.tcl $(TOP_DIR)/groute.odb $(TOP_SDC)
 	$(stamp)
-$(TOP_DIR)/final.sha256: FORCE $(COMMON) $(LAYOUT) flow/bimini_top.mk flow/final.tcl $(TOP_DIR)/route.odb $(TOP_SDC)
+$(TOP_DIR)/final.sha256: FORCE $(COMMON) $(LAYOUT) flow/bimini_top.mk flow/final.tcl flow/timing_eco.tcl $(TOP_DIR)/route.odb \
+  $(TOP_SDC)
 	$(stamp)
 
 $(TOP_DIR)/cts.odb: $(TOP_DIR)/cts.sha256

@@ -82,6 +82,16 @@ export SETUP_MARGIN = 20
 # the router's own figures, so the top keeps 20 ps
 export HOLD_MARGIN = 20
 
+# Timing ECO in the final stage: hold buffers on the paths from the slices'
+# pins to the spine step to faster flavors until each such path has this
+# setup slack, while hold keeps the repair's margin (ps). The router's
+# extraction read 14 ps more slack on these paths than flat timing on the
+# sign-off extraction (run r13), so the target sits that much above the
+# setup margin and some more.
+export TIMING_ECO = flow/timing_eco.tcl
+export ECO_SETUP_TARGET = 40
+export ECO_HOLD_FLOOR = 20
+
 # Detailed route starts only within these slacks at global route (ps)
 export ROUTE_SETUP_FLOOR = -20
 export ROUTE_HOLD_FLOOR = -5

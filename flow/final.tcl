@@ -5,6 +5,11 @@ read_db $::env(LEVEL_DIR)/route.odb
 source $::env(PLATFORM_DIR)/setRC.tcl
 set_thread_count $::env(NUM_CORES)
 
+# The level's timing ECO, where its settings name one
+if {[info exists ::env(TIMING_ECO)]} {
+  source $::env(TIMING_ECO)
+}
+
 filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement
