@@ -121,17 +121,19 @@ review of ECO 1, which adds ``IRQ_ENABLE`` in release 1.1.
      - with ``IRQ_ENABLE`` at its reset value, an ``irq`` that differs from release 1.0 in any cycle, for example one raised by a refused start, breaks SoC software written for release 1.0
      - serious
      - the reset value 0x1 enables ``DONE`` alone, and the ``irq`` flop then equals ``DONE`` at every edge; a read of 0x018 is the one access that differs
-     - the twelve runs of the release 1.0 bench, unchanged, on the patched RTL; equivalence of the ECO netlist with the patched RTL
+     - every run with ``IRQ_ENABLE`` at its reset value; fault ``irq_refuse_unmasked``; in release 1.1, equivalence of the ECO netlist with the patched RTL
    * - E2
      - an ``irq`` flop loaded from the present values of the status bits rises one cycle after ``DONE`` and stays high one cycle after a ``STATUS`` clear, so a handler that clears ``DONE`` and returns at once sees ``irq`` still high
      - serious
      - the ``irq`` flop is loaded from the next values of ``DONE`` and ``ERROR``, so a pass end, a refused start or a ``STATUS`` clear reaches ``irq`` at the same edge as ``STATUS``; an ``IRQ_ENABLE`` write acts one edge later, as the interface document states
-     - ``irq_enable``, ``irq_meet``
+     - ``meet`` and ``registers`` at every period of the sweep; fault ``irq_present_status``
    * - E3
      - an ``IRQ_ENABLE`` reset by ``reg_rst_n``, as the crossing's core-side state is, loses the SoC's enables at a register port reset while a pass runs; one that a core reset leaves as it is can keep ``ERROR_ENABLE`` set after the reset, where software written for release 1.0 expects every register at its reset value
      - serious
      - ``IRQ_ENABLE`` is a core-side register: the core reset returns it to 0x1, and the register port reset leaves it as it is
-     - ``irq_resets``
+     - ``core_reset``, ``reg_reset``; fault ``irq_enable_port_reset``
 
-The runs of rows E1 to E3 pass on the patched RTL (runs ``r09`` and
-``r10``), the new ones as the extra bench of the ECO's configuration.
+In release 1.1 the checks of rows E1 to E3 ran on the patched RTL (runs
+``r09`` and ``r10``), ECO 1's own runs as an extra bench. On the main line,
+whose sources hold ECO 1, they are part of the bench's twelve runs, and each
+fault named above, planted in a copy, fails the bench (run ``r13``).

@@ -16,6 +16,10 @@ the place of every cell that it kept are those of release 1.0. With
 ``IRQ_ENABLE`` at its reset value, the block behaves at every port cycle for
 cycle as release 1.0; only a read of 0x018 differs.
 
+The main line of the repository holds release 1.1's function in its sources
+and builds a new top from them (run ``r13``); that top is not a release, and
+these notes describe the release 1.1 hand-off.
+
 The block
 ---------
 
@@ -397,7 +401,7 @@ What is not signed off
      - estimates: on the worst path through a slice pin, the top timed with the slices' views is within 1.6 ps of flat timing at SS and 0.6 ps at FF (the hand-off check allows 10 ps); the views time the clock port as ideal, and the top's view is written with ``scan_en`` free and without the ``reg_clk`` to ``clk`` exceptions
    * - static drop
      - conservative: the SRAM power is the specification's full-activity estimate
-   * - ECO 1's bench runs
-     - ``irq_enable``, ``irq_meet`` and ``irq_resets`` pass and count for coverage and mutants, but as an extra bench: the sign-off command takes at most twelve runs a configuration, which release 1.0's bench fills, so gate-level simulation and a release run take only those twelve
+   * - ECO 1's bench runs in release 1.1
+     - ``irq_enable``, ``irq_meet`` and ``irq_resets`` passed and counted for coverage and mutants as an extra bench, since release 1.0's bench already had the twelve runs that a bench may have; gate-level simulation ran the twelve. On the main line ECO 1's cases are among the bench's twelve runs.
    * - top mutant 108
      - survives: it delays ``hyp_in_ready`` in a first pass after a core reset at ``HEIGHT`` 1, which the specification does not time

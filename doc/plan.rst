@@ -632,7 +632,11 @@ ECO 1 (release 1.1)
 
 Release 1.1 adds the interrupt enable register ``IRQ_ENABLE`` at 0x018 by a
 functional ECO on the routed top of release 1.0 (Bimini-SDE interface,
-Register port). Three parts of the spine change:
+Register port). This section describes the ECO as release 1.1 made it; the
+patches, the endpoint list and the ECO's sign-off configuration that it names
+stay in the release commit, and the main line holds the change in its RTL and
+bench directly and lays out a new top from them. Three parts of the spine
+change:
 
 - registers (``bimini_registers``): the ``IRQ_ENABLE`` register, with its two
   enable bits, reset to 0x1 by the core reset and not by the register port
