@@ -847,9 +847,11 @@ module bimini_tb;
     out_beat = 0;
   endtask
 
-  // Core reset of the given length in clk cycles, aborting pass p. Ports are
-  // judged from the fifth edge after assertion, because the reset reaches the
-  // logic through two plain stages and acts at the next edge.
+  // Core reset of the given length in clk cycles, aborting pass p. The ready
+  // signals and hyp_out_valid must be low from the third clk edge after rst_n
+  // falls. The bench takes them up at the falling edge after it, when every
+  // process of that edge has run, so that a beat transferred on the third
+  // edge stays with the aborted pass.
   task automatic core_reset(input int cycles, input int p);
     @(negedge clk);
     rst_n = 1'b0;
@@ -861,7 +863,8 @@ module bimini_tb;
         rst_n = 1'b1;
       end
       begin
-        repeat (4) @(posedge clk);
+        repeat (3) @(posedge clk);
+        @(negedge clk);
         abort_pass(p);
         judge = 1'b1;
         expect_idle = 1'b1;
