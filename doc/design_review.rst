@@ -6,7 +6,9 @@ concrete cases through it. Each row gives the failing case, its severity, the
 fix now in the plan or the interface document, and the testbench run
 (``+test=NAME``) or flow run that covers it. Rows R1 to R14 come from the first
 review of the plan, rows C1 to C6 from a second one, and rows E1 to E3 from the
-review of ECO 1, which adds ``IRQ_ENABLE`` in release 1.1.
+review of ECO 1, which adds ``IRQ_ENABLE`` in release 1.1. Row F1 is a fault
+of the design found after release 1.1, by a check of the bench tightened to
+the interface; it is open.
 
 .. list-table::
    :header-rows: 1
@@ -132,6 +134,11 @@ review of ECO 1, which adds ``IRQ_ENABLE`` in release 1.1.
      - serious
      - ``IRQ_ENABLE`` is a core-side register: the core reset returns it to 0x1, and the register port reset leaves it as it is
      - ``core_reset``, ``reg_reset``; fault ``irq_enable_port_reset``
+   * - F1
+     - an SoC that drives ``reg_rst_n`` low while ``reg_ack`` is high for an executed access sees ``reg_ack`` still high after the first ``reg_clk`` edge of the reset, where the interface (Resets) has it low during the reset; the front end's reset reaches the ``reg_ack`` flop through the synchronizer and two plain stages, so by the RTL the reset itself lowers it only at the third edge (releases 1.0 and 1.1 and the main line)
+     - moderate
+     - open: ``reg_ack`` cleared by the reset's asynchronous assertion, which changes the spine's RTL and so needs a new top
+     - ``make port-reset-check`` (``reg_reset`` with ``+strict_port_reset``), which fails on the design at 0.943 and 2.0 ns: ``reg_ack high after reg_clk edge 1 of a register port reset``
 
 In release 1.1 the checks of rows E1 to E3 ran on the patched RTL (runs
 ``r09`` and ``r10``), ECO 1's own runs as an extra bench. On the main line,
