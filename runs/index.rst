@@ -229,6 +229,16 @@ view, derated by 10%, so timing next to the SRAMs is an estimate.
      - 0 (router)
      - 19,957 (spine)
      - 2,907
+   * - :doc:`r13_main`
+     - top, main line
+     - the top built from release 1.1's sources, with the timing ECO in its final stage; open only the pending drc row
+     - +32.5
+     - 0
+     - +16.0 (FF)
+     - 0
+     - 8,912 (pending)
+     - 20,841 (spine)
+     - 2,950
 
 The survivors of the top's mutants are examined in :doc:`r06_mutants`; the
 port budget table of release 1.0 is :doc:`r08_budget_table`, with its
