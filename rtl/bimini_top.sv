@@ -28,27 +28,31 @@ module bimini_top (
   // Resets
   logic core_rst_n;
   logic port_rst_n;
+  logic port_early_rst_n;
   logic crossing_rst_n;
   logic slice_rst_n;
   logic link_rst_n;
 
   bimini_reset_sync u_core_reset (
-    .clk        (clk),
-    .rst_n      (rst_n),
-    .rst_sync_n (core_rst_n)
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .rst_sync_n  (core_rst_n),
+    .rst_early_n ()
   );
 
   bimini_reset_sync u_port_reset (
-    .clk        (reg_clk),
-    .rst_n      (reg_rst_n),
-    .rst_sync_n (port_rst_n)
+    .clk         (reg_clk),
+    .rst_n       (reg_rst_n),
+    .rst_sync_n  (port_rst_n),
+    .rst_early_n (port_early_rst_n)
   );
 
   // The clk side of the register crossing follows the register port reset
   bimini_reset_sync u_crossing_reset (
-    .clk        (clk),
-    .rst_n      (reg_rst_n),
-    .rst_sync_n (crossing_rst_n)
+    .clk         (clk),
+    .rst_n       (reg_rst_n),
+    .rst_sync_n  (crossing_rst_n),
+    .rst_early_n ()
   );
 
   bimini_reset_pipeline u_reset_pipeline (
@@ -69,6 +73,7 @@ module bimini_top (
   bimini_register_port u_register_port (
     .reg_clk        (reg_clk),
     .port_rst_n     (port_rst_n),
+    .port_early_n   (port_early_rst_n),
     .reg_req        (reg_req),
     .reg_write      (reg_write),
     .reg_word       (reg_addr[11:2]),

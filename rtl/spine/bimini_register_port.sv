@@ -3,10 +3,12 @@
 // The clk side executes the access once, keeps its read data and returns a
 // served level, on which the front end takes the read data and acknowledges.
 // The clk side is reset only by the register port reset, and a core reset
-// only holds execution back.
+// only holds execution back. reg_ack is gated by the reset synchronizer's
+// early output, so that it falls with reg_rst_n (design review, row F1).
 module bimini_register_port (
   input  logic        reg_clk,
   input  logic        port_rst_n,
+  input  logic        port_early_n,
   input  logic        reg_req,
   input  logic        reg_write,
   input  logic [9:0]  reg_word,
@@ -37,6 +39,7 @@ module bimini_register_port (
   logic        served;
   logic        armed;
   logic        settled;
+  logic        ack_level;
 
   always_ff @(posedge reg_clk) begin
     write_port <= reg_write;
@@ -53,7 +56,7 @@ module bimini_register_port (
   end
 
   // A new access waits until the last one has returned to zero on both sides
-  assign request_start = request_port && !request_level && !reg_ack && !served_sync;
+  assign request_start = request_port && !request_level && !ack_level && !served_sync;
 
   always_ff @(posedge reg_clk) begin
     if (request_start) begin
@@ -66,7 +69,7 @@ module bimini_register_port (
   always_ff @(posedge reg_clk) begin
     if (!port_rst_n) begin
       request_level <= 1'b0;
-      reg_ack <= 1'b0;
+      ack_level <= 1'b0;
       reg_rdata <= 24'd0;
     end else begin
       if (request_start) begin
@@ -75,13 +78,18 @@ module bimini_register_port (
         request_level <= 1'b0;
       end
       if (request_level && served_sync) begin
-        reg_ack <= 1'b1;
+        ack_level <= 1'b1;
         reg_rdata <= read_hold;
-      end else if (reg_ack && !request_port) begin
-        reg_ack <= 1'b0;
+      end else if (ack_level && !request_port) begin
+        ack_level <= 1'b0;
       end
     end
   end
+
+  // The synchronous reset clears ack_level only at the reset's third edge.
+  // The early output falls with reg_rst_n and rises two edges before the
+  // synchronous reset ends, by which time ack_level is already low.
+  assign reg_ack = ack_level && port_early_n;
 
   bimini_sync #(.WIDTH(1)) u_served_sync (
     .clk   (reg_clk),

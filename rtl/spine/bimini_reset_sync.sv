@@ -2,7 +2,8 @@
 module bimini_reset_sync (
   input  logic clk,
   input  logic rst_n,
-  output logic rst_sync_n
+  output logic rst_sync_n,
+  output logic rst_early_n
 );
 
   logic [1:0] sync_stage;
@@ -23,5 +24,9 @@ module bimini_reset_sync (
   end
 
   assign rst_sync_n = plain_stage[1];
+
+  // Falls with rst_n, without a clock edge, and rises two edges before
+  // rst_sync_n. Only gating may use it: it is not a synchronous reset.
+  assign rst_early_n = sync_stage[1];
 
 endmodule
