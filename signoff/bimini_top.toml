@@ -151,3 +151,8 @@ fails = "bench"
 [[fault]]
 patch = "tests/faults/irq_refuse_unmasked.patch"
 fails = "bench"
+
+# Release 1.0 and 1.1's reg_ack, cleared only at a port reset's third edge (design review, row F1)
+[[fault]]
+patch = "tests/faults/reg_ack_third_edge.patch"
+fails = "bench"
