@@ -549,9 +549,6 @@ module bimini_tb;
       reg_reset_edges = 0;
     end
     if (ports_judged) begin
-      if (reg_reset_edges > 4 && reg_ack !== 1'b0) begin
-        fail("reg_ack high during a register port reset");
-      end
       if (reg_rst_n === 1'b1 && $isunknown(reg_ack)) begin
         fail("unknown value on reg_ack");
       end
@@ -565,15 +562,10 @@ module bimini_tb;
     ack_last = reg_ack;
   end
 
-  // With +strict_port_reset, reg_ack low from the first reg_clk edge of a
-  // register port reset, as the interface's Resets section gives it, judged
-  // mid-cycle. The design lowers an acknowledged reg_ack only at the reset's
-  // third edge (design review, row F1), so the bench's runs leave this off
-  // and the check above waits for the fifth edge.
-  bit strict_port_reset;
-  initial strict_port_reset = $test$plusargs("strict_port_reset");
+  // reg_ack low from the first reg_clk edge of a register port reset, judged
+  // mid-cycle
   always @(negedge reg_clk) begin
-    if (strict_port_reset && ports_judged && reg_reset_edges > 0 && reg_ack !== 1'b0) begin
+    if (ports_judged && reg_reset_edges > 0 && reg_ack !== 1'b0) begin
       fail($sformatf("reg_ack high after reg_clk edge %0d of a register port reset", reg_reset_edges));
     end
   end
