@@ -892,6 +892,88 @@ module bimini_tb;
     @(negedge reg_clk);
   endtask
 
+  // A point in (lo, hi) farthest from every clk and reg_clk edge, and its
+  // distance to the nearest
+  task automatic quiet_point(input longint lo, input longint hi, output longint point, output longint margin);
+    longint points [$];
+    longint at;
+    point = lo;
+    margin = 0;
+    if (hi <= lo) begin
+      return;
+    end
+    points.push_back(lo);
+    points.push_back(hi);
+    for (longint k = edge_after(lo); CLK_FIRST_PS + k * clk_period_ps <= hi; k++) begin
+      points.push_back(CLK_FIRST_PS + k * clk_period_ps);
+    end
+    for (longint k = edge_after(lo) - 1; CLK_FIRST_PS + k * clk_period_ps + clk_high_ps <= hi; k++) begin
+      at = CLK_FIRST_PS + k * clk_period_ps + clk_high_ps;
+      if (at >= lo) begin
+        points.push_back(at);
+      end
+    end
+    for (longint m = (lo - REG_FIRST_PS) / (REG_PERIOD_PS / 2); REG_FIRST_PS + m * (REG_PERIOD_PS / 2) <= hi; m++) begin
+      at = REG_FIRST_PS + m * (REG_PERIOD_PS / 2);
+      if (at >= lo) begin
+        points.push_back(at);
+      end
+    end
+    points.sort();
+    for (int i = 0; i + 1 < points.size(); i++) begin
+      if ((points[i + 1] - points[i]) / 2 > margin) begin
+        margin = (points[i + 1] - points[i]) / 2;
+        point = points[i] + margin;
+      end
+    end
+  endtask
+
+  // Register port reset whose input falls at fall_ps, held for the given
+  // reg_clk cycles; returns as reg_reset does. reg_ack must be at ack_level
+  // just before the fall, or the case missed its phase.
+  task automatic reg_reset_at(input longint fall_ps, input int cycles, input logic ack_level, input string what);
+    if (fall_ps <= now_ps()) begin
+      fatal($sformatf("%s: register port reset aimed at %0d ps, in the past", what, fall_ps));
+    end
+    #(real'(fall_ps - now_ps()) / 1000.0);
+    if (reg_ack !== ack_level) begin
+      fail($sformatf("%s: reg_ack %b as the register port reset falls, expected %b", what, reg_ack, ack_level));
+    end
+    reg_rst_n = 1'b0;
+    reg_req = 1'b0;
+    request_open = 1'b0;
+    repeat (cycles) @(negedge reg_clk);
+    reg_rst_n = 1'b1;
+    @(negedge reg_clk);
+  endtask
+
+  // reg_ack stays low after a port reset until a new request
+  task automatic expect_no_ack(input string what);
+    repeat (8) begin
+      @(negedge reg_clk);
+      if (reg_ack !== 1'b0) begin
+        fail($sformatf("%s: reg_ack high after the register port reset with no request", what));
+      end
+    end
+  endtask
+
+  // A register port reset half a reg_clk cycle at most after an access was
+  // acknowledged, with reg_req still high or, given drop, after it fell
+  task automatic reset_after_ack(input logic write, input logic [11:0] address, input logic [31:0] data,
+                                 input bit drop, input string what);
+    longint fall;
+    longint margin;
+    reg_raise(write, address, data);
+    wait_ack(1'b1);
+    if (drop) begin
+      @(negedge reg_clk);
+      reg_req = 1'b0;
+    end
+    quiet_point(now_ps(), now_ps() + REG_PERIOD_PS / 2, fall, margin);
+    reg_reset_at(fall, 3, 1'b1, what);
+    expect_no_ack(what);
+  endtask
+
   // Reset values
   task automatic expect_reset_values(input string what);
     expect_reg(CONTROL, 32'h0, what);
@@ -1049,6 +1131,13 @@ module bimini_tb;
     reg_raise(1'b0, STATUS, 32'h0);
     wait_ack(1'b1);
     reg_reset(3);
+    // after an acknowledged write, reg_req high, and after reg_req fell with
+    // reg_ack still high
+    reset_after_ack(1'b1, DISPARITY, 32'h00070503, 1'b0, "DISPARITY write acknowledged, reg_req high");
+    expect_reg(DISPARITY, 32'h00070503, "DISPARITY after a register port reset after its write");
+    reset_after_ack(1'b1, DISPARITY, old_disparity, 1'b1, "DISPARITY write acknowledged, reg_req low");
+    expect_reg(DISPARITY, old_disparity, "DISPARITY after a register port reset after its write, reg_req low");
+    reset_after_ack(1'b0, WIDTH, 32'h0, 1'b1, "WIDTH read acknowledged, reg_req low");
     expect_reg(WIDTH, par(0, P_WIDTH), "WIDTH after a register port reset");
     expect_reg(HEIGHT, par(0, P_HEIGHT), "HEIGHT after a register port reset");
     expect_reg(MODE, par(0, P_MODE), "MODE after a register port reset");
@@ -1985,6 +2074,188 @@ module bimini_tb;
   endtask
 
 
+  // Register port resets aimed at each phase of a handshake, with ERROR as
+  // the witness: ERROR_ENABLE alone and WIDTH 0, so that an aimed STATUS
+  // clear lowers irq, and an aimed START is refused and raises it, on the
+  // edge that ends the access's cycle. The cycles to that edge and the
+  // reg_clk cycles to reg_ack are measured in the run on requests of the
+  // aimed phase order, as for the meeting cases.
+  localparam int AT_RAISED = 0;     // reg_req raised, not yet sampled
+  localparam int AT_TAKEN = 1;      // sampled, reset ahead of the core side's two-cycle lag
+  localparam int AT_WINDOW = 2;     // in the clk cycle that ends with the execution edge
+  localparam int AT_EXECUTED = 3;   // in the clk cycle after the execution edge
+  localparam int AT_ACK_DUE = 4;    // in the half reg_clk cycle before reg_ack would rise
+
+  int port_exec_cycles;
+  longint port_ack_ps;
+
+  function automatic longint edge_ps(input longint k);
+    return CLK_FIRST_PS + k * clk_period_ps;
+  endfunction
+
+  // ERROR set or clear by a plain access, irq settled
+  task automatic set_error(input logic level);
+    logic [31:0] status;
+    read_reg(STATUS, status);
+    if (status[2] !== level) begin
+      write_reg(level ? CONTROL : STATUS, level ? 32'h1 : ERROR);
+    end
+    repeat (20) @(negedge clk);
+    if (irq_mid !== level) begin
+      fail($sformatf("irq %b with ERROR %b and ERROR_ENABLE alone", irq_mid, level));
+    end
+  endtask
+
+  // An aimed write that takes irq to level: cycles from the reference edge to
+  // the execution edge, and reg_ack's rising edge after the sampling edge
+  task automatic measure_port(input logic [11:0] address, input logic [31:0] data, input logic level,
+                              input string what);
+    longint reference;
+    int cycles;
+    logic [31:0] read_data;
+    set_error(!level);
+    raise_aimed(1'b1, address, data, reference);
+    cycles = 0;
+    do begin
+      @(negedge reg_clk);
+      cycles++;
+    end while (reg_ack !== 1'b1 && cycles < 400);
+    if (irq_mid !== level) begin
+      fatal($sformatf("%s: irq not %b when reg_ack rose", what, level));
+    end
+    if (port_exec_cycles >= 0 && port_exec_cycles != int'((level ? irq_rise_edge : irq_fall_edge) - reference)) begin
+      fail($sformatf("%s: irq changed %0d cycles after the request, an aimed STATUS clear %0d", what,
+                     (level ? irq_rise_edge : irq_fall_edge) - reference, port_exec_cycles));
+    end
+    if (port_ack_ps >= 0 && port_ack_ps != (cycles - 1) * REG_PERIOD_PS) begin
+      fail($sformatf("%s: reg_ack rose %0d ps after the sampling edge, an aimed STATUS clear's %0d ps", what,
+                     (cycles - 1) * REG_PERIOD_PS, port_ack_ps));
+    end
+    port_exec_cycles = int'((level ? irq_rise_edge : irq_fall_edge) - reference);
+    port_ack_ps = (cycles - 1) * REG_PERIOD_PS;
+    reg_finish(read_data);
+    $display("%0.3f ns %s: executed %0d cycles after the request, reg_ack %0d ps after its sampling edge", $realtime,
+             what, port_exec_cycles, port_ack_ps);
+  endtask
+
+  // An aimed access met by a register port reset at the given phase. A write
+  // (a STATUS clear with ERROR set, a START with ERROR clear) shows on irq
+  // whether it was executed, and on which edge; a read shows nothing but
+  // reg_ack. No reg_ack may follow, and every register keeps its value.
+  task automatic port_reset_case(input logic write, input logic [11:0] address, input int at, input string what);
+    longint reference;
+    longint sample;
+    longint exec_edge;
+    longint lo;
+    longint hi;
+    longint fall;
+    longint margin;
+    logic level;
+    logic irq_before;
+    longint rise_before;
+    longint fall_before;
+    bit executed;
+    string outcome;
+    level = address == CONTROL;
+    if (write) begin
+      set_error(!level);
+    end
+    irq_before = irq_mid;
+    rise_before = irq_rise_edge;
+    fall_before = irq_fall_edge;
+    raise_aimed(write, address, address == CONTROL ? 32'h1 : ERROR, reference);
+    sample = request_ps;
+    exec_edge = reference + port_exec_cycles;
+    case (at)
+      AT_RAISED: begin
+        lo = now_ps();
+        hi = sample;
+      end
+      AT_TAKEN: begin
+        lo = edge_ps(exec_edge - 4) > sample ? edge_ps(exec_edge - 4) : sample;
+        hi = edge_ps(exec_edge - 3);
+      end
+      AT_WINDOW: begin
+        lo = edge_ps(exec_edge - 1);
+        hi = edge_ps(exec_edge);
+      end
+      AT_EXECUTED: begin
+        lo = edge_ps(exec_edge);
+        hi = edge_ps(exec_edge + 1);
+      end
+      default: begin
+        lo = sample + port_ack_ps - REG_PERIOD_PS / 2;
+        hi = sample + port_ack_ps;
+      end
+    endcase
+    quiet_point(lo, hi, fall, margin);
+    if (hi > sample + port_ack_ps || margin < 100) begin
+      fatal($sformatf("%s: no point for the reset from %0d to %0d ps (execution edge %0d ps, reg_ack %0d ps)", what, lo,
+                      hi, edge_ps(exec_edge), sample + port_ack_ps));
+    end
+    reg_reset_at(fall, 3, 1'b0, what);
+    expect_no_ack(what);
+    repeat (10) @(negedge clk);
+    executed = irq_mid !== irq_before;
+    if (write && executed) begin
+      if ((level ? irq_rise_edge : irq_fall_edge) != exec_edge) begin
+        fail($sformatf("%s: irq changed %0d cycles after the request, not on the aimed edge %0d", what,
+                       (level ? irq_rise_edge : irq_fall_edge) - reference, port_exec_cycles));
+      end
+      if (at < AT_WINDOW) begin
+        fail($sformatf("%s: executed, not dropped", what));
+      end
+    end else if (write && at > AT_WINDOW) begin
+      fail($sformatf("%s: executed before the reset, yet irq unchanged", what));
+    end
+    if (!write && (irq_rise_edge != rise_before || irq_fall_edge != fall_before)) begin
+      fail($sformatf("%s: irq changed on a read", what));
+    end
+    outcome = !write ? "no reg_ack" : executed ? "executed, not acknowledged" : "dropped";
+    $display("%0.3f ns %s: reset %0d ps after the sampling edge, %s", $realtime, what, fall - sample, outcome);
+    check_irq(what);
+    expect_reg(WIDTH, 32'h0, what);
+  endtask
+
+  // Each phase of the handshake met by a register port reset, on an idle engine
+  // with DONE set
+  task automatic run_port_reset_phases();
+    logic [31:0] data;
+    string phase [5] = '{"reg_req raised, not sampled", "sampled, not executed", "in the execution window",
+                         "executed, not acknowledged", "reg_ack due"};
+    write_reg(WIDTH, 32'h0);
+    write_reg(IRQ_ENABLE, ERROR_ENABLE);
+    measure_port(STATUS, ERROR, 1'b0, "aimed STATUS clear");
+    measure_port(CONTROL, 32'h1, 1'b1, "aimed refused START");
+    for (int at = AT_RAISED; at <= AT_ACK_DUE; at++) begin
+      port_reset_case(1'b1, STATUS, at, {"STATUS clear, ", phase[at]});
+      port_reset_case(1'b0, STATUS, at, {"STATUS read, ", phase[at]});
+    end
+    port_reset_case(1'b1, CONTROL, AT_WINDOW, {"START, ", phase[AT_WINDOW]});
+    port_reset_case(1'b1, CONTROL, AT_ACK_DUE, {"START, ", phase[AT_ACK_DUE]});
+
+    // reg_ack high, with reg_req high and after reg_req fell
+    set_error(1'b1);
+    reset_after_ack(1'b1, STATUS, ERROR, 1'b0, "STATUS clear acknowledged, reg_req high");
+    expect_reg(STATUS, DONE, "STATUS after a reset met a STATUS clear acknowledged");
+    check_irq("after a reset met a STATUS clear acknowledged");
+    set_error(1'b1);
+    reset_after_ack(1'b1, STATUS, ERROR, 1'b1, "STATUS clear acknowledged, reg_req low");
+    expect_reg(STATUS, DONE, "STATUS after a reset met a STATUS clear, reg_req low");
+    check_irq("after a reset met a STATUS clear, reg_req low");
+    set_error(1'b1);
+    reset_after_ack(1'b0, STATUS, 32'h0, 1'b1, "STATUS read acknowledged, reg_req low");
+    expect_reg(STATUS, DONE | ERROR, "STATUS after a reset met a STATUS read, reg_req low");
+    check_irq("after a reset met a STATUS read, reg_req low");
+
+    write_reg(STATUS, ERROR);
+    write_reg(WIDTH, par(1, P_WIDTH));
+    write_reg(IRQ_ENABLE, DONE_ENABLE);
+    repeat (20) @(posedge clk);
+    check_irq("after the phase cases");
+    expect_reg(STATUS, DONE, "STATUS after the phase cases");
+  endtask
+
   // Main sequence
   initial begin
     // From a random start the design's assertions would judge registers that
@@ -2051,6 +2322,8 @@ module bimini_tb;
     start_cycles = -1;
     enable_cycles = -1;
     held_end_cycles = -1;
+    port_exec_cycles = -1;
+    port_ack_ps = -1;
     for (int p = 0; p < MAX_PASSES; p++) begin
       start_requested[p] = 1'b0;
       pass_started[p] = 1'b0;
@@ -2095,6 +2368,7 @@ module bimini_tb;
       "reg_reset": begin
         run_reg_reset();
         run_irq_port_resets();
+        run_port_reset_phases();
       end
       "config_writes": run_config_writes();
       "borders_clamps": run_each_pass();
