@@ -1127,10 +1127,8 @@ module bimini_tb;
     end
     write_reg(DISPARITY, old_disparity);
 
-    // reset after an executed read, with reg_req still high
-    reg_raise(1'b0, STATUS, 32'h0);
-    wait_ack(1'b1);
-    reg_reset(3);
+    // after an acknowledged read, reg_req high
+    reset_after_ack(1'b0, STATUS, 32'h0, 1'b0, "STATUS read acknowledged, reg_req high");
     // after an acknowledged write, reg_req high, and after reg_req fell with
     // reg_ack still high
     reset_after_ack(1'b1, DISPARITY, 32'h00070503, 1'b0, "DISPARITY write acknowledged, reg_req high");
