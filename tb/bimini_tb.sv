@@ -548,7 +548,15 @@ module bimini_tb;
     end else begin
       reg_reset_edges = 0;
     end
+  end
+
+  // Handshake checks, judged mid-cycle; reg_ack low from the first reg_clk
+  // edge of a register port reset
+  always @(negedge reg_clk) begin
     if (ports_judged) begin
+      if (reg_reset_edges > 0 && reg_ack !== 1'b0) begin
+        fail($sformatf("reg_ack high after reg_clk edge %0d of a register port reset", reg_reset_edges));
+      end
       if (reg_rst_n === 1'b1 && $isunknown(reg_ack)) begin
         fail("unknown value on reg_ack");
       end
@@ -560,14 +568,6 @@ module bimini_tb;
       end
     end
     ack_last = reg_ack;
-  end
-
-  // reg_ack low from the first reg_clk edge of a register port reset, judged
-  // mid-cycle
-  always @(negedge reg_clk) begin
-    if (ports_judged && reg_reset_edges > 0 && reg_ack !== 1'b0) begin
-      fail($sformatf("reg_ack high after reg_clk edge %0d of a register port reset", reg_reset_edges));
-    end
   end
 
   // The register port is driven and sampled on reg_clk's falling edge, away
