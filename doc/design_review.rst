@@ -8,7 +8,7 @@ fix now in the plan or the interface document, and the testbench run
 review of the plan, rows C1 to C6 from a second one, and rows E1 to E3 from the
 review of ECO 1, which adds ``IRQ_ENABLE`` in release 1.1. Row F1 is a fault
 of the design found after release 1.1, by a check of the bench tightened to
-the interface; it is open.
+the interface; the main line's RTL is fixed.
 
 .. list-table::
    :header-rows: 1
@@ -137,8 +137,8 @@ the interface; it is open.
    * - F1
      - an SoC that drives ``reg_rst_n`` low while ``reg_ack`` is high for an executed access sees ``reg_ack`` still high after the first ``reg_clk`` edge of the reset, where the interface (Resets) has it low during the reset; the front end's reset reaches the ``reg_ack`` flop through the synchronizer and two plain stages, so by the RTL the reset itself lowers it only at the third edge (releases 1.0 and 1.1 and the main line)
      - moderate
-     - open: ``reg_ack`` cleared by the reset's asynchronous assertion, which changes the spine's RTL and so needs a new top
-     - ``make port-reset-check`` (``reg_reset`` with ``+strict_port_reset``), which fails on the design at 0.943 and 2.0 ns: ``reg_ack high after reg_clk edge 1 of a register port reset``
+     - fixed in the main line's RTL: ``reg_ack`` gated by the port reset synchronizer's output, which falls with ``reg_rst_n``; releases 1.0 and 1.1 keep the fault
+     - ``reg_reset``, with ``reg_ack`` judged from the reset's first ``reg_clk`` edge in every run and port resets in each phase of a handshake; fault ``reg_ack_third_edge``, which fails it: ``reg_ack high after reg_clk edge 1 of a register port reset``
 
 In release 1.1 the checks of rows E1 to E3 ran on the patched RTL (runs
 ``r09`` and ``r10``), ECO 1's own runs as an extra bench. On the main line,

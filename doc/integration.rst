@@ -404,6 +404,6 @@ What is not signed off
    * - ECO 1's bench runs in release 1.1
      - ``irq_enable``, ``irq_meet`` and ``irq_resets`` passed and counted for coverage and mutants as an extra bench, since release 1.0's bench already had the twelve runs that a bench may have; gate-level simulation ran the twelve. On the main line ECO 1's cases are among the bench's twelve runs.
    * - ``reg_ack`` in a register port reset
-     - open (design review, row F1): an acknowledged ``reg_ack`` stays high after the reset's first ``reg_clk`` edge, and by the RTL the reset lowers it at the third, where the interface has it low during the reset; the SoC should not read ``reg_ack`` until three ``reg_clk`` edges into a port reset
+     - in releases 1.0 and 1.1 (design review, row F1), an acknowledged ``reg_ack`` stays high after the reset's first ``reg_clk`` edge, and by the RTL the reset lowers it at the third, where the interface has it low during the reset; with them the SoC should not read ``reg_ack`` until three ``reg_clk`` edges into a port reset. The main line's RTL lowers it with ``reg_rst_n``
    * - top mutant 108
      - survives: it delays ``hyp_in_ready`` in a first pass after a core reset at ``HEIGHT`` 1, which the specification does not time
