@@ -2139,7 +2139,7 @@ module bimini_tb;
   // An aimed access met by a register port reset at the given phase. A write
   // (a STATUS clear with ERROR set, a START with ERROR clear) shows on irq
   // whether it was executed, and on which edge; a read shows nothing but
-  // reg_ack. No reg_ack may follow, and every register keeps its value.
+  // reg_ack. No reg_ack may follow; IRQ_ENABLE and WIDTH keep their values.
   task automatic port_reset_case(input logic write, input logic [11:0] address, input int at, input string what);
     longint reference;
     longint sample;
