@@ -8,7 +8,7 @@ fix now in the plan or the interface document, and the testbench run
 review of the plan, rows C1 to C6 from a second one, and rows E1 to E3 from the
 review of ECO 1, which adds ``IRQ_ENABLE`` in release 1.1. Row F1 is a fault
 of the design found after release 1.1, by a check of the bench tightened to
-the interface; the main line's RTL is fixed.
+the interface, and fixed in release 1.2.
 
 .. list-table::
    :header-rows: 1
@@ -135,10 +135,10 @@ the interface; the main line's RTL is fixed.
      - ``IRQ_ENABLE`` is a core-side register: the core reset returns it to 0x1, and the register port reset leaves it as it is
      - ``core_reset``, ``reg_reset``; fault ``irq_enable_port_reset``
    * - F1
-     - an SoC that drives ``reg_rst_n`` low while ``reg_ack`` is high for an executed access sees ``reg_ack`` still high after the first ``reg_clk`` edge of the reset, where the interface (Resets) has it low during the reset; the front end's reset reaches the ``reg_ack`` flop through the synchronizer and two plain stages, so by the RTL the reset itself lowers it only at the third edge (releases 1.0 and 1.1 and the main line)
+     - an SoC that drives ``reg_rst_n`` low while ``reg_ack`` is high for an executed access sees ``reg_ack`` still high after the first ``reg_clk`` edge of the reset, where the interface (Resets) has it low during the reset; the front end's reset reaches the ``reg_ack`` flop through the synchronizer and two plain stages, so by the RTL the reset itself lowers it only at the third edge (releases 1.0 and 1.1)
      - moderate
-     - fixed in the main line's RTL: ``reg_ack`` gated by the port reset synchronizer's output, which falls with ``reg_rst_n``; releases 1.0 and 1.1 keep the fault
-     - ``reg_reset``, with ``reg_ack`` judged from the reset's first ``reg_clk`` edge in every run and port resets in each phase of a handshake; fault ``reg_ack_third_edge``, which fails it: ``reg_ack high after reg_clk edge 1 of a register port reset``
+     - fixed in release 1.2: the ``reg_ack`` flop's output passes an AND gate with the port reset synchronizer's last stage, which ``reg_rst_n`` clears without a clock edge (Bimini-SDE plan, Clocks, resets and modes); the handshake still reads the flop
+     - every run of the bench judges ``reg_ack`` low from the first ``reg_clk`` edge of a port reset, mid-cycle, at every period of the sweep; ``reg_reset`` resets the port in each phase of the handshake; fault ``reg_ack_third_edge`` (releases 1.0 and 1.1's ``reg_ack``), which fails it: ``reg_ack high after reg_clk edge 1 of a register port reset``; release run ``r14``
 
 In release 1.1 the checks of rows E1 to E3 ran on the patched RTL (runs
 ``r09`` and ``r10``), ECO 1's own runs as an extra bench. On the main line,

@@ -425,7 +425,20 @@ core reset only defers execution, as the interface document states.
 
 Flip-flops have synchronous resets, except in the reset synchronizers, because
 no ASAP7 scan flop has an asynchronous reset. The synchronizers stay off the
-chains. Clock gates are the kit's ICG behind ``bimini_clock_gate``, with their
+chains.
+
+``reg_ack`` is the one output that a reset must lower without a clock edge,
+since the interface has it low during a register port reset. Its flop keeps
+the synchronous reset of the front end, which clears it at the reset's third
+``reg_clk`` edge, and its output passes an AND gate with the last
+synchronizing stage of the port reset (``rst_early_n`` of
+``bimini_reset_sync``). That stage is cleared asynchronously by ``reg_rst_n``,
+so ``reg_ack`` falls with the reset, and it rises two edges before the
+synchronous reset ends, when the flop is already low. The handshake inside the
+front end still reads the flop, so no other outcome of the reset changes. In
+``shift`` the resets are held inactive, the stage is high, and ``reg_ack`` is
+the flop. In a four-state simulation ``reg_ack`` is known (low) from the
+reset's assertion on, even while the flop is still unknown. Clock gates are the kit's ICG behind ``bimini_clock_gate``, with their
 test enable on ``scan_en``, and synchronizers are ``bimini_sync``.
 
 Floorplan
