@@ -155,6 +155,11 @@ $(SLICE_DIR)/final.gds: $(SLICE_DIR)/final.odb flow/gds.py
 	  $(foreach f,$(CELL_LEFS) $(MEMORY_LEFS),--lef $(f)) $(foreach f,$(CELL_GDS),--cells $(f)) \
 	  --allow-empty 'fakeram.*' --out $@ 2>&1 | tee $(SLICE_DIR)/final_gds.log
 
+# The mean clock arrival inside the slice comes with each timing view, and
+# the netlist with the final database
+$(SLICE_VIEWS)/bimini_slice_%.arrival: $(SLICE_VIEWS)/bimini_slice_%.lib ;
+$(SLICE_DIR)/final.v: $(SLICE_DIR)/final.odb ;
+
 # Timing views, one corner a session, and at the slow corner the abstract
 # and the pin order
 $(SLICE_VIEWS)/bimini_slice_%.lib: $(SLICE_DIR)/views_%.sha256
@@ -213,7 +218,7 @@ $(TOP_DIR)/groute.sha256: FORCE $(COMMON) $(LAYOUT) flow/bimini_top.mk flow/grou
 $(TOP_DIR)/route.sha256: FORCE $(COMMON) $(LAYOUT) flow/bimini_top.mk flow/route.tcl $(TOP_DIR)/groute.odb $(TOP_SDC)
 	$(stamp)
 $(TOP_DIR)/final.sha256: FORCE $(COMMON) $(LAYOUT) flow/bimini_top.mk flow/final.tcl flow/timing_eco.tcl $(TOP_DIR)/route.odb \
-  $(TOP_SDC)
+  $(TOP_SDC) $(SLICE_DIR)/final.v $(foreach corner,SS FF,$(SLICE_VIEWS)/bimini_slice_$(corner).arrival)
 	$(stamp)
 
 $(TOP_DIR)/cts.odb: $(TOP_DIR)/cts.sha256

@@ -87,7 +87,8 @@ export HOLD_MARGIN = 20
 # setup slack, while hold keeps the repair's margin (ps). The router's
 # extraction read 14 ps more slack on these paths than flat timing on the
 # sign-off extraction (run r13), so the target sits that much above the
-# setup margin and some more.
+# setup margin and some more. Paths from the inputs add the difference
+# between the block's and the spine's mean clock arrival (flow/timing_eco.tcl).
 export TIMING_ECO = flow/timing_eco.tcl
 export ECO_SETUP_TARGET = 40
 export ECO_HOLD_FLOOR = 20

@@ -1,12 +1,13 @@
 # Timing ECO on the routed top: faster flavors of the hold buffers on the
-# worst paths through the slices' output pins
+# worst paths through the slices' output pins and from the top's inputs
 #
 # Hold repair strings buffers on the paths from the slices' pins to the
 # spine's registers, and at the slow corner they take setup that the slice
 # port budgets need. A cell of another threshold flavor has the same outline
 # and pins, so a swap needs no new placement or routing. Each swap steps one
 # buffer of the worst path one flavor faster, and is kept only while hold at
-# both corners stays above the floor.
+# both corners stays above the floor. Paths from the top's inputs aim higher,
+# as told below.
 extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
 write_spef $::env(LEVEL_DIR)/timing_eco.spef
 read_spef $::env(LEVEL_DIR)/timing_eco.spef
@@ -15,60 +16,115 @@ read_spef $::env(LEVEL_DIR)/timing_eco.spef
 
 set target $::env(ECO_SETUP_TARGET)
 set floor $::env(ECO_HOLD_FLOOR)
-set block [ord::get_db_block]
-set database [ord::get_db]
 set slice_outputs [get_pins -of_objects [get_cells u_slice_*] -filter "direction == output"]
-set faster {_ASAP7_75t_R _ASAP7_75t_L _ASAP7_75t_L _ASAP7_75t_SL}
 
 proc endpoint_slack {pin side} {
   get_property [get_pins $pin] [expr {$side eq "max" ? "slack_max" : "slack_min"}]
 }
 
-set swaps 0
-set stopped 0
-set ends [find_timing_paths -through $slice_outputs -path_delay max -group_path_count 100000 \
-  -endpoint_path_count 1 -slack_max $target]
-foreach path_end $ends {
-  set end [get_full_name [$path_end pin]]
-  set tried [dict create]
-  while {[endpoint_slack $end max] < $target} {
-    # The buffer of the worst path through a slice pin whose flavor is slowest
-    set path_end [lindex [find_timing_paths -through $slice_outputs -to [get_pins $end] -path_delay max] 0]
-    set choice ""
-    foreach rank {0 1} {
-      foreach pin [[$path_end path] pins] {
-        if {![regexp {^(.*)/[^/]+$} [get_full_name $pin] -> name]} {
-          continue
+# Swaps on the paths that 'through' names (-through or -from, and its pins)
+# until each endpoint has the setup target, with hold above the floor
+proc speed_up {through pins target floor} {
+  set block [ord::get_db_block]
+  set database [ord::get_db]
+  set faster {_ASAP7_75t_R _ASAP7_75t_L _ASAP7_75t_L _ASAP7_75t_SL}
+  set swaps 0
+  set stopped 0
+  set ends [find_timing_paths $through $pins -path_delay max -group_path_count 100000 \
+    -endpoint_path_count 1 -slack_max $target]
+  foreach path_end $ends {
+    set end [get_full_name [$path_end pin]]
+    set tried [dict create]
+    while {[endpoint_slack $end max] < $target} {
+      # The buffer of the worst such path whose flavor is slowest
+      set path_end [lindex [find_timing_paths $through $pins -to [get_pins $end] -path_delay max] 0]
+      set choice ""
+      foreach rank {0 1} {
+        foreach pin [[$path_end path] pins] {
+          if {![regexp {^(.*)/[^/]+$} [get_full_name $pin] -> name]} {
+            continue
+          }
+          set inst [$block findInst $name]
+          if {$inst eq "NULL" || [dict exists $tried $name] || ![string match hold* $name]} {
+            continue
+          }
+          set master [[$inst getMaster] getName]
+          set suffix [lindex $faster [expr {2 * $rank}]]
+          if {[string match *$suffix $master]} {
+            set choice [list $inst $master [string range $master 0 end-[string length $suffix]][lindex $faster [expr {2 * $rank + 1}]]]
+            break
+          }
         }
-        set inst [$block findInst $name]
-        if {$inst eq "NULL" || [dict exists $tried $name] || ![string match hold* $name]} {
-          continue
-        }
-        set master [[$inst getMaster] getName]
-        set suffix [lindex $faster [expr {2 * $rank}]]
-        if {[string match *$suffix $master]} {
-          set choice [list $inst $master [string range $master 0 end-[string length $suffix]][lindex $faster [expr {2 * $rank + 1}]]]
+        if {$choice ne ""} {
           break
         }
       }
-      if {$choice ne ""} {
+      if {$choice eq ""} {
+        incr stopped
         break
       }
+      lassign $choice inst old new
+      dict set tried [$inst getName] 1
+      $inst swapMaster [$database findMaster $new]
+      if {[endpoint_slack $end min] < $floor} {
+        $inst swapMaster [$database findMaster $old]
+        continue
+      }
+      incr swaps
+      puts "timing ECO: [$inst getName] $old -> $new, $end setup [format %.1f [endpoint_slack $end max]] hold [format %.1f [endpoint_slack $end min]]"
     }
-    if {$choice eq ""} {
-      incr stopped
-      break
+  }
+  return [list [llength $ends] $swaps $stopped]
+}
+
+lassign [speed_up -through $slice_outputs $target $floor] ends swaps stopped
+puts "timing ECO: $ends endpoints through the slices' pins under $target ps, $swaps buffers swapped, $stopped endpoints left without a candidate"
+
+# This session, like the top's sign-off, counts the port budgets from the
+# spine's registers alone, since the slices are their views here. Flat
+# timing counts them from every register of the block, and the slices'
+# registers are clocked later than the spine's at the slow corner and
+# earlier at the fast one (run r14: 15 to 20 ps). The inputs' paths lose
+# that difference in flat timing, so their target and floor move by it.
+proc mean_block_arrival {corner view} {
+  set block [ord::get_db_block]
+  set spine [mean_clock_arrival clk $corner]
+  set spine_count 0
+  foreach inst [$block getInsts] {
+    if {[regexp {^(DFF|SDF|ASYNC_DFF)} [[$inst getMaster] getName]]} {
+      incr spine_count
     }
-    lassign $choice inst old new
-    dict set tried [$inst getName] 1
-    $inst swapMaster [$database findMaster $new]
-    if {[endpoint_slack $end min] < $floor} {
-      $inst swapMaster [$database findMaster $old]
+  }
+  set source [open $::env(SLICE_DIR)/final.v]
+  set slice_count [regexp -all -line {^\s*(DFF|SDF|ASYNC_DFF)\S*_ASAP7_75t_\S+\s} [read $source]]
+  close $source
+  set source [open $::env(SLICE_DIR)/views/bimini_slice_$view.arrival]
+  regexp {mean_clock_arrival_ps\s+(\S+)} [read $source] -> inside
+  close $source
+  set sum [expr {$spine * $spine_count}]
+  set count $spine_count
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
       continue
     }
-    incr swaps
-    puts "timing ECO: [$inst getName] $old -> $new, $end setup [format %.1f [endpoint_slack $end max]] hold [format %.1f [endpoint_slack $end min]]"
+    with_output_to_variable text [list report_arrival -scene $corner -digits 1 \
+      [get_pins [$inst getName]/$::env(MEMORY_CLOCK_PIN)]]
+    if {![regexp {\(clk \^\) r ([0-9.]+):([0-9.]+)} $text -> early late]} {
+      error "no clock arrival at [$inst getName]"
+    }
+    set sum [expr {$sum + $slice_count * (($early + $late) / 2.0 + $inside)}]
+    incr count $slice_count
   }
+  set mean [expr {$sum / $count}]
+  puts [format "timing ECO: mean clock arrival at the %s corner %.1f ps over the spine's %d registers, %.1f ps over the block's %d" \
+    $corner $spine $spine_count $mean $count]
+  expr {$mean - $spine}
 }
-puts "timing ECO: [llength $ends] endpoints under $target ps, $swaps buffers swapped, $stopped endpoints left without a candidate"
+set later [expr {max(0.0, [mean_block_arrival slow SS])}]
+set earlier [expr {max(0.0, -[mean_block_arrival fast FF])}]
+set input_target [expr {$target + $later}]
+set input_floor [expr {$floor + $earlier}]
+lassign [speed_up -from [all_inputs -no_clocks] $input_target $input_floor] ends swaps stopped
+puts [format "timing ECO: %d endpoints from the inputs under %.1f ps, %d buffers swapped, %d endpoints left without a candidate (hold floor %.1f ps)" \
+  $ends $input_target $swaps $stopped $input_floor]
 file delete $::env(LEVEL_DIR)/timing_eco.spef
