@@ -88,7 +88,9 @@ export HOLD_MARGIN = 20
 # extraction read 14 ps more slack on these paths than flat timing on the
 # sign-off extraction (run r13), so the target sits that much above the
 # setup margin and some more. Paths from the inputs add the difference
-# between the block's and the spine's mean clock arrival (flow/timing_eco.tcl).
+# between the block's and the spine's mean clock arrival. Before the swaps,
+# the buffers that clock only the spine step to slower flavors while that
+# difference shrinks at the worse corner (flow/timing_eco.tcl).
 export TIMING_ECO = flow/timing_eco.tcl
 export ECO_SETUP_TARGET = 40
 export ECO_HOLD_FLOOR = 20

@@ -1,5 +1,6 @@
-# Timing ECO on the routed top: faster flavors of the hold buffers on the
-# worst paths through the slices' output pins and from the top's inputs
+# Timing ECO on the routed top: slower flavors on the spine's clock branch,
+# then faster flavors of the hold buffers on the worst paths through the
+# slices' output pins and from the top's inputs
 #
 # Hold repair strings buffers on the paths from the slices' pins to the
 # spine's registers, and at the slow corner they take setup that the slice
@@ -13,6 +14,143 @@ write_spef $::env(LEVEL_DIR)/timing_eco.spef
 read_spef $::env(LEVEL_DIR)/timing_eco.spef
 functional_mode
 read_spef $::env(LEVEL_DIR)/timing_eco.spef
+
+# This session, like the top's sign-off and the hand-off's views, counts the
+# port budgets from the spine's registers alone, since the slices are their
+# views here. Flat timing counts them from every register of the block, and
+# the slices' registers are clocked later than the spine's at the slow
+# corner and earlier at the fast one (run r14: 15 to 20 ps). The difference
+# of the two means stands in for that of the two references.
+proc mean_block_arrival {corner view} {
+  set block [ord::get_db_block]
+  set spine [mean_clock_arrival clk $corner]
+  set spine_count 0
+  foreach inst [$block getInsts] {
+    if {[regexp {^(DFF|SDF|ASYNC_DFF)} [[$inst getMaster] getName]]} {
+      incr spine_count
+    }
+  }
+  if {![info exists ::slice_registers]} {
+    set source [open $::env(SLICE_DIR)/final.v]
+    set ::slice_registers [regexp -all -line {^\s*(DFF|SDF|ASYNC_DFF)\S*_ASAP7_75t_\S+\s} [read $source]]
+    close $source
+  }
+  set slice_count $::slice_registers
+  set source [open $::env(SLICE_DIR)/views/bimini_slice_$view.arrival]
+  regexp {mean_clock_arrival_ps\s+(\S+)} [read $source] -> inside
+  close $source
+  set sum [expr {$spine * $spine_count}]
+  set count $spine_count
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+      continue
+    }
+    with_output_to_variable text [list report_arrival -scene $corner -digits 1 \
+      [get_pins [$inst getName]/$::env(MEMORY_CLOCK_PIN)]]
+    if {![regexp {\(clk \^\) r ([0-9.]+):([0-9.]+)} $text -> early late]} {
+      error "no clock arrival at [$inst getName]"
+    }
+    set sum [expr {$sum + $slice_count * (($early + $late) / 2.0 + $inside)}]
+    incr count $slice_count
+  }
+  set mean [expr {$sum / $count}]
+  puts [format "timing ECO: mean clock arrival at the %s corner %.1f ps over the spine's %d registers, %.1f ps over the block's %d" \
+    $corner $spine $spine_count $mean $count]
+  expr {$mean - $spine}
+}
+
+# The spine's clock branch. The two means drift apart in opposite ways at
+# the two corners, since the spine's tree runs on long wires, whose delay is
+# the same at both, and the slices' trees on cells. Slower flavors of the
+# buffers that clock only the spine's registers move the spine's mean later,
+# more at the slow corner than at the fast one, and so share the difference
+# evenly between the corners. Each step is kept only if the larger of the
+# two differences shrinks.
+proc spine_branch {net} {
+  set found {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    set master [$inst getMaster]
+    if {[$master isBlock]} {
+      return [list 0 {}]
+    }
+    set output [$inst findITerm Y]
+    if {$output eq "NULL" || ![string match BUF* [$master getName]]} {
+      lappend found {}
+      continue
+    }
+    lassign [spine_branch [$output getNet]] only below
+    if {!$only} {
+      return [list 0 {}]
+    }
+    lappend found [list $inst {*}$below]
+  }
+  list 1 $found
+}
+proc branch_heads {net} {
+  set heads {}
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {![$iterm isInputSignal] || [$inst findITerm Y] eq "NULL" || ![string match BUF* [[$inst getMaster] getName]]} {
+      continue
+    }
+    set output [[$inst findITerm Y] getNet]
+    if {[lindex [spine_branch $output] 0]} {
+      lappend heads $inst
+    } else {
+      lappend heads {*}[branch_heads $output]
+    }
+  }
+  return $heads
+}
+set block [ord::get_db_block]
+set database [ord::get_db]
+set candidates {}
+foreach head [branch_heads [[$block findBTerm $::env(CLOCK_PORT)] getNet]] {
+  # the head and the single buffers below it
+  set inst $head
+  while {1} {
+    lappend candidates $inst
+    set loads {}
+    foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
+      if {[$iterm isInputSignal]} {
+        lappend loads [$iterm getInst]
+      }
+    }
+    if {[llength $loads] != 1 || [[lindex $loads 0] findITerm Y] eq "NULL"} {
+      break
+    }
+    set inst [lindex $loads 0]
+  }
+}
+set slower {_ASAP7_75t_SL _ASAP7_75t_L _ASAP7_75t_L _ASAP7_75t_R}
+proc reference_gap {} {
+  expr {max([mean_block_arrival slow SS], -[mean_block_arrival fast FF])}
+}
+set gap [reference_gap]
+puts [format "timing ECO: spine's clock branch headed by %s; reference difference %.1f ps" \
+  [join [lmap inst $candidates {$inst getName}] ", "] $gap]
+foreach inst $candidates {
+  foreach rank {0 1} {
+    set master [[$inst getMaster] getName]
+    set suffix [lindex $slower [expr {2 * $rank}]]
+    if {![string match *$suffix $master]} {
+      continue
+    }
+    set new [string range $master 0 end-[string length $suffix]][lindex $slower [expr {2 * $rank + 1}]]
+    $inst swapMaster [$database findMaster $new]
+    set next [reference_gap]
+    if {$next >= $gap} {
+      $inst swapMaster [$database findMaster $master]
+      break
+    }
+    puts [format "timing ECO: %s %s -> %s, reference difference %.1f ps" [$inst getName] $master $new $next]
+    set gap $next
+  }
+}
 
 set target $::env(ECO_SETUP_TARGET)
 set floor $::env(ECO_HOLD_FLOOR)
@@ -80,46 +218,8 @@ proc speed_up {through pins target floor} {
 lassign [speed_up -through $slice_outputs $target $floor] ends swaps stopped
 puts "timing ECO: $ends endpoints through the slices' pins under $target ps, $swaps buffers swapped, $stopped endpoints left without a candidate"
 
-# This session, like the top's sign-off, counts the port budgets from the
-# spine's registers alone, since the slices are their views here. Flat
-# timing counts them from every register of the block, and the slices'
-# registers are clocked later than the spine's at the slow corner and
-# earlier at the fast one (run r14: 15 to 20 ps). The inputs' paths lose
-# that difference in flat timing, so their target and floor move by it.
-proc mean_block_arrival {corner view} {
-  set block [ord::get_db_block]
-  set spine [mean_clock_arrival clk $corner]
-  set spine_count 0
-  foreach inst [$block getInsts] {
-    if {[regexp {^(DFF|SDF|ASYNC_DFF)} [[$inst getMaster] getName]]} {
-      incr spine_count
-    }
-  }
-  set source [open $::env(SLICE_DIR)/final.v]
-  set slice_count [regexp -all -line {^\s*(DFF|SDF|ASYNC_DFF)\S*_ASAP7_75t_\S+\s} [read $source]]
-  close $source
-  set source [open $::env(SLICE_DIR)/views/bimini_slice_$view.arrival]
-  regexp {mean_clock_arrival_ps\s+(\S+)} [read $source] -> inside
-  close $source
-  set sum [expr {$spine * $spine_count}]
-  set count $spine_count
-  foreach inst [$block getInsts] {
-    if {![[$inst getMaster] isBlock]} {
-      continue
-    }
-    with_output_to_variable text [list report_arrival -scene $corner -digits 1 \
-      [get_pins [$inst getName]/$::env(MEMORY_CLOCK_PIN)]]
-    if {![regexp {\(clk \^\) r ([0-9.]+):([0-9.]+)} $text -> early late]} {
-      error "no clock arrival at [$inst getName]"
-    }
-    set sum [expr {$sum + $slice_count * (($early + $late) / 2.0 + $inside)}]
-    incr count $slice_count
-  }
-  set mean [expr {$sum / $count}]
-  puts [format "timing ECO: mean clock arrival at the %s corner %.1f ps over the spine's %d registers, %.1f ps over the block's %d" \
-    $corner $spine $spine_count $mean $count]
-  expr {$mean - $spine}
-}
+# The inputs' paths lose the difference in flat timing, so their target and
+# floor move by it
 set later [expr {max(0.0, [mean_block_arrival slow SS])}]
 set earlier [expr {max(0.0, -[mean_block_arrival fast FF])}]
 set input_target [expr {$target + $later}]
