@@ -138,9 +138,10 @@ the interface, and fixed in release 1.2.
      - an SoC that drives ``reg_rst_n`` low while ``reg_ack`` is high for an executed access sees ``reg_ack`` still high after the first ``reg_clk`` edge of the reset, where the interface (Resets) has it low during the reset; the front end's reset reaches the ``reg_ack`` flop through the synchronizer and two plain stages, so by the RTL the reset itself lowers it only at the third edge (releases 1.0 and 1.1)
      - moderate
      - fixed in release 1.2: the ``reg_ack`` flop's output passes an AND gate with the port reset synchronizer's last stage, which ``reg_rst_n`` clears without a clock edge (Bimini-SDE plan, Clocks, resets and modes); the handshake still reads the flop
-     - every run of the bench judges ``reg_ack`` low from the first ``reg_clk`` edge of a port reset, mid-cycle, at every period of the sweep; ``reg_reset`` resets the port in each phase of the handshake; fault ``reg_ack_third_edge`` (releases 1.0 and 1.1's ``reg_ack``), which fails it: ``reg_ack high after reg_clk edge 1 of a register port reset``; release run ``r14``
+     - every run of the bench judges ``reg_ack`` low from the first ``reg_clk`` edge of a port reset, mid-cycle, at every period of the sweep; ``reg_reset`` resets the port in each phase of the handshake; fault ``reg_ack_third_edge`` (releases 1.0 and 1.1's ``reg_ack``), which fails it: ``reg_ack high after reg_clk edge 1 of a register port reset``; release run ``r15``
 
 In release 1.1 the checks of rows E1 to E3 ran on the patched RTL (runs
 ``r09`` and ``r10``), ECO 1's own runs as an extra bench. On the main line,
 whose sources hold ECO 1, they are part of the bench's twelve runs, and each
-fault named above, planted in a copy, fails the bench (run ``r13``).
+fault named above, planted in a copy, fails the bench (runs ``r13`` and
+``r15``).

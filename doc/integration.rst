@@ -5,20 +5,31 @@ These notes are for the SoC's integration team. They say how to place, power,
 clock, constrain and test the Bimini-SDE block from its hand-off views. Port
 and register behaviour stays in the Bimini-SDE interface (the single place
 for it); the reasons behind the numbers are in the Bimini-SDE plan. Every
-figure below comes from the sign-off and hand-off runs of release 1.1
-(run ``r10``), unless a row names another run.
+figure below comes from the sign-off and hand-off runs of release 1.2
+(run ``r15``), unless a row names another run.
 
-Release 1.1 is release 1.0 with ECO 1, which adds the ``IRQ_ENABLE``
-register and lets ``STATUS.ERROR`` raise ``irq`` (Bimini-SDE interface,
-Register port). The ECO changed only logic in the spine, on the routed 1.0
-database: the slices, the outline, the ports and pins, the supply grid and
-the place of every cell that it kept are those of release 1.0. With
-``IRQ_ENABLE`` at its reset value, the block behaves at every port cycle for
-cycle as release 1.0; only a read of 0x018 differs.
+Release 1.2 has release 1.1's function with one fix (Bimini-SDE design
+review, row F1): ``reg_ack`` now falls with ``reg_rst_n``, so it is low from
+the first ``reg_clk`` edge of a register port reset, as the Bimini-SDE
+interface (Resets) gives it. In releases 1.0 and 1.1 an acknowledged
+``reg_ack`` stayed high until the reset's third edge, and the SoC had to wait
+three edges before reading it; with release 1.2 it need not. Nothing else at
+the ports changes: ``IRQ_ENABLE`` and ``irq`` behave as in release 1.1.
 
-The main line of the repository holds release 1.1's function in its sources
-and builds a new top from them (run ``r13``); that top is not a release, and
-these notes describe the release 1.1 hand-off.
+The slice is release 1.0's, placed and routed cell for cell as before
+(``final.def`` and ``final.v`` unchanged). The top is a new layout of the
+spine from the fixed RTL, with the same outline, slice placement, port pins and
+supply grid as releases 1.0 and 1.1.
+
+.. list-table::
+   :header-rows: 1
+
+   * - hand-off file
+     - belongs to
+   * - ``bimini_top.gds``
+     - release 1.2: the new spine layout, with the four slices merged in
+   * - ``bimini_slice.gds``
+     - the slice of releases 1.0, 1.1 and 1.2; written with zero time stamps, so its bytes differ from the GDS files that releases 1.0 and 1.1 shipped, while its layout is the same
 
 The block
 ---------
@@ -40,7 +51,7 @@ block on layers above M9 only.
    * - outline, area
      - 318.528 x 388.8 um, 123,844 um2
    * - cells placed (without fill)
-     - 20,686 in the spine and 31,324 in each slice (145,982 in all)
+     - 20,554 in the spine and 31,324 in each slice (145,850 in all)
    * - macros
      - 48 SRAMs, inside the four slices
    * - routing layers
@@ -172,17 +183,26 @@ synchronizers; its paths are bounded by one ``clk`` period.
      - ``u_slice_2``
      - ``u_slice_3``
    * - SS
-     - 460.0
-     - 461.6
-     - 456.5
-     - 462.6
-     - 460.1
+     - 436.7
+     - 449.5
+     - 453.4
+     - 448.5
+     - 454.2
    * - FF
-     - 267.1
-     - 262.0
-     - 262.7
-     - 262.5
-     - 263.3
+     - 281.8
+     - 254.1
+     - 268.8
+     - 252.3
+     - 269.6
+
+The spine's tree runs on long wires, whose delay is the same at both corners,
+and the slices' trees on cells, so the slices' registers are clocked after
+the spine's at SS and before them at FF. The top's port budgets count from
+the mean over all these registers, 449.7 ps at SS and 263.6 ps at FF. Timed
+with the slices' views, as at the top's sign-off, the block counts them from
+the spine's registers alone; on the worst paths that reads 16.2 ps more setup
+at SS and 12.1 ps more hold at FF than flat timing, which the hand-off's
+timing check compares. The figures of the budgets below are flat timing's.
 
 Each clock domain has its own reset, ``rst_n`` for ``clk`` and ``reg_rst_n``
 for ``reg_clk``, asserted asynchronously and released through a synchronizer.
@@ -227,7 +247,7 @@ counted from the mean clock arrival at the block's registers, with a
 The block's own link between the spine and each slice has budgets of its own;
 the one-page summary below sets each against its flat timing.
 
-Slice port budgets against flat timing of run ``r10`` (written by ``flow/budget_table.py``; the full table is ``runs/r10_budget_table.rst``):
+Slice port budgets against flat timing of run ``r15`` (written by ``flow/budget_table.py``; the full table is ``runs/r15_budget_table.rst``):
 
 .. list-table::
    :header-rows: 1
@@ -242,94 +262,94 @@ Slice port budgets against flat timing of run ``r10`` (written by ``flow/budget_
    * - ``rst_n``
      - in
      - 325 / 0
-     - +229.8 (u_slice_0, SS)
-     - +511.5 (u_slice_0, SS)
-     - +122.4 (u_slice_3, FF)
-     - +76.2 (u_slice_3, FF)
+     - +281.8 (u_slice_1, SS)
+     - +458.2 (u_slice_1, SS)
+     - +156.0 (u_slice_3, FF)
+     - +107.5 (u_slice_3, FF)
    * - ``cfg_*``
      - in
      - 225/325 / 0
-     - margin +37.5 (u_slice_0, SS)
-     - +450.7 (u_slice_1, SS)
-     - +75.9 (u_slice_1, FF)
-     - +39.3 (u_slice_0, FF)
+     - margin +44.3 (u_slice_1, SS)
+     - +440.1 (u_slice_1, SS)
+     - +79.7 (u_slice_1, FF)
+     - +38.2 (u_slice_3, FF)
    * - ``ctl_busy``
      - out
      - 350 / 0
-     - +287.2 (u_slice_0, SS)
-     - +455.3 (u_slice_0, SS)
-     - +108.5 (u_slice_3, FF)
-     - +81.6 (u_slice_3, FF)
+     - +291.0 (u_slice_2, SS)
+     - +451.0 (u_slice_2, SS)
+     - +82.5 (u_slice_1, FF)
+     - +56.4 (u_slice_1, FF)
    * - ``ctl_start``
      - in
      - 325 / 0
-     - +207.2 (u_slice_0, SS)
-     - +496.5 (u_slice_0, SS)
-     - +131.9 (u_slice_3, FF)
-     - +71.8 (u_slice_3, FF)
+     - +260.8 (u_slice_1, SS)
+     - +458.6 (u_slice_1, SS)
+     - +161.8 (u_slice_0, FF)
+     - +106.1 (u_slice_0, FF)
    * - ``feed_credit``
      - out
      - 350 / 0
-     - +265.9 (u_slice_1, SS)
-     - +453.9 (u_slice_1, SS)
-     - +99.5 (u_slice_2, FF)
-     - +64.9 (u_slice_2, FF)
+     - +248.1 (u_slice_2, SS)
+     - +471.1 (u_slice_2, SS)
+     - +78.3 (u_slice_0, FF)
+     - +43.7 (u_slice_0, FF)
    * - ``feed_data``
      - in
      - 225 / 0
-     - +189.9 (u_slice_1, SS)
-     - +525.5 (u_slice_0, SS)
-     - +69.5 (u_slice_0, FF)
-     - +28.4 (u_slice_0, FF)
+     - +180.0 (u_slice_0, SS)
+     - +517.3 (u_slice_0, SS)
+     - +81.2 (u_slice_3, FF)
+     - +40.0 (u_slice_3, FF)
    * - ``feed_valid``
      - in
      - 225 / 0
-     - +173.1 (u_slice_1, SS)
-     - +543.0 (u_slice_1, SS)
-     - +68.2 (u_slice_2, FF)
-     - +29.1 (u_slice_2, FF)
+     - +162.4 (u_slice_3, SS)
+     - +560.0 (u_slice_2, SS)
+     - +92.7 (u_slice_0, FF)
+     - +51.9 (u_slice_1, FF)
    * - ``hin_credit``
      - out
      - 350 / 0
-     - +302.3 (u_slice_3, SS)
-     - +461.6 (u_slice_3, SS)
-     - +89.8 (u_slice_0, FF)
-     - +70.4 (u_slice_0, FF)
+     - +262.5 (u_slice_2, SS)
+     - +501.3 (u_slice_2, SS)
+     - +73.2 (u_slice_1, FF)
+     - +54.6 (u_slice_1, FF)
    * - ``hin_data``
      - in
      - 225 / 0
-     - +170.2 (u_slice_3, SS)
-     - +540.9 (u_slice_1, SS)
-     - +72.1 (u_slice_2, FF)
-     - +29.1 (u_slice_2, FF)
+     - +173.6 (u_slice_0, SS)
+     - +551.2 (u_slice_0, SS)
+     - +80.3 (u_slice_1, FF)
+     - +36.3 (u_slice_1, FF)
    * - ``hin_valid``
      - in
      - 225 / 0
-     - +162.9 (u_slice_1, SS)
-     - +568.7 (u_slice_3, SS)
-     - +70.8 (u_slice_0, FF)
-     - +32.4 (u_slice_0, FF)
+     - +145.6 (u_slice_2, SS)
+     - +588.0 (u_slice_3, SS)
+     - +83.8 (u_slice_1, FF)
+     - +43.3 (u_slice_1, FF)
    * - ``hout_credit``
      - in
      - 225 / 0
-     - +170.5 (u_slice_2, SS)
-     - +547.7 (u_slice_2, SS)
-     - +77.2 (u_slice_1, FF)
-     - +35.1 (u_slice_1, FF)
+     - +153.7 (u_slice_2, SS)
+     - +554.9 (u_slice_2, SS)
+     - +88.4 (u_slice_3, FF)
+     - +40.0 (u_slice_3, FF)
    * - ``hout_data``
      - out
      - 350 / 0
-     - +319.6 (u_slice_1, SS)
-     - +266.0 (u_slice_1, SS)
-     - +80.2 (u_slice_2, FF)
-     - +62.0 (u_slice_0, FF)
+     - +324.1 (u_slice_0, SS)
+     - +257.6 (u_slice_2, SS)
+     - +59.3 (u_slice_3, FF)
+     - +47.2 (u_slice_2, FF)
    * - ``hout_valid``
      - out
      - 350 / 0
-     - +260.6 (u_slice_1, SS)
-     - +483.2 (u_slice_1, SS)
-     - +95.8 (u_slice_0, FF)
-     - +67.4 (u_slice_0, FF)
+     - +263.1 (u_slice_0, SS)
+     - +476.1 (u_slice_0, SS)
+     - +78.8 (u_slice_3, FF)
+     - +51.7 (u_slice_2, FF)
 
 No port has a negative slack or margin.
 
@@ -342,9 +362,7 @@ spine's part of chain i, then through chain i of ``u_slice_0`` to
 functional mode. Chain 0 changes clock domain once in the spine, from
 ``reg_clk`` to ``clk``, through two lockup latches; the other chains hold
 ``clk`` registers only. The reset synchronizers and the crossing's
-synchronizers are not on a chain. ECO 1's three flops (the two enable bits
-and the ``irq`` flop) sit in chain 2's spine part, between
-``height_setting[4]`` and ``height_setting[3]``.
+synchronizers are not on a chain.
 
 .. list-table::
    :header-rows: 1
@@ -362,13 +380,13 @@ and the ``irq`` flop) sit in chain 2's spine part, between
      - 1,954
      - 8,842
    * - 2
-     - 1,029
+     - 1,026
      - 1,954
-     - 8,845
+     - 8,842
    * - 3
-     - 1,029
+     - 1,032
      - 1,961
-     - 8,873
+     - 8,876
 
 Corners and parasitics
 ----------------------
@@ -378,8 +396,7 @@ wire rules, so one extraction of each level serves every corner, in sign-off
 and in flat timing. The hand-off's SPEFs and timing models come from that
 sign-off extraction. The layout flow extracts with a tool of its own, which
 reads about 1% slower (648.7 against 641.2 ps at SS on the slice's worst
-``hout_data`` path). The 1.0 top and the ECO's repair read the slice's views
-from the flow's extraction; the 1.1 top's sign-off reads the views from the
+``hout_data`` path). The top's sign-off reads the slice's views from the
 sign-off extraction, which ship. The SRAMs have only a typical timing
 view; sign-off and flat timing derate their cells by 10% early and late.
 
@@ -398,12 +415,8 @@ What is not signed off
    * - one extraction for every corner
      - the kit has one set of wire rules
    * - the hand-off's timing models
-     - estimates: on the worst path through a slice pin, the top timed with the slices' views is within 1.6 ps of flat timing at SS and 0.6 ps at FF (the hand-off check allows 10 ps); the views time the clock port as ideal, and the top's view is written with ``scan_en`` free and without the ``reg_clk`` to ``clk`` exceptions
+     - estimates: on the worst path through a slice pin, the top timed with the slices' views is within 2.3 ps of flat timing at SS and 0.5 ps at FF (the hand-off check allows 10 ps), and on the worst paths within 16.2 ps and 12.1 ps (20 ps allowed), mostly from the port budgets' reference (Clocks and resets); the views time the clock port as ideal, and the top's view is written with ``scan_en`` free and without the ``reg_clk`` to ``clk`` exceptions
    * - static drop
      - conservative: the SRAM power is the specification's full-activity estimate
-   * - ECO 1's bench runs in release 1.1
-     - ``irq_enable``, ``irq_meet`` and ``irq_resets`` passed and counted for coverage and mutants as an extra bench, since release 1.0's bench already had the twelve runs that a bench may have; gate-level simulation ran the twelve. On the main line ECO 1's cases are among the bench's twelve runs.
-   * - ``reg_ack`` in a register port reset
-     - in releases 1.0 and 1.1 (design review, row F1), an acknowledged ``reg_ack`` stays high after the reset's first ``reg_clk`` edge, and by the RTL the reset lowers it at the third, where the interface has it low during the reset; with them the SoC should not read ``reg_ack`` until three ``reg_clk`` edges into a port reset. The main line's RTL lowers it with ``reg_rst_n``
    * - top mutant 108
      - survives: it delays ``hyp_in_ready`` in a first pass after a core reset at ``HEIGHT`` 1, which the specification does not time

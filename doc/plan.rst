@@ -605,6 +605,20 @@ instance.
      - -
      - 300; in ``shift`` 4 ns, ``scan_out`` 4.5 ns
 
+The top's own ports count their budgets from the mean clock arrival at every
+register of the block, the slices' among them, and flat timing judges them so.
+The sign-off command times the top with the slices as their views, and counts
+from the spine's registers alone, as does a team that times the block from its
+hand-off views. The two means part because the spine's tree runs on long
+wires, whose delay is the same at both corners, and the slices' trees on
+cells: on the top of run ``r14`` the slices' registers were clocked 17.6 ps
+after the spine's at SS and 16.9 ps before them at FF, and the top timed with
+the views read an input path 22.7 ps better than flat timing. The timing ECO
+of the top's final stage therefore steps the buffers that clock only the spine
+to slower flavors while the larger of the two differences shrinks, since a
+slower flavor adds more delay at SS than at FF, and gives the paths from the
+inputs what is left as a higher setup target and hold floor.
+
 RTL freeze
 ----------
 

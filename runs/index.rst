@@ -239,12 +239,33 @@ view, derated by 10%, so timing next to the SRAMs is an estimate.
      - 8,912 (pending)
      - 20,841 (spine)
      - 2,950
+   * - :doc:`r15_release`
+     - top, first build ``r14``
+     - release 1.2's RTL from a clean checkout; sign-off open only on the pending drc row, hand-off timing check 22.7 ps over its 20 ps
+     - +37.4
+     - 0
+     - +15.0 (FF)
+     - 0
+     - 8,912 (pending)
+     - 20,554 (spine)
+     - 2,951
+   * - :doc:`r15_release`
+     - top, release 1.2
+     - with the spine's clock branch and the inputs in the timing ECO; open only the pending drc row; every hand-off check passes
+     - +46.6
+     - 0
+     - +15.0 (FF)
+     - 0
+     - 8,912 (pending)
+     - 20,554 (spine)
+     - 2,951
 
 The survivors of the top's mutants are examined in :doc:`r06_mutants`; the
 port budget table of release 1.0 is :doc:`r08_budget_table`, with its
 one-page summary :doc:`r08_budget_summary`; those of release 1.1 are
 :doc:`r10_budget_table` and :doc:`r10_budget_summary`; those of the 833 ps
-trial are :doc:`r12_budget_table` and :doc:`r12_budget_summary`.
+trial are :doc:`r12_budget_table` and :doc:`r12_budget_summary`; those of
+release 1.2 are :doc:`r15_budget_table` and :doc:`r15_budget_summary`.
 
 The bench's failures away from the default clk period, and their causes, are
 in :doc:`r11_bench_periods`.

@@ -17,19 +17,19 @@ bimini_slice,wire_length_um,262765
 bimini_top,bench_tile_cycles,24
 bimini_top,bench_workload_end_ns,6161.62
 bimini_top,bench_workload_start_ns,3898.42
-bimini_top,cell_area_um2,2950.09
+bimini_top,cell_area_um2,2951.2
 bimini_top,core_area_um2,23198.1
 bimini_top,die_area_um2,123844
 bimini_top,excepted_endpoints,574
 bimini_top,exceptions,13
-bimini_top,hold_slack_ns,0.015973
+bimini_top,hold_slack_ns,0.014977
 bimini_top,max_delays_ns,0.943
 bimini_top,period_ns,0.943
-bimini_top,power_mw,332.649
-bimini_top,setup_slack_ns,0.032531
-bimini_top,synth_cells,10886
+bimini_top,power_mw,333.041
+bimini_top,setup_slack_ns,0.046577
+bimini_top,synth_cells,10888
 bimini_top,timed_endpoints,18924
-bimini_top,wire_length_um,269181
+bimini_top,wire_length_um,268115
 bimini_top_eco1,bench_tile_cycles,24
 bimini_top_eco1,bench_workload_end_ns,6161.62
 bimini_top_eco1,bench_workload_start_ns,3898.42
