@@ -84,12 +84,13 @@ bench-top:
 # no view of the slice, so that its netlist does not depend on the slice's
 # layout; every slice input and output is registered at the slice's edge.
 
-# Core clock period (ps). At the specification's 943, synthesis and layout
-# read the committed constraints and build in build/. Any other period is a
-# trial of a speed grade, built in a folder of its own from copies of the
-# functional constraints (below); sign-off and the other checks stay at 943.
-CLOCK_PERIOD_PS ?= 943
-ifeq ($(CLOCK_PERIOD_PS),943)
+# Core clock period (ps). At the main line's 833, synthesis and layout read
+# the committed constraints and build in build/. Any other period is a trial
+# of a speed grade, built in a folder of its own from copies of the functional
+# constraints (below); sign-off and the other checks stay at 833.
+MAIN_PERIOD_PS := 833
+CLOCK_PERIOD_PS ?= $(MAIN_PERIOD_PS)
+ifeq ($(CLOCK_PERIOD_PS),$(MAIN_PERIOD_PS))
 LEVELS_DIR := build
 CONSTRAINTS_DIR := constraints
 else
@@ -114,15 +115,15 @@ TOP_SYNTH_COMMAND = $(call synthesize,bimini_top,$(TOP_SYNTH),$(CONSTRAINTS_DIR)
 # Trial constraints: the core clock's period and the set_max_delay bounds of
 # one core period (the crossings and the reset release) at the trial's
 # period. Uncertainties, reg_clk and the port budgets stay as committed, and
-# a 943 left anywhere else fails the copy. The top's layout reads both.
-ifneq ($(CLOCK_PERIOD_PS),943)
+# a main-line period left anywhere else fails the copy. The top's layout reads both.
+ifneq ($(CLOCK_PERIOD_PS),$(MAIN_PERIOD_PS))
 $(CONSTRAINTS_DIR)/%.func.sdc: constraints/%.func.sdc Makefile
 	@[[ '$(CLOCK_PERIOD_PS)' =~ ^[1-9][0-9]*$$ ]] || { echo "CLOCK_PERIOD_PS: '$(CLOCK_PERIOD_PS)' is not a period in ps"; exit 1; }
 	@mkdir -p $(@D)
 	@{ echo "# Trial copy of $<, core period $(CLOCK_PERIOD_PS) ps, written by make"; \
-	  sed -e 's/^create_clock -name clk -period 943 /create_clock -name clk -period $(CLOCK_PERIOD_PS) /' \
-	    -e 's/^set_max_delay 943 /set_max_delay $(CLOCK_PERIOD_PS) /' $<; } > $@.new
-	@if grep -nw 943 $@.new; then echo "$@: 943 left in place"; rm $@.new; exit 1; fi
+	  sed -e 's/^create_clock -name clk -period $(MAIN_PERIOD_PS) /create_clock -name clk -period $(CLOCK_PERIOD_PS) /' \
+	    -e 's/^set_max_delay $(MAIN_PERIOD_PS) /set_max_delay $(CLOCK_PERIOD_PS) /' $<; } > $@.new
+	@if grep -nw $(MAIN_PERIOD_PS) $@.new; then echo "$@: $(MAIN_PERIOD_PS) left in place"; rm $@.new; exit 1; fi
 	@mv $@.new $@
 	@echo "$@: $$(diff $< $@ | grep -c '^<') lines set to $(CLOCK_PERIOD_PS) ps"
 

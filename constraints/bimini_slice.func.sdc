@@ -1,7 +1,7 @@
 # bimini_slice, functional mode (ps, fF)
 
 # Core clock
-create_clock -name clk -period 943 [get_ports clk]
+create_clock -name clk -period 833 [get_ports clk]
 set_clock_uncertainty -setup 30 [get_clocks clk]
 set_clock_uncertainty -hold 10 [get_clocks clk]
 

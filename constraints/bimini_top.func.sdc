@@ -1,7 +1,7 @@
 # bimini_top, functional mode (ps, fF)
 
 # Core clock
-create_clock -name clk -period 943 [get_ports clk]
+create_clock -name clk -period 833 [get_ports clk]
 set_clock_uncertainty -setup 30 [get_clocks clk]
 set_clock_uncertainty -hold 10 [get_clocks clk]
 
@@ -64,14 +64,14 @@ set_output_delay {*}$port -min 0 $register_out
 # Crossings between reg_clk and clk. The clocks are asynchronous, so hold between
 # them means nothing; each crossing's setup is bounded by one core period, which
 # the four-phase handshake allows for. Clock groups would drop the bound.
-set_max_delay 943 -ignore_clock_latency -from [get_clocks reg_clk] -to [get_clocks clk]
+set_max_delay 833 -ignore_clock_latency -from [get_clocks reg_clk] -to [get_clocks clk]
 set_false_path -hold -from [get_clocks reg_clk] -to [get_clocks clk]
-set_max_delay 943 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks reg_clk]
+set_max_delay 833 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks reg_clk]
 set_false_path -hold -from [get_clocks clk] -to [get_clocks reg_clk]
 
 # Resets are asserted asynchronously and reach only their synchronizers. Their
 # release is bounded by one core period; no hold check applies to a pin without
 # a clock.
 set resets [get_ports {rst_n reg_rst_n}]
-set_max_delay 943 -ignore_clock_latency -from $resets
+set_max_delay 833 -ignore_clock_latency -from $resets
 set_false_path -hold -from $resets

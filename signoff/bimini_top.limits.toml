@@ -3,12 +3,13 @@ kit = "asap7"
 cells = 30000
 
 [timing]
-max_delay_ns = 0.943
+max_delay_ns = 0.833
 
+# Speed grade 1.2 GHz
 [[timing.clock]]
 name = ["clk"]
 modes = ["func"]
-period_ns = 0.943
+period_ns = 0.833
 uncertainty_ns = [0.010, 0.030]
 
 [[timing.clock]]
