@@ -32,12 +32,16 @@ set_load 4 [all_outputs]
 # 170 um. The spine's share is the clock offset between the spine and the
 # slice (30 ps), the register's own delay (70 ps) and 1 ps a um of wire at
 # SS, plus 60 ps, rounded up to 25 ps: 225 ps for a link of one slice and
-# 325 ps for a shared one. A slice output also carries the hold padding that
-# the spine's sampling register needs at FF against the earliest change that
-# the slice's budget allows (clock offset, hold time, the top's hold margin
-# and the variation of both clock paths, about 85 ps at FF and 150 ps at SS),
-# for a share of 30 + 25 (setup) + 65 + 150 = 270 ps: 350 ps. The minimum is
-# 0 throughout.
+# 325 ps for a shared one.
+#
+# A slice output also carries the hold padding that the spine's sampling
+# register needs at FF. The slice promises that an output changes no sooner
+# than 50 ps after its mean clock arrival (the negative minimum below), and
+# its own hold check holds it to that, so the spine pads 50 ps less at FF.
+# The padding is measured on the top: 281 ps at SS with no promise (run r12),
+# about 2 ps at SS for each ps of promise at FF. The share is 30 + 25 (setup)
+# + 65 + the padding, which leaves the 350 ps budget some 45 ps to spare.
+# Inputs keep a minimum of 0.
 source /opt/signoff/sdc.tcl
 set spine [at_mean_arrival clk]
 
@@ -54,23 +58,23 @@ set_input_delay {*}$spine -min 0 $shared_configuration
 set_input_delay {*}$spine -max 325 [get_ports ctl_start]
 set_input_delay {*}$spine -min 0 [get_ports ctl_start]
 set_output_delay {*}$spine -max 350 [get_ports ctl_busy]
-set_output_delay {*}$spine -min 0 [get_ports ctl_busy]
+set_output_delay {*}$spine -min -50 [get_ports ctl_busy]
 
 # Feature feed
 set_input_delay {*}$spine -max 225 [get_ports {feed_data feed_valid}]
 set_input_delay {*}$spine -min 0 [get_ports {feed_data feed_valid}]
 set_output_delay {*}$spine -max 350 [get_ports feed_credit]
-set_output_delay {*}$spine -min 0 [get_ports feed_credit]
+set_output_delay {*}$spine -min -50 [get_ports feed_credit]
 
 # Hypothesis input link
 set_input_delay {*}$spine -max 225 [get_ports {hin_data hin_valid}]
 set_input_delay {*}$spine -min 0 [get_ports {hin_data hin_valid}]
 set_output_delay {*}$spine -max 350 [get_ports hin_credit]
-set_output_delay {*}$spine -min 0 [get_ports hin_credit]
+set_output_delay {*}$spine -min -50 [get_ports hin_credit]
 
 # Hypothesis output link
 set_output_delay {*}$spine -max 350 [get_ports {hout_data hout_valid}]
-set_output_delay {*}$spine -min 0 [get_ports {hout_data hout_valid}]
+set_output_delay {*}$spine -min -50 [get_ports {hout_data hout_valid}]
 set_input_delay {*}$spine -max 225 [get_ports hout_credit]
 set_input_delay {*}$spine -min 0 [get_ports hout_credit]
 

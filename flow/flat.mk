@@ -65,7 +65,7 @@ FLAT_OUT=$(3) FLAT_THREADS=$(FLAT_THREADS) \
 echo $$status > $(3).status
 endef
 
-.PHONY: flat-timing flat-timing-bad-input budget-table $(addprefix flat-run-,$(FLAT_RUNS))
+.PHONY: flat-timing flat-timing-bad-input budget-table budget-table-bad-input $(addprefix flat-run-,$(FLAT_RUNS))
 
 # Every session runs to its end and leaves its exit status; the target then
 # fails unless each one left a summary that passes.
@@ -118,3 +118,19 @@ budget-table:
 	$(PYTHON) flow/budget_table.py --config signoff/bimini_slice.toml --flat $(FLAT_DIR) \
 	  --runs '$(FLAT_RUNS)' --out $(FLAT_DIR)/budget_table.rst \
 	  --summary $(FLAT_DIR)/budget_summary.rst --run-name '$(RUN_NAME)'
+
+# The sign of the slice outputs' promised minimum, seen to fail: a copy of
+# the slice's constraints with the minimum made positive (the output may then
+# change before the clock) must fail the budget table on the runs as they stand.
+FLAT_SIGN_DIR := $(FLAT_DIR)/bad_sign
+budget-table-bad-input:
+	@rm -rf $(FLAT_SIGN_DIR)
+	@mkdir -p $(FLAT_SIGN_DIR)
+	@sed -E 's/^(set_output_delay .* -min )-([0-9]+) /\1\2 /' constraints/bimini_slice.func.sdc > $(FLAT_SIGN_DIR)/bimini_slice.func.sdc
+	@test "$$(diff constraints/bimini_slice.func.sdc $(FLAT_SIGN_DIR)/bimini_slice.func.sdc | grep -c '^>')" -gt 0
+	@sed 's|constraints/bimini_slice.func.sdc|$(FLAT_SIGN_DIR)/bimini_slice.func.sdc|' signoff/bimini_slice.toml > $(FLAT_SIGN_DIR)/bimini_slice.toml
+	@if $(PYTHON) flow/budget_table.py --config $(FLAT_SIGN_DIR)/bimini_slice.toml --flat $(FLAT_DIR) \
+	  --runs '$(FLAT_RUNS)' --out $(FLAT_SIGN_DIR)/budget_table.rst > $(FLAT_SIGN_DIR)/budget_table.log 2>&1; then \
+	  echo "budget-table-bad-input: a positive output minimum passed the budget table"; exit 1; fi
+	@grep -E '^negative: .*hold margin' $(FLAT_SIGN_DIR)/budget_table.log | head -5
+	@echo "budget-table-bad-input: the table failed as it must"

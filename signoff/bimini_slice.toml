@@ -14,7 +14,9 @@ sdc = ["constraints/bimini_slice.func.sdc"]
 name = "shift"
 sdc = ["constraints/bimini_slice.shift.sdc"]
 
-# Link budgets from the top's floorplan, one set for the four instances (see the functional SDC)
+# Link budgets from the top's floorplan, one set for the four instances (see the
+# functional SDC). Outputs promise to change no sooner than 50 ps after the
+# mean clock arrival, a negative minimum.
 [[timing.port]]
 name = ["rst_n"]
 modes = ["func"]
@@ -38,7 +40,7 @@ input_ns = [0.0, 0.325]
 [[timing.port]]
 name = ["ctl_busy"]
 modes = ["func"]
-output_ns = [0.0, 0.350]
+output_ns = [-0.050, 0.350]
 
 [[timing.port]]
 name = ["feed_data", "feed_valid"]
@@ -48,7 +50,7 @@ input_ns = [0.0, 0.225]
 [[timing.port]]
 name = ["feed_credit"]
 modes = ["func"]
-output_ns = [0.0, 0.350]
+output_ns = [-0.050, 0.350]
 
 [[timing.port]]
 name = ["hin_data", "hin_valid"]
@@ -58,12 +60,12 @@ input_ns = [0.0, 0.225]
 [[timing.port]]
 name = ["hin_credit"]
 modes = ["func"]
-output_ns = [0.0, 0.350]
+output_ns = [-0.050, 0.350]
 
 [[timing.port]]
 name = ["hout_data", "hout_valid"]
 modes = ["func"]
-output_ns = [0.0, 0.350]
+output_ns = [-0.050, 0.350]
 
 [[timing.port]]
 name = ["hout_credit"]
