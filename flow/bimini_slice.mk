@@ -53,14 +53,17 @@ export MAX_FANOUT = 24
 # Clock tree and repair. Setup and hold are repaired to margins at both
 # corners: setup for what the routes and extraction may still take, hold
 # because inside the slice it reads a few picoseconds worse in flat timing.
+# At 833 ps the twenty worst endpoints lie within 10 ps of each other (run
+# r12), so the setup margin reaches over that whole group, and hold aims for
+# 20 ps as at the top.
 export CLOCK_WIRE_LAYER = M5
 export CTS_MAX_SKEW = 30
 export CTS_EVEN_OUT = 0
 export MEMORY_MASTERS = fakeram*
 export MEMORY_CLOCK_PIN = clk
 export CLOCK_PORT = clk
-export SETUP_MARGIN = 20
-export HOLD_MARGIN = 10
+export SETUP_MARGIN = 60
+export HOLD_MARGIN = 20
 
 # Detailed route starts only within these slacks at global route (ps)
 export ROUTE_SETUP_FLOOR = -20

@@ -56,6 +56,12 @@ export LINK_REGION_WIDTH = 20
 export LINK_REGION_PAD = 2
 export LINK_REGION_DENSITY = 0.5
 
+# Port registers of the stream inputs in a band along the spine's south edge,
+# at this density, which leaves room for their hold buffers (at 0.5 the band
+# had no row left for them)
+export PORT_REGION_PORTS = feat_valid feat_data hyp_in_valid hyp_in_data hyp_out_ready
+export PORT_REGION_DENSITY = 0.25
+
 # Scan: the chains are stitched on the floorplan with the link regions;
 # reset synchronizers and the crossing's synchronizers stay off the chains
 export STITCH_INPUT = floorplan_links
@@ -81,6 +87,9 @@ export SETUP_MARGIN = 20
 # Hold at the port registers read 12 ps worse at FF in flat timing than in
 # the router's own figures, so the top keeps 20 ps
 export HOLD_MARGIN = 20
+# Hold from these inputs counts from the whole block's mean clock arrival, as
+# flat timing counts it (release 1.2: +2.9 ps flat against +15.0 at sign-off)
+export FLAT_HOLD_INPUTS = feat_valid feat_data hyp_in_valid hyp_in_data hyp_out_ready scan_in
 
 # Timing ECO in the final stage: hold buffers on the paths from the slices'
 # pins to the spine step to faster flavors until each such path has this

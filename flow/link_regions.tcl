@@ -6,7 +6,8 @@
 # budget. A register that serves one slice gets a region beside that slice's
 # pin group, on the slice's side of the spine; one that serves several slices
 # (reset, shared configuration, start) gets one region between the south and
-# north pin groups. The regions are inclusive: other cells may use them too.
+# north pin groups. The port registers of the stream inputs get a band along
+# the south edge. The regions are inclusive: other cells may use them too.
 source flow/libraries.tcl
 read_db $::env(LEVEL_DIR)/floorplan_grid.odb
 set_thread_count $::env(NUM_CORES)
@@ -256,6 +257,63 @@ if {[dict exists $members shared]} {
   }
   lappend boxes [list link_shared $core_x0 [snap_row $y0] $core_x1 [snap_row $y1] $insts]
 }
+
+# Port registers of the core clock's stream inputs, in a band along the
+# spine's south edge, where the top's ports stand. Placed freely, the placer
+# pulls them toward the slices they feed, and the wire from the pin falls
+# inside the input budget (a feature register stood 195 um from its pin).
+proc port_registers {net} {
+  set found {}
+  set nets [list $net]
+  for {set depth 0} {$depth < 4} {incr depth} {
+    set next {}
+    foreach net $nets {
+      foreach term [$net getITerms] {
+        set inst [$term getInst]
+        if {[$term getIoType] ne "INPUT"} {
+          continue
+        }
+        if {[is_register $inst]} {
+          if {[[$term getMTerm] getName] eq "D"} {
+            lappend found $inst
+          }
+        } elseif {[is_repeater $inst]} {
+          foreach out [signal_terms $inst OUTPUT] {
+            if {[$out getNet] ne "NULL"} {
+              lappend next [$out getNet]
+            }
+          }
+        }
+      }
+    }
+    set nets $next
+  }
+  return $found
+}
+
+set port_insts {}
+foreach bterm [$block getBTerms] {
+  set name [$bterm getName]
+  if {[lsearch -exact $::env(PORT_REGION_PORTS) [lindex [split $name {[}] 0]] < 0} {
+    continue
+  }
+  if {[$bterm getNet] ne "NULL"} {
+    lappend port_insts {*}[port_registers [$bterm getNet]]
+  }
+}
+set port_insts [lsort -unique $port_insts]
+if {[llength $port_insts] == 0} {
+  error "no port register found behind $::env(PORT_REGION_PORTS)"
+}
+set core_y0 [$core yMin]
+set height [dbu [expr {max(2.0, [cell_area $port_insts] / $::env(PORT_REGION_DENSITY) / [microns [expr {$core_x1 - $core_x0}]])}]]
+set port_y1 [expr {[snap_row [expr {$core_y0 + $height}]] + $::rows_height}]
+foreach box $boxes {
+  if {[lindex $box 2] < $port_y1} {
+    error "the port register band up to [microns $port_y1] um meets [lindex $box 0]"
+  }
+}
+lappend boxes [list port_registers $core_x0 $core_y0 $core_x1 $port_y1 $port_insts]
 
 set regions 0
 foreach box $boxes {

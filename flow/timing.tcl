@@ -44,6 +44,67 @@ proc read_constraints {} {
       unset_input_delay -clock [get_full_name [$path_end startpoint_clock]] $port
     }
   }
+
+  # At the top, hold from the stream inputs counts as flat timing counts it:
+  # from the mean clock arrival over every register of the block, which the
+  # slices' registers pull earlier at the fast corner.
+  if {[info exists ::env(FLAT_HOLD_INPUTS)] && [info exists ::env(SLICE_DIR)]} {
+    set earlier [expr {max(0.0, -[mean_block_arrival fast FF])}]
+    set inputs {}
+    foreach port [get_ports $::env(FLAT_HOLD_INPUTS)] {
+      set net [$block findNet [get_full_name $port]]
+      if {$net ne "NULL" && [llength [$net getITerms]] > 0} {
+        lappend inputs $port
+      }
+    }
+    set_input_delay {*}[at_mean_arrival clk] -min [expr {-$earlier}] $inputs
+    puts [format "hold of %d stream inputs counted from %.1f ps before the spine's mean clock arrival" \
+      [llength $inputs] $earlier]
+  }
+}
+
+# The top's layout, like its sign-off and the hand-off's views, counts the
+# port budgets from the spine's registers alone, since the slices are their
+# views there. Flat timing counts them from every register of the block, and
+# the slices' registers are clocked later than the spine's at the slow
+# corner and earlier at the fast one (run r14: 15 to 20 ps). The difference
+# of the two means stands in for that of the two references.
+proc mean_block_arrival {corner view} {
+  set block [ord::get_db_block]
+  set spine [mean_clock_arrival clk $corner]
+  set spine_count 0
+  foreach inst [$block getInsts] {
+    if {[regexp {^(DFF|SDF|ASYNC_DFF)} [[$inst getMaster] getName]]} {
+      incr spine_count
+    }
+  }
+  if {![info exists ::slice_registers]} {
+    set source [open $::env(SLICE_DIR)/final.v]
+    set ::slice_registers [regexp -all -line {^\s*(DFF|SDF|ASYNC_DFF)\S*_ASAP7_75t_\S+\s} [read $source]]
+    close $source
+  }
+  set slice_count $::slice_registers
+  set source [open $::env(SLICE_DIR)/views/bimini_slice_$view.arrival]
+  regexp {mean_clock_arrival_ps\s+(\S+)} [read $source] -> inside
+  close $source
+  set sum [expr {$spine * $spine_count}]
+  set count $spine_count
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+      continue
+    }
+    with_output_to_variable text [list report_arrival -scene $corner -digits 1 \
+      [get_pins [$inst getName]/$::env(MEMORY_CLOCK_PIN)]]
+    if {![regexp {\(clk \^\) r ([0-9.]+):([0-9.]+)} $text -> early late]} {
+      error "no clock arrival at [$inst getName]"
+    }
+    set sum [expr {$sum + $slice_count * (($early + $late) / 2.0 + $inside)}]
+    incr count $slice_count
+  }
+  set mean [expr {$sum / $count}]
+  puts [format "mean clock arrival at the %s corner %.1f ps over the spine's %d registers, %.1f ps over the block's %d" \
+    $corner $spine $spine_count $mean $count]
+  expr {$mean - $spine}
 }
 
 # The constraints of functional mode, with scan_en held low as sign-off reads

@@ -15,50 +15,6 @@ read_spef $::env(LEVEL_DIR)/timing_eco.spef
 functional_mode
 read_spef $::env(LEVEL_DIR)/timing_eco.spef
 
-# This session, like the top's sign-off and the hand-off's views, counts the
-# port budgets from the spine's registers alone, since the slices are their
-# views here. Flat timing counts them from every register of the block, and
-# the slices' registers are clocked later than the spine's at the slow
-# corner and earlier at the fast one (run r14: 15 to 20 ps). The difference
-# of the two means stands in for that of the two references.
-proc mean_block_arrival {corner view} {
-  set block [ord::get_db_block]
-  set spine [mean_clock_arrival clk $corner]
-  set spine_count 0
-  foreach inst [$block getInsts] {
-    if {[regexp {^(DFF|SDF|ASYNC_DFF)} [[$inst getMaster] getName]]} {
-      incr spine_count
-    }
-  }
-  if {![info exists ::slice_registers]} {
-    set source [open $::env(SLICE_DIR)/final.v]
-    set ::slice_registers [regexp -all -line {^\s*(DFF|SDF|ASYNC_DFF)\S*_ASAP7_75t_\S+\s} [read $source]]
-    close $source
-  }
-  set slice_count $::slice_registers
-  set source [open $::env(SLICE_DIR)/views/bimini_slice_$view.arrival]
-  regexp {mean_clock_arrival_ps\s+(\S+)} [read $source] -> inside
-  close $source
-  set sum [expr {$spine * $spine_count}]
-  set count $spine_count
-  foreach inst [$block getInsts] {
-    if {![[$inst getMaster] isBlock]} {
-      continue
-    }
-    with_output_to_variable text [list report_arrival -scene $corner -digits 1 \
-      [get_pins [$inst getName]/$::env(MEMORY_CLOCK_PIN)]]
-    if {![regexp {\(clk \^\) r ([0-9.]+):([0-9.]+)} $text -> early late]} {
-      error "no clock arrival at [$inst getName]"
-    }
-    set sum [expr {$sum + $slice_count * (($early + $late) / 2.0 + $inside)}]
-    incr count $slice_count
-  }
-  set mean [expr {$sum / $count}]
-  puts [format "timing ECO: mean clock arrival at the %s corner %.1f ps over the spine's %d registers, %.1f ps over the block's %d" \
-    $corner $spine $spine_count $mean $count]
-  expr {$mean - $spine}
-}
-
 # The spine's clock branch. The two means drift apart in opposite ways at
 # the two corners, since the spine's tree runs on long wires, whose delay is
 # the same at both, and the slices' trees on cells. Slower flavors of the
@@ -218,12 +174,12 @@ proc speed_up {through pins target floor} {
 lassign [speed_up -through $slice_outputs $target $floor] ends swaps stopped
 puts "timing ECO: $ends endpoints through the slices' pins under $target ps, $swaps buffers swapped, $stopped endpoints left without a candidate"
 
-# The inputs' paths lose the difference in flat timing, so their target and
-# floor move by it
+# The inputs' paths lose the difference in flat timing at the slow corner,
+# so their target moves by it. Their hold is already counted in flat
+# timing's terms (read_constraints).
 set later [expr {max(0.0, [mean_block_arrival slow SS])}]
-set earlier [expr {max(0.0, -[mean_block_arrival fast FF])}]
 set input_target [expr {$target + $later}]
-set input_floor [expr {$floor + $earlier}]
+set input_floor $floor
 lassign [speed_up -from [all_inputs -no_clocks] $input_target $input_floor] ends swaps stopped
 puts [format "timing ECO: %d endpoints from the inputs under %.1f ps, %d buffers swapped, %d endpoints left without a candidate (hold floor %.1f ps)" \
   $ends $input_target $swaps $stopped $input_floor]
