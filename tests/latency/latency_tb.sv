@@ -4,9 +4,9 @@ module latency_tb;
   timeunit 1ns;
   timeprecision 1ps;
 
-  // 943 ps in whole picoseconds
-  localparam realtime CLK_HIGH = 0.471;
-  localparam realtime CLK_LOW = 0.472;
+  // 833 ps in whole picoseconds
+  localparam realtime CLK_HIGH = 0.416;
+  localparam realtime CLK_LOW = 0.417;
   localparam realtime REG_CLK_HALF = 2.0;
 
   localparam int FEATURE_LATENCY = 4;
