@@ -156,3 +156,8 @@ fails = "bench"
 [[fault]]
 patch = "tests/faults/reg_ack_third_edge.patch"
 fails = "bench"
+
+# Candidate order with right and lower swapped, which moves only their tie-break (design review, row S2)
+[[fault]]
+patch = "tests/faults/candidate_order_swapped.patch"
+fails = "bench"
