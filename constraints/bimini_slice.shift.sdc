@@ -31,6 +31,11 @@ set_input_delay {*}$spine -min 0 $inputs
 set_output_delay {*}$spine -max 4000 $outputs
 set_output_delay {*}$spine -min 0 $outputs
 
+# The link outputs keep the promise of the functional mode: no change sooner
+# than 50 ps after the mean clock arrival, which the spine's hold padding
+# counts on in both modes
+set_output_delay {*}$spine -min -50 [get_ports {feed_credit hin_credit hout_data hout_valid ctl_busy}]
+
 # The last slice's scan_out meets the tester's 4 ns at the top's port after
 # the spine's gate and wire (about 250 ps in flat timing, run r05)
 set_output_delay {*}$spine -max 4500 [get_ports scan_out]
