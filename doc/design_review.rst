@@ -8,7 +8,8 @@ fix now in the plan or the interface document, and the testbench run
 review of the plan, rows C1 to C6 from a second one, and rows E1 to E3 from the
 review of ECO 1, which adds ``IRQ_ENABLE`` in release 1.1. Row F1 is a fault
 of the design found after release 1.1, by a check of the bench tightened to
-the interface, and fixed in release 1.2.
+the interface, and fixed in release 1.2. Rows S1 to S4 come from the review
+of the speed grade of release 2.0 (Bimini-SDE plan, Speed grade).
 
 .. list-table::
    :header-rows: 1
@@ -63,7 +64,7 @@ the interface, and fixed in release 1.2.
      - at W = 256 and ``dmax`` = 255 a ring indexed by column overwrites a column still needed
      - serious
      - ring positions count columns since the band's start, modulo 480
-     - ``narrow`` (``dmax`` 255)
+     - ``shapes`` (64 x 8 at ``dmax`` 255)
    * - R10
      - the throughput goal of 24 cycles holds only at 4 lanes
      - moderate
@@ -118,7 +119,7 @@ the interface, and fixed in release 1.2.
      - in an image one tile wide the upper candidate is read before the winner of the tile just finished is written
      - serious
      - candidate order own, right, lower, upper, left, which starts the upper warp 15 cycles after the last read
-     - ``narrow`` (one tile wide)
+     - ``shapes`` (1 x 14, one tile wide)
    * - E1
      - with ``IRQ_ENABLE`` at its reset value, an ``irq`` that differs from release 1.0 in any cycle, for example one raised by a refused start, breaks SoC software written for release 1.0
      - serious
@@ -139,6 +140,26 @@ the interface, and fixed in release 1.2.
      - moderate
      - fixed in release 1.2: the ``reg_ack`` flop's output passes an AND gate with the port reset synchronizer's last stage, which ``reg_rst_n`` clears without a clock edge (Bimini-SDE plan, Clocks, resets and modes); the handshake still reads the flop
      - every run of the bench judges ``reg_ack`` low from the first ``reg_clk`` edge of a port reset, mid-cycle, at every period of the sweep; ``reg_reset`` resets the port in each phase of the handshake; fault ``reg_ack_third_edge`` (releases 1.0 and 1.1's ``reg_ack``), which fails it: ``reg_ack high after reg_clk edge 1 of a register port reset``; release run ``r15``
+   * - S1
+     - at 833 ps the 20 worst slice endpoints lie within 10 ps of each other (run ``r12``), so a pipeline stage between the channel differences and the group sum gains 0.7 ps, a second one in the aligner about 9 ps and takes the winner loop to 12 cycles, its limit, and a third breaks it
+     - serious
+     - no stage is added and the RTL stays as it is: the slice's setup repair reaches over the whole group (a margin of 60 ps, by Vt and sizing within the 25% SLVT bound); any later stage is checked against both slots that take the winner back
+     - release run ``r17``: slack by class at each stage, SLVT share per level, and the latency check (feature latency 4 cycles in every slice, winner loop 10)
+   * - S2
+     - the plan's first order of candidates (own, upper, right, lower, left) starts the upper warp of an image one tile wide 7 cycles after the tile's last read, under the 10-cycle winner loop; the order is also the tie-break, since the selector replaces only on a strictly smaller cost
+     - serious (plan only)
+     - the specification's order own, right, lower, upper, left, which starts the upper warp 15 cycles after the last read; the RTL and the model step through it alike
+     - ``shapes`` (1 x 14, one tile wide) at every period of the sweep; fault ``candidate_order_swapped`` swaps right and lower, which leaves the schedule as it is and moves only their tie-break, and fails 9 of the 12 runs, ``workload`` first at pass 0 output beat 14; by the model, every propagation run but ``registers`` and ``meet`` has tiles where right and lower tie at the least cost below own (201 in all), and the output's source field shows such a tie even where the two planes are equal
+   * - S3
+     - the slice output budget of 350 ps counted about 150 ps of the spine's hold padding at SS, where run ``r12`` measured 281 ps on ``hout_data``, a share of about 400 ps; the 4.9 ps margin of that run held by chance (the same commit at 943 ps missed by 11.4 ps), and the formula had no term that would change at 833 ps
+     - serious
+     - the padding is a measured term of the output budget (30 + 25 + 65 + P), and the slice promises a minimum clock-to-output time of 50 ps (row S4), so that the spine pads 50 ps less at FF and about 100 ps less at SS; the budget stays 350 ps
+     - the budget table of run ``r17``, every port and instance, with the measured padding in the plan (Budgets)
+   * - S4
+     - a "positive minimum" written ``set_output_delay -min +X`` lets the slice change its output X ps before the clock, so the spine pads more: at X = 20 ps the ``hout_data`` margin of run ``r12`` falls from +4.9 to about -33 ps
+     - moderate
+     - the promise is written ``set_output_delay -min -50``, checked at FF and SS by the slice's own hold check; the slice's sign-off configuration bounds the minimum at -50 ps at most, and the budget table counts it into the output's hold margin
+     - the slice's sign-off (``output_hold``, ``sdc``) in run ``r17``; ``make budget-table-bad-input``, which makes the minimum +50 in a copy and must fail the budget table on the hold margins
 
 In release 1.1 the checks of rows E1 to E3 ran on the patched RTL (runs
 ``r09`` and ``r10``), ECO 1's own runs as an extra bench. On the main line,
