@@ -4,32 +4,55 @@ Bimini-SDE integration notes
 These notes are for the SoC's integration team. They say how to place, power,
 clock, constrain and test the Bimini-SDE block from its hand-off views. Port
 and register behaviour stays in the Bimini-SDE interface (the single place
-for it); the reasons behind the numbers are in the Bimini-SDE plan. Every
-figure below comes from the sign-off and hand-off runs of release 1.2
-(run ``r15``), unless a row names another run.
+for it); the reasons behind the numbers are in the Bimini-SDE plan. The notes
+describe the main line, release 2.0, with the core clock at 833 ps (1.2 GHz).
+Every figure below comes from the sign-off and hand-off runs of release 2.0
+(run ``r17``), unless its row or sentence names another run.
 
-Release 1.2 has release 1.1's function with one fix (Bimini-SDE design
-review, row F1): ``reg_ack`` now falls with ``reg_rst_n``, so it is low from
-the first ``reg_clk`` edge of a register port reset, as the Bimini-SDE
-interface (Resets) gives it. In releases 1.0 and 1.1 an acknowledged
-``reg_ack`` stayed high until the reset's third edge, and the SoC had to wait
-three edges before reading it; with release 1.2 it need not. Nothing else at
-the ports changes: ``IRQ_ENABLE`` and ``irq`` behave as in release 1.1.
+Release 2.0 is release 1.2's design at 833 ps in place of 943 ps (1.06 GHz):
+the same RTL and function, the same ports, registers and port budgets in time,
+and new layouts of the slice and the top with the same outlines, slice
+placement, pins and pin order, supply grids and bump pattern. Releases 1.0 to
+1.2 run at 943 ps; each is built from its own commit against its own limits,
+and the integration notes of that commit go with it.
 
-The slice is release 1.0's, placed and routed cell for cell as before
-(``final.def`` and ``final.v`` unchanged). The top is a new layout of the
-spine from the fixed RTL, with the same outline, slice placement, port pins and
-supply grid as releases 1.0 and 1.1.
+Release 1.2 fixed one fault (Bimini-SDE design review, row F1), and release
+2.0 keeps the fix: ``reg_ack`` falls with ``reg_rst_n``, so it is low from the
+first ``reg_clk`` edge of a register port reset, as the Bimini-SDE interface
+(Resets) gives it. In releases 1.0 and 1.1 an acknowledged ``reg_ack`` stayed
+high until the reset's third edge, and the SoC had to wait three edges before
+reading it; with releases 1.2 and 2.0 it need not.
+
+Moving to release 2.0
+---------------------
 
 .. list-table::
    :header-rows: 1
 
-   * - hand-off file
-     - belongs to
-   * - ``bimini_top.gds``
-     - release 1.2: the new spine layout, with the four slices merged in
-   * - ``bimini_slice.gds``
-     - the slice of releases 1.0, 1.1 and 1.2; written with zero time stamps, so its bytes differ from the GDS files that releases 1.0 and 1.1 shipped, while its layout is the same
+   * - item
+     - releases 1.0 to 1.2
+     - release 2.0
+     - what the SoC changes
+   * - ``clk`` at SS, 0.63 V, 100 C
+     - 943 ps (1.06 GHz)
+     - 833 ps (1.2 GHz)
+     - the clock constraint of ``clk``; hold stays at FF
+   * - port budgets
+     - ``feat_*`` 470 ps, ``hyp_*`` and ``irq`` 425 ps, ``reg_*`` 1.6 ns of ``reg_clk``
+     - the same, in time
+     - nothing: the SoC's routes to the block keep the same time
+   * - crossings between ``reg_clk`` and ``clk``, reset release
+     - at most 943 ps
+     - at most 833 ps
+     - nothing: the block's SDCs hold the bound
+   * - hand-off views
+     - at 943 ps
+     - at 833 ps, new layouts of both levels
+     - every view, together; views of the two grades don't mix
+   * - propagation tile, 24 cycles a slice
+     - 22.63 ns
+     - 19.99 ns
+     - to keep a pass at full rate, the streams' sources and sink on ``clk`` serve 13.2% more beats a second
 
 The block
 ---------
@@ -51,7 +74,7 @@ block on layers above M9 only.
    * - outline, area
      - 318.528 x 388.8 um, 123,844 um2
    * - cells placed (without fill)
-     - 20,554 in the spine and 31,324 in each slice (145,850 in all)
+     - 21,289 in the spine, 35,081 in each slice, 161,613 in all
    * - macros
      - 48 SRAMs, inside the four slices
    * - routing layers
@@ -64,7 +87,8 @@ Hand-off views
 
 ``make handoff`` builds every view into ``build/handoff`` from the closed
 run's databases, and checks each one once (the ``README.rst`` written there
-lists each check's result).
+lists each check's result). The timing models and functional SDCs of
+release 2.0 are at 833 ps.
 
 .. list-table::
    :header-rows: 1
@@ -130,19 +154,18 @@ top of the block's figures, outside the specification's 3%.
 
    * - share of the 3% static drop
      - limit
-     - VDD
-     - VSS
+     - VDD / VSS
    * - top (bumps to the slices' straps and the spine's rails)
      - 2.5%
-     - 1.62%
-     - 1.66%
+     - 1.84% / 1.88%
    * - slice (its M6 straps to its cells)
      - 0.5%
-     - 0.180%
-     - 0.175%
+     - 0.212% / 0.210%
 
-The SRAM power in both analyses is the specification's full-activity estimate,
-added to what the SRAM Liberty gives, so the figures are conservative.
+The SRAM power in both analyses is the specification's full-activity estimate
+at 1.2 GHz, added to what the SRAM Liberty gives at the same clock, so the
+figures are conservative. Both terms are 13.2% above those of releases 1.0 to
+1.2, and the limits are the same.
 
 Clocks and resets
 -----------------
@@ -155,7 +178,7 @@ Clocks and resets
      - relation
      - serves
    * - ``clk``
-     - 943 ps (1.06 GHz)
+     - 833 ps (1.2 GHz); 943 ps in releases 1.0 to 1.2
      - main clock
      - the spine and the four slices
    * - ``reg_clk``
@@ -171,38 +194,27 @@ The block's ``clk`` tree starts at the ``clk`` port and is balanced against
 the slices' registers on average: the mean arrival at the spine's registers
 and at each slice's registers is given below. The register crossing between
 ``reg_clk`` and ``clk`` is a four-phase handshake with two-stage
-synchronizers; its paths are bounded by one ``clk`` period.
+synchronizers; its paths are bounded by one ``clk`` period, 833 ps, in both
+modes.
 
 .. list-table::
    :header-rows: 1
 
-   * - mean clock arrival (ps)
-     - spine
-     - ``u_slice_0``
-     - ``u_slice_1``
-     - ``u_slice_2``
-     - ``u_slice_3``
+   * - corner
+     - mean clock arrival (ps): spine; ``u_slice_0`` to ``u_slice_3``; every register of the block
    * - SS
-     - 436.7
-     - 449.5
-     - 453.4
-     - 448.5
-     - 454.2
+     - 391.0; 401.9, 400.2, 396.8, 400.0; 398.7
    * - FF
-     - 281.8
-     - 254.1
-     - 268.8
-     - 252.3
-     - 269.6
+     - 242.1; 232.2, 237.3, 226.5, 237.2; 234.3
 
 The spine's tree runs on long wires, whose delay is the same at both corners,
 and the slices' trees on cells, so the slices' registers are clocked after
 the spine's at SS and before them at FF. The top's port budgets count from
-the mean over all these registers, 449.7 ps at SS and 263.6 ps at FF. Timed
-with the slices' views, as at the top's sign-off, the block counts them from
-the spine's registers alone; on the worst paths that reads 16.2 ps more setup
-at SS and 12.1 ps more hold at FF than flat timing, which the hand-off's
-timing check compares. The figures of the budgets below are flat timing's.
+the mean over all these registers. Timed with the slices' views, as at the
+top's sign-off, the block counts them from the spine's registers alone, which
+reads more setup at SS and more hold at FF than flat timing; the hand-off's
+timing check compares the two (What is not signed off). The figures of the
+budgets below are flat timing's.
 
 Each clock domain has its own reset, ``rst_n`` for ``clk`` and ``reg_rst_n``
 for ``reg_clk``, asserted asynchronously and released through a synchronizer.
@@ -216,11 +228,13 @@ each reset alone does at every port.
 Constraints and port budgets
 ----------------------------
 
-Use the block's SDC of each mode as it stands. In ``func``, ``scan_en`` is held
-low; in ``shift``, it is held high and both resets inactive, with both clocks
-at 10 ns. The port budgets below are the SoC's share at the block's edge,
-counted from the mean clock arrival at the block's registers, with a
-``BUFx4_ASAP7_75t_R`` driving every input and 4 fF on every output.
+Use the block's SDC of each mode as it stands. In ``func``, ``clk`` is at
+833 ps and ``scan_en`` is held low; in ``shift``, ``scan_en`` is held high and
+both resets inactive, with both clocks at 10 ns. The port budgets below are
+the SoC's share at the block's edge, counted from the mean clock arrival at
+the block's registers, with a ``BUFx4_ASAP7_75t_R`` driving every input and
+4 fF on every output. They are budgets in time, the same as in releases 1.0
+to 1.2, so the block, not the SoC, takes the shorter period.
 
 .. list-table::
    :header-rows: 1
@@ -242,12 +256,16 @@ counted from the mean clock arrival at the block's registers, with a
      - 4 ns / 0
    * - ``rst_n``, ``reg_rst_n``
      - none
-     - released within one ``clk`` period; no hold check
+     - released within one ``clk`` period, 833 ps; no hold check
 
 The block's own link between the spine and each slice has budgets of its own;
-the one-page summary below sets each against its flat timing.
+the one-page summary below sets each against its flat timing. From release
+2.0 on, each slice output promises to change no sooner than 50 ps after the
+slice's mean clock arrival, which the slice's functional SDC writes as a
+minimum output delay of -50 ps (Bimini-SDE plan, Budgets).
 
-Slice port budgets against flat timing of run ``r15`` (written by ``flow/budget_table.py``; the full table is ``runs/r15_budget_table.rst``):
+The summary of run ``r17``, as the budget table's script writes it; the full
+table, port by port and instance by instance, is in the run's records:
 
 .. list-table::
    :header-rows: 1
@@ -262,94 +280,94 @@ Slice port budgets against flat timing of run ``r15`` (written by ``flow/budget_
    * - ``rst_n``
      - in
      - 325 / 0
-     - +281.8 (u_slice_1, SS)
-     - +458.2 (u_slice_1, SS)
-     - +156.0 (u_slice_3, FF)
-     - +107.5 (u_slice_3, FF)
+     - +242.3 (u_slice_2, SS)
+     - +366.1 (u_slice_2, SS)
+     - +128.4 (u_slice_3, FF)
+     - +79.1 (u_slice_3, FF)
    * - ``cfg_*``
      - in
      - 225/325 / 0
-     - margin +44.3 (u_slice_1, SS)
-     - +440.1 (u_slice_1, SS)
-     - +79.7 (u_slice_1, FF)
-     - +38.2 (u_slice_3, FF)
+     - margin +41.2 (u_slice_0, SS)
+     - +362.5 (u_slice_3, SS)
+     - +67.1 (u_slice_0, FF)
+     - +33.0 (u_slice_0, FF)
    * - ``ctl_busy``
      - out
-     - 350 / 0
-     - +291.0 (u_slice_2, SS)
-     - +451.0 (u_slice_2, SS)
-     - +82.5 (u_slice_1, FF)
-     - +56.4 (u_slice_1, FF)
+     - 350 / -50
+     - +147.0 (u_slice_3, SS)
+     - +321.0 (u_slice_3, SS)
+     - +100.1 (u_slice_2, FF)
+     - +68.6 (u_slice_2, FF)
    * - ``ctl_start``
      - in
      - 325 / 0
-     - +260.8 (u_slice_1, SS)
-     - +458.6 (u_slice_1, SS)
-     - +161.8 (u_slice_0, FF)
-     - +106.1 (u_slice_0, FF)
+     - +220.5 (u_slice_2, SS)
+     - +408.2 (u_slice_2, SS)
+     - +136.0 (u_slice_0, FF)
+     - +90.5 (u_slice_0, FF)
    * - ``feed_credit``
      - out
-     - 350 / 0
-     - +248.1 (u_slice_2, SS)
-     - +471.1 (u_slice_2, SS)
-     - +78.3 (u_slice_0, FF)
-     - +43.7 (u_slice_0, FF)
+     - 350 / -50
+     - +165.5 (u_slice_2, SS)
+     - +333.9 (u_slice_2, SS)
+     - +109.2 (u_slice_0, FF)
+     - +71.5 (u_slice_2, FF)
    * - ``feed_data``
      - in
      - 225 / 0
-     - +180.0 (u_slice_0, SS)
-     - +517.3 (u_slice_0, SS)
-     - +81.2 (u_slice_3, FF)
-     - +40.0 (u_slice_3, FF)
+     - +190.6 (u_slice_2, SS)
+     - +390.7 (u_slice_2, SS)
+     - +79.4 (u_slice_1, FF)
+     - +42.2 (u_slice_1, FF)
    * - ``feed_valid``
      - in
      - 225 / 0
-     - +162.4 (u_slice_3, SS)
-     - +560.0 (u_slice_2, SS)
-     - +92.7 (u_slice_0, FF)
-     - +51.9 (u_slice_1, FF)
+     - +171.5 (u_slice_3, SS)
+     - +419.8 (u_slice_3, SS)
+     - +94.7 (u_slice_0, FF)
+     - +47.1 (u_slice_0, FF)
    * - ``hin_credit``
      - out
-     - 350 / 0
-     - +262.5 (u_slice_2, SS)
-     - +501.3 (u_slice_2, SS)
-     - +73.2 (u_slice_1, FF)
-     - +54.6 (u_slice_1, FF)
+     - 350 / -50
+     - +187.7 (u_slice_2, SS)
+     - +307.5 (u_slice_2, SS)
+     - +109.9 (u_slice_0, FF)
+     - +70.6 (u_slice_0, FF)
    * - ``hin_data``
      - in
      - 225 / 0
-     - +173.6 (u_slice_0, SS)
-     - +551.2 (u_slice_0, SS)
-     - +80.3 (u_slice_1, FF)
-     - +36.3 (u_slice_1, FF)
+     - +161.0 (u_slice_2, SS)
+     - +426.7 (u_slice_3, SS)
+     - +75.1 (u_slice_3, FF)
+     - +39.6 (u_slice_3, FF)
    * - ``hin_valid``
      - in
      - 225 / 0
-     - +145.6 (u_slice_2, SS)
-     - +588.0 (u_slice_3, SS)
-     - +83.8 (u_slice_1, FF)
-     - +43.3 (u_slice_1, FF)
+     - +159.5 (u_slice_3, SS)
+     - +474.0 (u_slice_3, SS)
+     - +88.1 (u_slice_1, FF)
+     - +48.8 (u_slice_1, FF)
    * - ``hout_credit``
      - in
      - 225 / 0
-     - +153.7 (u_slice_2, SS)
-     - +554.9 (u_slice_2, SS)
-     - +88.4 (u_slice_3, FF)
-     - +40.0 (u_slice_3, FF)
+     - +157.8 (u_slice_2, SS)
+     - +487.2 (u_slice_0, SS)
+     - +74.1 (u_slice_3, FF)
+     - +39.4 (u_slice_0, FF)
    * - ``hout_data``
      - out
-     - 350 / 0
-     - +324.1 (u_slice_0, SS)
-     - +257.6 (u_slice_2, SS)
-     - +59.3 (u_slice_3, FF)
-     - +47.2 (u_slice_2, FF)
+     - 350 / -50
+     - +259.8 (u_slice_2, SS)
+     - +216.8 (u_slice_2, SS)
+     - +63.5 (u_slice_0, FF)
+     - +40.5 (u_slice_0, FF)
    * - ``hout_valid``
      - out
-     - 350 / 0
-     - +263.1 (u_slice_0, SS)
-     - +476.1 (u_slice_0, SS)
-     - +78.8 (u_slice_3, FF)
-     - +51.7 (u_slice_2, FF)
+     - 350 / -50
+     - +160.3 (u_slice_1, SS)
+     - +314.9 (u_slice_1, SS)
+     - +112.8 (u_slice_2, FF)
+     - +74.8 (u_slice_2, FF)
 
 No port has a negative slack or margin.
 
@@ -363,6 +381,9 @@ functional mode. Chain 0 changes clock domain once in the spine, from
 ``reg_clk`` to ``clk``, through two lockup latches; the other chains hold
 ``clk`` registers only. The reset synchronizers and the crossing's
 synchronizers are not on a chain.
+
+The chains of release 2.0 (run ``r17``) have the same lengths as those of
+release 1.2:
 
 .. list-table::
    :header-rows: 1
@@ -396,9 +417,10 @@ wire rules, so one extraction of each level serves every corner, in sign-off
 and in flat timing. The hand-off's SPEFs and timing models come from that
 sign-off extraction. The layout flow extracts with a tool of its own, which
 reads about 1% slower (648.7 against 641.2 ps at SS on the slice's worst
-``hout_data`` path). The top's sign-off reads the slice's views from the
-sign-off extraction, which ship. The SRAMs have only a typical timing
-view; sign-off and flat timing derate their cells by 10% early and late.
+``hout_data`` path in release 1.0, run ``r08``). The top's sign-off reads the
+slice's views from the sign-off extraction, which ship. The SRAMs have only a
+typical timing view; sign-off and flat timing derate their cells by 10% early
+and late.
 
 What is not signed off
 ----------------------
@@ -409,14 +431,14 @@ What is not signed off
    * - item
      - status and reason
    * - top ``drc``, rule M4.W.3
-     - open, a ``tool:`` row: 8,912 markers, every one on an SRAM's M4 supply bar inside a slice; the kit's SRAMs have no layout, and the sign-off command takes them as LEF pins only at the slice's level. ``make memory-markers`` checks that none lies off a bar.
+     - open, a ``tool:`` row: every marker stands on an SRAM's M4 supply bar inside a slice; the kit's SRAMs have no layout, and the sign-off command takes them as LEF pins only at the slice's level. ``make memory-markers`` checks that none lies off a bar.
    * - timing through the SRAMs
      - an estimate: the kit gives only a typical view, derated by 10%
    * - one extraction for every corner
      - the kit has one set of wire rules
    * - the hand-off's timing models
-     - estimates: on the worst path through a slice pin, the top timed with the slices' views is within 2.3 ps of flat timing at SS and 0.5 ps at FF (the hand-off check allows 10 ps), and on the worst paths within 16.2 ps and 12.1 ps (20 ps allowed), mostly from the port budgets' reference (Clocks and resets); the views time the clock port as ideal, and the top's view is written with ``scan_en`` free and without the ``reg_clk`` to ``clk`` exceptions
+     - estimates: the hand-off's timing check allows the top timed with the slices' views 10 ps from flat timing on the worst path through a slice pin and 20 ps on the worst paths, where the port budgets' reference parts the two (Clocks and resets), and the README written with the views gives its figures; the views time the clock port as ideal, and the top's view is written with ``scan_en`` free and without the ``reg_clk`` to ``clk`` exceptions
    * - static drop
-     - conservative: the SRAM power is the specification's full-activity estimate
+     - conservative: the SRAM power is the specification's full-activity estimate at 1.2 GHz
    * - top mutant 108
      - survives: it delays ``hyp_in_ready`` in a first pass after a core reset at ``HEIGHT`` 1, which the specification does not time

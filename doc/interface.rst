@@ -6,9 +6,12 @@ of a rectified stereo pair. The SoC streams feature maps and last-pass
 hypotheses in, configures and starts a pass over the register port, and reads
 the updated hypotheses from the output stream. This document gives what is
 seen at the ports and registers, and is the reference for the testbench. It
-describes release 1.1, which adds one register, ``IRQ_ENABLE``, to release 1.0
-by ECO 1. With that register at its reset value, every port behaves cycle for
-cycle as in release 1.0, except that a read of its address returns its value.
+describes the main line, release 2.0, whose core clock runs at 833 ps
+(1.2 GHz). At the ports it differs from release 1.2 only in that period,
+which is 943 ps (1.06 GHz) in releases 1.0 to 1.2 (Clocks). Release 1.1 added
+one register, ``IRQ_ENABLE``, to release 1.0 by ECO 1. With that register at
+its reset value, every port behaves cycle for cycle as in release 1.0, except
+that a read of its address returns its value.
 
 Ports
 -----
@@ -29,7 +32,7 @@ drops valid or changes data before its beat transfers.
      - in
      - 1
      -
-     - core clock, 943 ps
+     - core clock, 833 ps (943 ps in releases 1.0 to 1.2)
    * - ``rst_n``
      - in
      - 1
@@ -82,6 +85,39 @@ drops valid or changes data before its beat transfers.
      - 1, 4, 4
      - ``clk``
      - scan shift; four chains, low in functional mode
+
+Clocks
+------
+
+``clk`` runs at 833 ps (1.2 GHz) at SS, 0.63 V, 100 C, and ``reg_clk`` at
+4 ns. Every behaviour in this document is counted in ``clk`` or ``reg_clk``
+cycles, and is the same at 833 ps as at the 943 ps of releases 1.0 to 1.2.
+Only the times change, and the throughput in time rises by 943/833, 13.2%:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - cycles of ``clk``
+     - 833 ps
+     - 943 ps (releases 1.0 to 1.2)
+   * - propagation tile, a slice, in steady state
+     - 24
+     - 19.99 ns
+     - 22.63 ns
+   * - feature latency, beat accepted to the slices' input registers
+     - 4
+     - 3.33 ns
+     - 3.77 ns
+   * - bound on each path between ``reg_clk`` and ``clk``, and on the release of each reset
+     - 1
+     - 833 ps
+     - 943 ps
+
+The port timing is set in time and does not follow the period. The SoC's
+share at the block's edge stays 470 ps at the feature ports, 425 ps at the
+hypothesis ports and ``irq``, and 1.6 ns of ``reg_clk`` at the register port
+(Bimini-SDE integration notes, Constraints and port budgets).
 
 Image, bands and row steps
 --------------------------

@@ -9,7 +9,9 @@ spine between them feeds the slices, collects their winners, sequences the
 bands and holds the register port. The slice ``bimini_slice`` is a hardened
 partition placed four times (``u_slice_0`` to ``u_slice_3``); the top
 ``bimini_top`` holds the spine and the four instances. The kit is ASAP7, and
-the core clock ``clk`` runs at 943 ps (1.06 GHz) at SS, 0.63 V, 100 C.
+the core clock ``clk`` runs at 833 ps (1.2 GHz) at SS, 0.63 V, 100 C, with
+hold at FF. Releases 1.0 to 1.2 ran it at 943 ps (1.06 GHz), as Speed grade
+describes.
 
 What is seen at the ports and registers is in the Bimini-SDE interface
 document. This plan gives the operation and the implementation.
@@ -85,8 +87,8 @@ right-image operands are column c and column c + 1, or column c again when f
 image.
 
 Cost. For each channel, the interpolated right value is I = floor((A (16 - f) +
-B f + 8) / 16), with A and B the operands' channels, and the difference is |L -
-I| with L the left feature's channel. A pixel's cost is the sum over its eight
+B f + 8) / 16), with A and B the operands' channels, and the difference is
+abs(L - I) with L the left feature's channel. A pixel's cost is the sum over its eight
 channels, and a candidate's cost is the sum over the tile's 16 pixels, at most
 16 x 8 x 255 = 32,640, so 15 bits.
 
@@ -392,9 +394,11 @@ trunk to two taps, one at the mid-height of each slice row, each driving the
 two facing slice clock pins and the local spine registers. The top's tree is
 balanced against the slices' own insertion delay as their timing views give it.
 ``reg_clk`` serves only the register front end at the south end of the spine.
-The two clocks are never timed together. Each crossing is bounded by
-``set_max_delay -ignore_clock_latency`` of one core period with
-``set_false_path -hold``, never by clock groups.
+The two clocks are never timed together. Each crossing between ``clk`` and
+``reg_clk`` is bounded by ``set_max_delay -ignore_clock_latency`` of one core
+period, 833 ps, with ``set_false_path -hold``, in ``func`` and in ``shift``
+alike, never by clock groups. The release of each reset is bounded the same
+way in ``func``; ``shift`` holds the resets inactive.
 
 .. list-table::
    :header-rows: 1
@@ -403,7 +407,7 @@ The two clocks are never timed together. Each crossing is bounded by
      - clocks
      - ports
    * - ``func``
-     - ``clk`` 943 ps, ``reg_clk`` 4 ns
+     - ``clk`` 833 ps, ``reg_clk`` 4 ns
      - feature 470 ps, hypotheses and ``irq`` 425 ps, register port 1.6 ns of ``reg_clk``
    * - ``shift``
      - both 10 ns
@@ -488,6 +492,17 @@ pins on M5 and M7 at two-track spacing: 435 pins at 0.096 um on M5 and 435 at
 about 2 x 126 + 60 + margins = 318 um wide and 2 x 190 + 6 = 386 um tall.
 ``feat_data`` bits for the west slices enter on the west half of the edge.
 
+The port registers of the stream inputs (``feat_valid``, ``feat_data``,
+``hyp_in_valid``, ``hyp_in_data`` and ``hyp_out_ready``) stand in a placement
+region along the spine's south edge, as the link registers stand in theirs
+(Budgets). The band is 14.6 um tall: 584 registers of 213 um2 at a density of
+0.25, which leaves rows for their hold buffers (at 0.5 hold repair found no
+room there in a development build). Placed freely, they are
+pulled toward the slices that they feed, and the wire from the pin then eats
+into the time that the input budget leaves inside the block: in the trial at
+833 ps (run ``r12``) the register of the worst top input, ``feat_data[392]``,
+stood 195 um from its pin.
+
 The slice pins sit on a vertical edge on the horizontal layers (M2, M4, M6).
 Every instance's y origin therefore lies on the common grid of those pitches
 (36, 48 and 64 nm) and the 270 nm rows, which is 8.64 um, and every x origin
@@ -500,17 +515,21 @@ Power
 The slice grid is M1 and M2 rails with M5 and M6 straps, and its supply pins
 are the M6 straps. The M5 straps stand at 2.16 um, half the M6 pitch, so that
 each rail meets a via stack down from M5 every 2.16 um: at 4.32 um the slice's
-static drop passed by 0.005 points (run ``r05``), at 2.16 um it is about 0.2%
-(run ``r06``). The top grid is wide M8 and M9 straps over the whole die,
-with stacks down to the slices' M6 straps and to the spine's rails. The top is
-fed from bumps on a 40 um pitch for each rail: each bump feeds the M9 straps
-under its 16 um pad, and the grid is never fed over all of its straps.
+static drop passed by 0.005 points (run ``r05``), at 2.16 um it was about 0.2%
+at 1.06 GHz (run ``r06``). The top grid is wide M8 and M9 straps over the
+whole die, with stacks down to the slices' M6 straps and to the spine's rails.
+The top is fed from bumps on a 40 um pitch for each rail: each bump feeds the
+M9 straps under its 16 um pad, and the grid is never fed over all of its
+straps.
 
-The static drop limit of 3% is shared as 0.5% in the slice and 2.5% at the top,
-because the drops of the two levels add. The SRAM power for IR analysis is the
-specification's full-activity estimate (2.5 mW for a 256x64, 3.5 mW for the
-64x256 and 1.5 mW for a 128x64), added to what the SRAM Liberty gives, so the
-figure is conservative.
+The static drop limit of 3% a rail is shared as 0.5% in the slice and 2.5% at
+the top, because the drops of the two levels add. The SRAM power for IR
+analysis is the specification's full-activity estimate at 1.2 GHz (2.83 mW for
+a 256x64, 3.96 mW for the 64x256 and 1.70 mW for a 128x64), added to what the
+SRAM Liberty gives at the same clock, so the figure is conservative. Both
+terms scale with the frequency: the estimate was 2.5, 3.5 and 1.5 mW at
+1.06 GHz, and the Liberty's 2.85 mW a macro at 1.06 GHz becomes 3.23 mW at
+1.2 GHz. The limits of the two levels stay as they are.
 
 Budgets
 -------
@@ -521,23 +540,23 @@ Budgets
    * - budget
      - value
    * - top inputs and outputs
-     - ``feat_*`` 470 ps, ``hyp_*`` and ``irq`` 425 ps, ``reg_*`` 1.6 ns of ``reg_clk``; minimum 0; driver ``BUFx4_ASAP7_75t_R``, load 4 fF
+     - ``feat_*`` 470 ps, ``hyp_*`` and ``irq`` 425 ps, ``reg_*`` 1.6 ns of ``reg_clk``, in time at any period; minimum 0; driver ``BUFx4_ASAP7_75t_R``, load 4 fF
    * - ``shift`` mode ports
      - 4.0 ns of 10 ns
    * - slice ports
-     - one set for all four instances, from the top's floorplan (below)
-   * - crossings
-     - at most 943 ps
+     - one set for all four instances, from the top's floorplan (below); outputs change no sooner than 50 ps after the slice's mean clock arrival
+   * - crossings and reset release
+     - at most 833 ps, one core period, in both modes (``shift`` holds the resets inactive)
    * - static IR drop
      - slice 0.5%, top 2.5%
    * - SLVT
      - at most 25% of the cells of each level
    * - feature latency
-     - 4 cycles to every slice (at most 5, equal for all four)
+     - 4 cycles to every slice, 3.33 ns (at most 5, equal for all four)
    * - winner loop
-     - at most 12 cycles from a tile's last bank read (10 built)
+     - at most 12 cycles from a tile's last bank read (10 built, 8.33 ns)
    * - propagation throughput
-     - 4 + 80/``LANES`` cycles a tile a slice, 24 at 4 lanes
+     - 4 + 80/``LANES`` cycles a tile a slice, 24 at 4 lanes, 19.99 ns
 
 Slice port budgets. Each link between the spine and a slice has one budget
 for all four instances: the spine's share of the cycle, as the slice's input
@@ -555,12 +574,33 @@ between the south and north pin groups. The farthest pin is then 65 um from a
 register of one slice and 170 um from a shared one. The spine's share is the
 clock offset between the spine's registers and the slice's (30 ps, the tree's
 skew bound), the register's own delay (70 ps: clock to output with its output
-inverter, or setup) and 1 ps a um of wire at SS. A slice output carries, on
-top of that, the hold padding that the spine's sampling register needs against
-the earliest change that the slice's budget allows: the clock offset, the
-register's hold time, the top's hold margin of 20 ps and the variation of both
-clock paths, about 85 ps at FF and 150 ps at SS. The budget adds 60 ps to the
-share and is rounded up to 25 ps. The minimum delay is 0 on every port.
+inverter, or setup) and 1 ps a um of wire at SS. An input's budget adds 60 ps
+to the share and is rounded up to 25 ps, and its minimum delay is 0.
+
+A slice output carries, on top of that, the hold padding that the spine's
+sampling register needs against the output's earliest change at FF. Its delay
+at SS, P, is measured on the top's layout, and the output's share is 30 (clock
+offset) + 25 (setup) + 65 (wire) + P. With a minimum output delay of 0, as in
+releases 1.0 to 1.2, an output may change at the slice's clock arrival. In the
+trial at 833 ps (run ``r12``) the spine then needed P = 281 ps on
+``hout_data``, eight hold buffers, which gives a share of about 400 ps against
+the 350 ps budget; that layout met the budget by 4.9 ps, by luck of its
+placement. The slice therefore promises a minimum clock-to-output time: an
+output changes no sooner than 50 ps after the slice's mean clock arrival. Its
+functional constraints write this as ``set_output_delay -min -50``, a negative
+minimum, and the slice's own hold check holds it at FF and at SS. A hold
+buffer is about twice as slow at SS as at FF, so each ps of promise at FF
+saves about 2 ps of padding at SS. With 50 ps, P is expected near 180 ps and
+the share near 300 ps, under the 350 ps budget that the outputs keep. In
+release 2.0 (run ``r17``) the spine's sampling registers on ``hout_data``
+needed P = 218 ps at the worst bit, seven hold buffers, and 130 ps on
+average over the 256 pins (``flow/output_padding.tcl``, on the layout's own
+parasitics), against 280 ps and 254 ps without the promise in the baseline
+build of run ``r16``. Flat timing put the spine's share of ``hout_data`` at
+259.8 ps at worst, 90.2 ps under its budget. The slice's sign-off
+configuration bounds the minimum at -50 ps at most. A positive minimum would
+let an output change before the clock and make the spine pad more, so it
+fails that configuration and the budget table.
 
 Without the regions, the placer pulled the link registers toward the top's
 ports at the south end of the spine, and each link to a north slice ran some
@@ -584,26 +624,31 @@ instance.
      - farthest pin (um)
      - spine's share (ps)
      - budget (ps)
+     - minimum (ps)
    * - ``feed_data``, ``feed_valid``, ``hin_data``, ``hin_valid``, ``hout_credit``, ``cfg_first_row``, ``cfg_rows``, ``cfg_top_edge``, ``cfg_bottom_edge``
      - one a slice
      - 65
      - 30 + 70 + 65 = 165
      - 225
+     - 0
    * - ``feed_credit``, ``hin_credit``, ``hout_data``, ``hout_valid``, ``ctl_busy`` (outputs)
      - one a slice
      - 65
-     - 30 + 25 + 65 + 150 = 270
+     - 30 + 25 + 65 + P, about 300 with P near 180
      - 350
+     - -50, the slice's promise
    * - ``rst_n``, ``ctl_start``, ``cfg_width``, ``cfg_dmin``, ``cfg_dmax``, ``cfg_dstep``, ``cfg_init``
      - shared by the four slices
      - 170
      - 30 + 70 + 170 = 270
      - 325
+     - 0
    * - ``scan_en``, ``scan_in``, ``scan_out``
      - none; they carry nothing in ``func``
      - -
      - -
      - 300; in ``shift`` 4 ns, ``scan_out`` 4.5 ns
+     - 0
 
 The top's own ports count their budgets from the mean clock arrival at every
 register of the block, the slices' among them, and flat timing judges them so.
@@ -617,7 +662,10 @@ the views read an input path 22.7 ps better than flat timing. The timing ECO
 of the top's final stage therefore steps the buffers that clock only the spine
 to slower flavors while the larger of the two differences shrinks, since a
 slower flavor adds more delay at SS than at FF, and gives the paths from the
-inputs what is left as a higher setup target and hold floor.
+inputs what is left at SS as a higher setup target. The top's hold repair of
+the stream inputs and ``scan_in`` counts from the whole block's mean clock
+arrival, as flat timing counts it, since release 1.2 read +2.9 ps of flat hold
+at FF against +15.0 ps at the top's sign-off (run ``r15``).
 
 RTL freeze
 ----------
@@ -730,6 +778,81 @@ paths may add a tenth of the copied cells, 6, so ``cells_added`` may reach 60.
 No start cell may move (``cells_moved`` at most 0). The three flops enter chain
 2 of the spine between two registers of ``bimini_registers``, which takes its
 part of the chain from 1,026 to 1,029 flops (8,845 with the slices' segments).
+
+Speed grade
+-----------
+
+The main line, release 2.0, runs ``clk`` at 833 ps (1.2 GHz) at SS, 0.63 V,
+100 C, with hold at FF, where releases 1.0 to 1.2 ran it at 943 ps
+(1.06 GHz). It is the same design at a shorter period, judged by the same
+testbench. Releases 1.0 to 1.2 stay buildable from their own commits at
+943 ps, against their own limits.
+
+The function and the RTL stay as they are, and ``LANES`` stays 4. No pipeline
+stage is added: one stage gains under 1 ps, because the 20 worst endpoints of
+the slice lie within 10 ps of each other (run ``r12``) and the next one then
+sets the slack (Bimini-SDE design review, row S1). The latencies in cycles
+stay, and with them the 24-cycle propagation tile, so the throughput in time
+rises by 943/833, 13.2%. The outlines, the slice pins and their order, the
+macro placement, the power grids, the bump pattern, the uncertainties, the
+derates, ``reg_clk``, the ``shift`` mode and every name stay too.
+
+The top's port delays stay the same in time, because the SoC's routers and
+wires don't get faster with the block. The shorter period is taken inside the
+block: the feature input leaves it 833 - 470 = 363 ps and the hypothesis ports
+833 - 425 = 408 ps, before the 30 ps of uncertainty. The slice port budgets
+stay in time as well, and the slice's outputs now promise a minimum
+clock-to-output time, which keeps the spine's hold padding within them
+(Budgets).
+
+Repair and placement change where the trial at 833 ps (run ``r12``) left
+little room. The slice's setup repair aims for 60 ps, so that it reaches over
+the whole group of endpoints within 10 ps of the worst, by Vt and sizing
+within the specification's 25% SLVT bound. Its hold repair aims for 20 ps, as
+the top's does, since in the trial the slice's hold fell from +10.0 ps after
+the clock tree to +1.8 ps routed. At the top, the port registers of the stream
+inputs stand in a band along the south edge (Floorplan), and hold repair of
+those inputs counts from the whole block's mean clock arrival (Budgets).
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - releases 1.0 to 1.2
+     - release 2.0
+   * - ``clk``
+     - 943 ps (1.06 GHz)
+     - 833 ps (1.2 GHz)
+   * - crossings and reset release, both modes
+     - at most 943 ps
+     - at most 833 ps
+   * - propagation tile, 24 cycles a slice
+     - 22.63 ns
+     - 19.99 ns
+   * - feature latency, 4 cycles
+     - 3.77 ns
+     - 3.33 ns
+   * - winner loop, 10 cycles
+     - 9.43 ns
+     - 8.33 ns
+   * - time left inside the block before the uncertainty, feature input and hypothesis ports
+     - 473 ps, 518 ps
+     - 363 ps, 408 ps
+   * - top port delays
+     - 470 ps, 425 ps, 1.6 ns of ``reg_clk``
+     - the same
+   * - slice output minimum delay
+     - 0
+     - -50 ps
+   * - slice repair margins, setup and hold
+     - 20 ps, 10 ps
+     - 60 ps, 20 ps
+   * - port registers of the stream inputs
+     - placed freely
+     - band along the spine's south edge
+   * - SRAM power for IR analysis, 256x64, 64x256, 128x64
+     - 2.5, 3.5, 1.5 mW
+     - 2.83, 3.96, 1.70 mW
 
 Verification
 ------------
