@@ -259,13 +259,54 @@ view, derated by 10%, so timing next to the SRAMs is an estimate.
      - 8,912 (pending)
      - 20,554 (spine)
      - 2,951
+   * - :doc:`r16_development_833`
+     - slice
+     - development builds at 833 ps: baseline, then the fixes; routed, filled, GDS; sign-off without ``--record``
+     - +59.0
+     - 0
+     - +11.7 (FF)
+     - 0
+     - 0 (router)
+     - 35,081
+     - 5,605
+   * - :doc:`r16_development_833`
+     - top
+     - the same, on the slice of the fixes; flat timing +22.5 (SS) / +11.2 (FF) on the router's parasitics
+     - +36.1
+     - 0
+     - +10.7 (FF)
+     - 0
+     - 0 (router)
+     - 21,289 (spine)
+     - 3,007
+   * - :doc:`r17_release`
+     - slice
+     - release 2.0 at 833 ps from a clean checkout, SIGNOFF PASS; databases equal to ``r16``'s
+     - +61.3
+     - 0
+     - +12.0 (FF)
+     - 0
+     - 0
+     - 35,081
+     - 5,605
+   * - :doc:`r17_release`
+     - top
+     - release 2.0, open only the pending drc row; every hand-off check passes; flat +28.2 (SS) / +8.5 (FF)
+     - +37.7
+     - 0
+     - +18.1 (FF)
+     - 0
+     - 10,037 (pending)
+     - 21,289 (spine)
+     - 3,007
 
 The survivors of the top's mutants are examined in :doc:`r06_mutants`; the
 port budget table of release 1.0 is :doc:`r08_budget_table`, with its
 one-page summary :doc:`r08_budget_summary`; those of release 1.1 are
 :doc:`r10_budget_table` and :doc:`r10_budget_summary`; those of the 833 ps
 trial are :doc:`r12_budget_table` and :doc:`r12_budget_summary`; those of
-release 1.2 are :doc:`r15_budget_table` and :doc:`r15_budget_summary`.
+release 1.2 are :doc:`r15_budget_table` and :doc:`r15_budget_summary`; those
+of release 2.0 are :doc:`r17_budget_table` and :doc:`r17_budget_summary`.
 
 The bench's failures away from the default clk period, and their causes, are
 in :doc:`r11_bench_periods`.
