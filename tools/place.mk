@@ -16,7 +16,9 @@ LAYPNR ?= laypnr
 # The technology LEF gives density limits for M5 and the pad layer, which the
 # router leaves to a fill step (DRT-9890); the flow has no metal fill, so
 # these limits stand unchecked.
-ROUTER_ALLOW = STA-3792,STA-3793,STA-1140:fakeram,STA-1122:asap7sc7p5t_SIMPLE_RVT_FF_nldm_250407,STA-1556,DRT-9890
+# repair_routed_timing counts antennas before and after each round, and the
+# kit states no antenna rule (ANT-9700), so there is nothing to count.
+ROUTER_ALLOW = STA-3792,STA-3793,STA-1140:fakeram,STA-1122:asap7sc7p5t_SIMPLE_RVT_FF_nldm_250407,STA-1556,DRT-9890,ANT-9700
 
 ROUTER = STAGE_SCRIPT=$(1) $(LAYPNR) -no_init -no_splash --no-guess --allow $(ROUTER_ALLOW) \
   -threads $(NUM_CORES) -exit tools/stage.tcl

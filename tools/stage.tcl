@@ -6,6 +6,8 @@
 # antennas would stop at that (ANT-9700).
 switch [file tail $::env(STAGE_SCRIPT)] {
   place.tcl -
+  clock_tree.tcl -
+  scan_order.tcl -
   cts.tcl -
   groute.tcl {
     check_run {placement power_grid clocked timed}
