@@ -129,8 +129,13 @@ $(SLICE_DIR)/place_model.lib: $(SLICE_DIR)/place_abstract.lef
 
 place-slice: $(SLICE_DIR)/place.odb $(SLICE_DIR)/place_abstract.lef
 
-# Clock tree, routing and the final database, each stage from the one before
-$(SLICE_DIR)/cts.sha256: FORCE $(COMMON) $(LAYOUT) flow/bimini_slice.mk flow/cts.tcl $(SLICE_DIR)/place.odb $(SLICE_SDC)
+# Clock tree, scan order, timing repair, routing and the final database,
+# each stage from the one before
+$(SLICE_DIR)/clock_tree.sha256: FORCE $(COMMON) $(LAYOUT) flow/bimini_slice.mk flow/clock_tree.tcl $(SLICE_DIR)/place.odb $(SLICE_SDC)
+	$(stamp)
+$(SLICE_DIR)/scan_order.sha256: FORCE $(COMMON) $(LAYOUT) flow/bimini_slice.mk flow/scan_order.tcl $(SLICE_DIR)/clock_tree.odb $(SLICE_SDC)
+	$(stamp)
+$(SLICE_DIR)/cts.sha256: FORCE $(COMMON) $(LAYOUT) flow/bimini_slice.mk flow/cts.tcl $(SLICE_DIR)/scan_order.odb $(SLICE_SDC)
 	$(stamp)
 $(SLICE_DIR)/groute.sha256: FORCE $(COMMON) $(LAYOUT) flow/bimini_slice.mk flow/groute.tcl $(SLICE_DIR)/cts.odb $(SLICE_SDC)
 	$(stamp)
@@ -141,6 +146,10 @@ $(SLICE_DIR)/final.sha256: FORCE $(COMMON) $(LAYOUT) flow/bimini_slice.mk flow/f
 $(SLICE_DIR)/views_%.sha256: FORCE $(COMMON) flow/bimini_slice.mk flow/views.tcl flow/pin_order.tcl $(SLICE_DIR)/final.odb $(SLICE_SDC)
 	$(stamp)
 
+$(SLICE_DIR)/clock_tree.odb: $(SLICE_DIR)/clock_tree.sha256
+	$(call run,bimini_slice,flow/clock_tree.tcl,$(SLICE_DIR)/clock_tree)
+$(SLICE_DIR)/scan_order.odb: $(SLICE_DIR)/scan_order.sha256
+	$(call run,bimini_slice,flow/scan_order.tcl,$(SLICE_DIR)/scan_order)
 $(SLICE_DIR)/cts.odb: $(SLICE_DIR)/cts.sha256
 	$(call run,bimini_slice,flow/cts.tcl,$(SLICE_DIR)/cts)
 $(SLICE_DIR)/groute.odb: $(SLICE_DIR)/groute.sha256
@@ -193,7 +202,8 @@ $(TOP_DIR)/floorplan_links.sha256: FORCE $(COMMON) flow/bimini_top.mk flow/link_
 	$(stamp)
 $(TOP_DIR)/place_stitch.sha256: FORCE $(COMMON) flow/bimini_top.mk flow/scan_stitch.tcl $(TOP_DIR)/floorplan_links.odb $(TOP_SDC)
 	$(stamp)
-$(TOP_DIR)/place.sha256: FORCE $(COMMON) flow/bimini_top.mk flow/place.tcl $(TOP_DIR)/place_stitch.odb $(TOP_SDC)
+$(TOP_DIR)/place.sha256: FORCE $(COMMON) flow/bimini_top.mk flow/place.tcl $(TOP_DIR)/place_stitch.odb $(TOP_SDC) \
+  $(SLICE_BUDGET_LIB)
 	$(stamp)
 
 $(TOP_DIR)/floorplan.odb: $(TOP_DIR)/floorplan.sha256
@@ -211,16 +221,29 @@ $(TOP_DIR)/place.odb: $(TOP_DIR)/place.sha256
 
 place-top: $(TOP_DIR)/place.odb
 
-$(TOP_DIR)/cts.sha256: FORCE $(COMMON) $(LAYOUT) flow/bimini_top.mk flow/cts.tcl $(TOP_DIR)/place.odb $(TOP_SDC) $(SLICE_BUDGET_FAST_LIB)
+$(TOP_DIR)/clock_tree.sha256: FORCE $(COMMON) $(LAYOUT) flow/bimini_top.mk flow/clock_tree.tcl $(TOP_DIR)/place.odb $(TOP_SDC) \
+  $(SLICE_BUDGET_LIB) $(SLICE_BUDGET_FAST_LIB)
 	$(stamp)
-$(TOP_DIR)/groute.sha256: FORCE $(COMMON) $(LAYOUT) flow/bimini_top.mk flow/groute.tcl $(TOP_DIR)/cts.odb $(TOP_SDC)
+$(TOP_DIR)/scan_order.sha256: FORCE $(COMMON) $(LAYOUT) flow/bimini_top.mk flow/scan_order.tcl $(TOP_DIR)/clock_tree.odb $(TOP_SDC) \
+  $(SLICE_BUDGET_LIB) $(SLICE_BUDGET_FAST_LIB)
 	$(stamp)
-$(TOP_DIR)/route.sha256: FORCE $(COMMON) $(LAYOUT) flow/bimini_top.mk flow/route.tcl $(TOP_DIR)/groute.odb $(TOP_SDC)
+$(TOP_DIR)/cts.sha256: FORCE $(COMMON) $(LAYOUT) flow/bimini_top.mk flow/cts.tcl $(TOP_DIR)/scan_order.odb $(TOP_SDC) \
+  $(SLICE_BUDGET_LIB) $(SLICE_BUDGET_FAST_LIB)
+	$(stamp)
+$(TOP_DIR)/groute.sha256: FORCE $(COMMON) $(LAYOUT) flow/bimini_top.mk flow/groute.tcl $(TOP_DIR)/cts.odb $(TOP_SDC) \
+  $(SLICE_BUDGET_LIB) $(SLICE_BUDGET_FAST_LIB)
+	$(stamp)
+$(TOP_DIR)/route.sha256: FORCE $(COMMON) $(LAYOUT) flow/bimini_top.mk flow/route.tcl $(TOP_DIR)/groute.odb $(TOP_SDC) \
+  $(SLICE_BUDGET_LIB) $(SLICE_BUDGET_FAST_LIB)
 	$(stamp)
 $(TOP_DIR)/final.sha256: FORCE $(COMMON) $(LAYOUT) flow/bimini_top.mk flow/final.tcl flow/timing_eco.tcl $(TOP_DIR)/route.odb \
-  $(TOP_SDC) $(SLICE_DIR)/final.v $(foreach corner,SS FF,$(SLICE_VIEWS)/bimini_slice_$(corner).arrival)
+  $(TOP_SDC) $(SLICE_BUDGET_LIB) $(SLICE_BUDGET_FAST_LIB) $(SLICE_DIR)/final.v $(foreach corner,SS FF,$(SLICE_VIEWS)/bimini_slice_$(corner).arrival)
 	$(stamp)
 
+$(TOP_DIR)/clock_tree.odb: $(TOP_DIR)/clock_tree.sha256
+	$(call run,bimini_top,flow/clock_tree.tcl,$(TOP_DIR)/clock_tree)
+$(TOP_DIR)/scan_order.odb: $(TOP_DIR)/scan_order.sha256
+	$(call run,bimini_top,flow/scan_order.tcl,$(TOP_DIR)/scan_order)
 $(TOP_DIR)/cts.odb: $(TOP_DIR)/cts.sha256
 	$(call run,bimini_top,flow/cts.tcl,$(TOP_DIR)/cts)
 $(TOP_DIR)/groute.odb: $(TOP_DIR)/groute.sha256
@@ -307,3 +330,36 @@ $(SLICE_DIR)/final.png: $(SLICE_DIR)/final.odb flow/picture.tcl
 
 $(TOP_DIR)/final.png: $(TOP_DIR)/final.odb flow/picture.tcl
 	$(call picture,$(TOP_DIR)/final.def,$(SLICE_LEF),$@,0.25,M2 M3 M4 M5 M6 M7)
+
+# Hold buffers, scan hops and clock arrivals at the clock tree and final
+# stages of each level
+
+# $(call hold_report,LEVEL,LEVEL_DIR,STAGE)
+define hold_report
+	$(call run,$(1),flow/hold_buffers.tcl,$(2)/$(3)_hold_buffers,HOLD_STAGE=$(3))
+	$(PYTHON) flow/hold_buffers.py $(2)/$(3)_hold_buffers.tsv --out $(2)/$(3)_hold_buffers.rpt > /dev/null
+endef
+
+HOLD_STAGES = cts final
+.PHONY: hold-buffers hold-buffers-of
+hold-buffers: $(foreach stage,$(HOLD_STAGES),$(SLICE_DIR)/$(stage)_hold_buffers.rpt $(TOP_DIR)/$(stage)_hold_buffers.rpt)
+
+$(SLICE_DIR)/%_hold_buffers.rpt: $(SLICE_DIR)/%.odb flow/hold_buffers.tcl flow/hold_buffers.py
+	$(call hold_report,bimini_slice,$(SLICE_DIR),$*)
+
+$(TOP_DIR)/%_hold_buffers.rpt: $(TOP_DIR)/%.odb flow/hold_buffers.tcl flow/hold_buffers.py
+	$(call hold_report,bimini_top,$(TOP_DIR),$*)
+
+# The same reports of a finished build elsewhere, such as a release's, read
+# as it stands and never rebuilt: make -f flow/Makefile hold-buffers-of BUILT=DIR
+hold-buffers-of:
+	@test -d '$(BUILT)/bimini_slice' && test -d '$(BUILT)/bimini_top' || { echo "BUILT: no levels in '$(BUILT)'"; exit 1; }
+	for level in bimini_slice bimini_top; do \
+	  for stage in $(HOLD_STAGES); do \
+	    $(MAKE) --no-print-directory -f flow/Makefile stage LEVEL=$$level SCRIPT=flow/hold_buffers.tcl \
+	      LOG=$(BUILT)/$$level/$${stage}_hold_buffers.log HOLD_STAGE=$$stage \
+	      SLICE_DIR=$(BUILT)/bimini_slice TOP_DIR=$(BUILT)/bimini_top > /dev/null; \
+	    $(PYTHON) flow/hold_buffers.py $(BUILT)/$$level/$${stage}_hold_buffers.tsv \
+	      --out $(BUILT)/$$level/$${stage}_hold_buffers.rpt > /dev/null; \
+	  done; \
+	done

@@ -50,20 +50,34 @@ export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 export PLACE_DENSITY = 0.62
 export MAX_FANOUT = 24
 
-# Clock tree and repair. Setup and hold are repaired to margins at both
-# corners: setup for what the routes and extraction may still take, hold
-# because inside the slice it reads a few picoseconds worse in flat timing.
-# At 833 ps the twenty worst endpoints lie within 10 ps of each other (run
-# r12), so the setup margin reaches over that whole group, and hold aims for
-# 20 ps as at the top.
+# Clock tree and repair. Setup is repaired to a margin at both corners for
+# what the routes and extraction may still take; at 833 ps the twenty worst
+# endpoints lie within 10 ps of each other (run r12), so the margin reaches
+# over that whole group.
 export CLOCK_WIRE_LAYER = M5
 export CTS_MAX_SKEW = 30
 export CTS_EVEN_OUT = 0
 export MEMORY_MASTERS = fakeram*
 export MEMORY_CLOCK_PIN = clk
+# The memories' hold time is 50 ps and their inputs have over 300 ps of setup
+# slack, so each memory's clock is taken one level above its nearest leaf,
+# ahead of the registers that feed it (run r18)
+export MEMORY_TAP_LEVELS = 1
 export CLOCK_PORT = clk
 export SETUP_MARGIN = 60
+# Hold margins by path class (flow/timing.tcl). The paths at the pins keep
+# 20 ps, for what flat timing reads there apart from the slice's own timing.
+# Paths inside the slice read the same in flat timing as alone (within
+# 0.2 ps, run r17), so they keep only what sign-off reads apart from the
+# router's extraction: at most 4.6 ps on r17's scan inputs, 3.7 ps on the
+# other ends within 30 ps.
 export HOLD_MARGIN = 20
+export HOLD_MARGIN_INSIDE = 5
+# The kit's hold buffers give about twice the delay per area of BUFx2 at FF
+# (run r18); hold repair alone may use them, and their nets keep 20% of the
+# slew limit in hand
+export HOLD_CELLS = HB*xp67_ASAP7_75t_R
+export HOLD_SLEW_MARGIN = 20
 
 # Detailed route starts only within these slacks at global route (ps)
 export ROUTE_SETUP_FLOOR = -20

@@ -82,11 +82,17 @@ export CTS_MAX_SKEW = 30
 export CTS_EVEN_OUT = 1
 export MEMORY_MASTERS =
 export MEMORY_CLOCK_PIN = clk
+export MEMORY_TAP_LEVELS = 0
 export CLOCK_PORT = clk
 export SETUP_MARGIN = 20
-# Hold at the port registers read 12 ps worse at FF in flat timing than in
-# the router's own figures, so the top keeps 20 ps
+# Hold margins by path class (flow/timing.tcl). Hold at the port registers
+# read 12 ps worse at FF in flat timing than in the router's own figures, so
+# the paths from the ports and the slices' pins keep 20 ps; the spine's own
+# paths keep what sign-off reads apart from the router's extraction.
 export HOLD_MARGIN = 20
+export HOLD_MARGIN_INSIDE = 5
+export HOLD_CELLS = HB*xp67_ASAP7_75t_R
+export HOLD_SLEW_MARGIN = 20
 # Hold from these inputs counts from the whole block's mean clock arrival, as
 # flat timing counts it (release 1.2: +2.9 ps flat against +15.0 at sign-off)
 export FLAT_HOLD_INPUTS = feat_valid feat_data hyp_in_valid hyp_in_data hyp_out_ready scan_in

@@ -585,6 +585,10 @@ def check_scan(checker, design, masters, settings, level):
         if parity and len(problems) == broken:
             problems.append("chain %d inverts" % chain)
         lengths.append("%d%s" % (length, " + %d slices" % slices if slices else ""))
+    # The level's own part of each chain within one flop of the others
+    counts = [int(length.split()[0]) for length in lengths]
+    if len(counts) == SCAN_CHAINS and max(counts) - min(counts) > 1:
+        problems.append("chains of %d to %d flops, more than one apart" % (min(counts), max(counts)))
     missing = scan_flops - chained
     checker.check("scan chains", not problems and not missing and len(lengths) == SCAN_CHAINS,
                   "; ".join(problems[:4]) or "%d chains of %s flops, %d scan flops on none"

@@ -20,7 +20,13 @@ estimate_parasitics -global_routing
 
 global_route -start_incremental
 repair_design
-repair_timing -setup -hold -setup_margin $::env(SETUP_MARGIN) -hold_margin $::env(HOLD_MARGIN)
+repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
+repair_hold
+# The kit's hold buffers drive weakly, and routed wires come out longer than
+# these estimates: their nets keep a share of the slew limit in hand, and the
+# cells sized up for it are repaired for hold once more.
+repair_design -slew_margin $::env(HOLD_SLEW_MARGIN)
+repair_hold
 detailed_placement
 global_route -end_incremental -congestion_report_file $congestion
 check_placement

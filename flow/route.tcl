@@ -29,6 +29,20 @@ estimate_parasitics -global_routing
 check_floor max $::env(ROUTE_SETUP_FLOOR)
 
 detailed_route -output_drc $::env(LEVEL_DIR)/route_drc.rpt -verbose 1
+
+# The last repair, of hold and limits on the extracted routes. The earlier
+# repairs gave the paths at the ports their margin for flat timing; this one
+# holds every path to the margin for what sign-off reads apart from the
+# extraction here, HOLD_MARGIN_INSIDE, since the global route's estimates
+# read up to 14 ps more hold slack than sign-off inside a level (run r17).
+# Hold first, where the kit's hold buffers are free, then the limits alone.
+read_constraints
+set routed_repair [list -skip_antennas -extract_args [list -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules] \
+  -route_args [list -output_drc $::env(LEVEL_DIR)/route_drc.rpt]]
+unset_dont_use $::env(HOLD_CELLS)
+repair_routed_timing -hold_margin $::env(HOLD_MARGIN_INSIDE) -skip_design {*}$routed_repair
+set_dont_use $::env(DONT_USE_CELLS)
+repair_routed_timing -skip_hold {*}$routed_repair
 set violations [drt::detailed_route_num_drvs]
 write_db $::env(LEVEL_DIR)/route.odb
 write_def $::env(LEVEL_DIR)/route.def

@@ -70,16 +70,24 @@ if {$total < 2 * $chains} {
   error "$total scan flops for $chains chains"
 }
 
-# Chains take bands of equal, even count from south to north. Each SDFH hands
-# on QN, so an even chain gives scan_out what scan_in took; one that comes out
-# odd ends in an inverter below.
-set length [expr {2 * ($total / (2 * $chains))}]
+# Chains take bands from south to north, their lengths within one flop of
+# each other; chain 0 also carries the flops of the other clocks. Each SDFH
+# hands on QN, so an even chain gives scan_out what scan_in took; one that
+# comes out odd ends in an inverter below.
+set others 0
+dict for {root members} $domains {
+  if {$root ne $main} {
+    incr others [llength $members]
+  }
+}
+set all [expr {$total + $others}]
 set by_y [lsort -real -index 2 $flops]
 set bands {}
+set first 0
 for {set chain 0} {$chain < $chains} {incr chain} {
-  set first [expr {$chain * $length}]
-  set last [expr {$chain == $chains - 1 ? $total - 1 : $first + $length - 1}]
-  lappend bands [lrange $by_y $first $last]
+  set length [expr {$all / $chains + ($chain < $all % $chains ? 1 : 0) - ($chain == 0 ? $others : 0)}]
+  lappend bands [lrange $by_y $first [expr {$first + $length - 1}]]
+  incr first $length
 }
 
 # Within a band the chain runs west through the lower half and back east

@@ -161,3 +161,96 @@ proc report_stage {stage args} {
   report_checks -path_delay min -scenes fast -group_path_count 3 -format full_clock_expanded \
     -fields {fanout cap slew} >> $::env(LEVEL_DIR)/${stage}_paths.rpt
 }
+
+# Hold margins by path class. Paths at the level's ports, and at the top
+# also those at the slices' pins, keep HOLD_MARGIN for what flat timing
+# reads there apart from the level's own timing. Paths that start and end
+# on the level's own clock tree take HOLD_MARGIN_INSIDE alone, for what
+# sign-off reads apart from the layout flow. The repair aims at HOLD_MARGIN,
+# and while it runs the clock pins that capture inside paths have their
+# hold uncertainty lowered by the difference. The kit's hold buffers
+# (HOLD_CELLS) are free for this repair alone.
+proc clock_hold_uncertainty {clock} {
+  set ends [find_timing_paths -path_delay min -scenes fast -group_path_count 1 \
+              -to [all_registers -clock $clock -data_pins]]
+  if {[llength $ends] == 0} {
+    error "no hold check is timed on $clock"
+  }
+  set path_end [lindex $ends 0]
+  expr {[$path_end data_required_time] - [$path_end target_clk_arrival] - [$path_end check_crpr] - [$path_end margin]}
+}
+
+proc inside_clock_pins {clock} {
+  set block [ord::get_db_block]
+  # Ports and the slices' outputs start the paths of the port class
+  set starts {}
+  set clock_ports {}
+  foreach other [all_clocks] {
+    foreach source [get_property $other sources] {
+      lappend clock_ports [get_full_name $source]
+    }
+  }
+  foreach port [all_inputs] {
+    set name [get_full_name $port]
+    if {$name ni $clock_ports && $name ne "scan_en"} {
+      lappend starts $port
+    }
+  }
+  set blocks {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock] && ![memory_master [[$inst getMaster] getName]]} {
+      lappend blocks [$inst getName]
+      lappend starts {*}[get_pins -of_objects [get_cells [$inst getName]] -filter "direction == output"]
+    }
+  }
+  set port_class [dict create]
+  foreach path_end [find_timing_paths -from $starts -path_delay min -scenes fast -group_path_count 10000000 \
+                      -endpoint_path_count 1 -unique_paths_to_endpoint] {
+    set pin [get_full_name [$path_end endpoint]]
+    if {[regexp {^(.*)/[^/]+$} $pin -> inst]} {
+      dict set port_class $inst 1
+    }
+  }
+  set pins {}
+  foreach pin [all_registers -clock $clock -clock_pins] {
+    set inst [get_full_name [$pin instance]]
+    if {![dict exists $port_class $inst] && $inst ni $blocks} {
+      lappend pins $pin
+    }
+  }
+  return $pins
+}
+
+proc memory_master {name} {
+  foreach pattern $::env(MEMORY_MASTERS) {
+    if {[string match $pattern $name]} {
+      return 1
+    }
+  }
+  return 0
+}
+
+# The inside paths' capturing clock pins at the lowered hold uncertainty,
+# for one repair; the returned pins take the clocks' own back after it
+proc lower_inside_hold {} {
+  set extra [expr {$::env(HOLD_MARGIN) - $::env(HOLD_MARGIN_INSIDE)}]
+  set lowered {}
+  foreach clock [all_clocks] {
+    set uncertainty [sta::format_time [clock_hold_uncertainty $clock] 3]
+    set pins [inside_clock_pins $clock]
+    set inside [expr {$uncertainty - $extra}]
+    puts [format "hold repair on %s: %d clock pins capture inside paths, at a hold uncertainty of %.1f ps for %.1f ps" \
+      [get_full_name $clock] [llength $pins] $inside $uncertainty]
+    set_clock_uncertainty -hold $inside $pins
+    lappend lowered {*}$pins
+  }
+  return $lowered
+}
+
+proc repair_hold {} {
+  set lowered [lower_inside_hold]
+  unset_dont_use $::env(HOLD_CELLS)
+  repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+  set_dont_use $::env(DONT_USE_CELLS)
+  unset_clock_uncertainty -hold $lowered
+}

@@ -1,0 +1,151 @@
+# Clock tree, with the memories hung on the register tree
+source flow/timing.tcl
+source flow/corners.tcl
+read_db $::env(LEVEL_DIR)/place.odb
+read_sdc $::env(FLOW_SDC)
+source $::env(PLATFORM_DIR)/setRC.tcl
+set_thread_count $::env(NUM_CORES)
+set_dont_use $::env(DONT_USE_CELLS)
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
+  -clock $::env(MIN_CLOCK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+set_max_fanout $::env(MAX_FANOUT) [current_design]
+
+# The platform prices clock wires at its average of all layers; the tree's
+# wires run on M5, which has less than half of that resistance.
+set_wire_rc -clock -layer $::env(CLOCK_WIRE_LAYER)
+
+# The tree builder would put the memories on a macro tree of their own and
+# clock them well before the registers. Their clock pins come off the clock
+# here and are hung on the register tree once it stands.
+set block [ord::get_db_block]
+set memory_clocks {}
+foreach inst [$block getInsts] {
+  set memory 0
+  foreach pattern $::env(MEMORY_MASTERS) {
+    if {[string match $pattern [[$inst getMaster] getName]]} {
+      set memory 1
+    }
+  }
+  if {!$memory} {
+    continue
+  }
+  set pin [$inst findITerm $::env(MEMORY_CLOCK_PIN)]
+  lappend memory_clocks $pin
+  $pin disconnect
+}
+puts "memory clock pins taken off the tree: [llength $memory_clocks]"
+
+estimate_parasitics -placement
+clock_tree_synthesis -max_skew $::env(CTS_MAX_SKEW)
+
+# At the top the tree builder can leave the slices' clock pins, with the mean
+# arrival of their models, tens of ps apart from the spine's registers; a
+# round of evening out by skew alone brings them within the limit.
+if {$::env(CTS_EVEN_OUT)} {
+  repair_clock_tree -no_timing -judge_by skew -max_skew $::env(CTS_MAX_SKEW)
+}
+
+# Each memory gets a buffer of its own beside its clock pin, fed from the
+# input of the nearest leaf buffer of the register tree and of that buffer's
+# master. The memory's 25 fF then sees the leaf's delay, and the leaf's own
+# registers keep theirs.
+proc pin_center {iterm} {
+  set box [$iterm getBBox]
+  list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+# A leaf counts only if buffers alone lead back to the clock port. A leaf
+# behind a clock gate would clock the memory with that gate's enable.
+proc ungated {net} {
+  while {1} {
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getName] eq $::env(CLOCK_PORT)} {
+        return 1
+      }
+    }
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} {
+      return 0
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+}
+set leaves {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {![string match BUF* [$master getName]]} {
+    continue
+  }
+  if {![ungated [[$inst findITerm A] getNet]]} {
+    continue
+  }
+  set output [$inst findITerm Y]
+  set net [$output getNet]
+  if {$net eq "NULL"} {
+    continue
+  }
+  foreach iterm [$net getITerms] {
+    set load [[[$iterm getInst] getMaster] getName]
+    if {[[$iterm getMTerm] getSigType] eq "CLOCK" && ([string match DFF* $load] || [string match SDF* $load])} {
+      lappend leaves [list $inst {*}[pin_center $output]]
+      break
+    }
+  }
+}
+if {[llength $memory_clocks] > 0 && [llength $leaves] == 0} {
+  error "no leaf buffer of the register tree found"
+}
+foreach pin $memory_clocks {
+  lassign [pin_center $pin] x y
+  set nearest ""
+  set best 1e18
+  foreach leaf $leaves {
+    lassign $leaf inst leaf_x leaf_y
+    set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+    if {$distance < $best} {
+      set best $distance
+      set nearest $inst
+    }
+  }
+  # The memory's buffer is fed MEMORY_TAP_LEVELS levels above that leaf,
+  # through ungated buffers alone, so that the memory is clocked ahead of
+  # the registers around it (Bimini-SDE plan, Clocks and resets)
+  set tap $nearest
+  for {set level 0} {$level < $::env(MEMORY_TAP_LEVELS)} {incr level} {
+    set driver ""
+    foreach iterm [[[$tap findITerm A] getNet] getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} {
+      break
+    }
+    set tap $driver
+  }
+  set memory [$pin getInst]
+  set name [string map {. _ \\ "" [ _ ] _} [$memory getName]]
+  set buffer [odb::dbInst_create $block [$nearest getMaster] clkbuf_memory_$name]
+  [$buffer findITerm A] connect [[$tap findITerm A] getNet]
+  set net [odb::dbNet_create $block clknet_memory_$name]
+  $net setSigType CLOCK
+  [$buffer findITerm Y] connect $net
+  $pin connect $net
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  puts [format "%s on the input of %s, %d levels above the leaf %s %.1f um away" [$memory getName] \
+    [$tap getName] $level [$nearest getName] [expr {$best / double([$block getDbUnitsPerMicron])}]]
+}
+detailed_placement
+
+check_placement
+global_connect
+write_db $::env(LEVEL_DIR)/clock_tree.odb
+write_def $::env(LEVEL_DIR)/clock_tree.def
+
+# The stage's end checks time the functional mode, as sign-off reads it
+functional_mode
