@@ -1,7 +1,8 @@
 # A layout stage of flow/ under the router's end checks. Placement, the clock
 # tree and global route end by legal cells, a connected grid, clocked
 # registers and timed endpoints, and the routed stages by complete routes
-# without violations too. Setup, hold and limits are left to the stage
+# without violations too; the reports of a stage, which change nothing, by
+# legal cells alone. Setup, hold and limits are left to the stage
 # reports and to sign-off. The kit states no antenna rule, and a check of
 # antennas would stop at that (ANT-9700).
 switch [file tail $::env(STAGE_SCRIPT)] {
@@ -11,6 +12,10 @@ switch [file tail $::env(STAGE_SCRIPT)] {
   cts.tcl -
   groute.tcl {
     check_run {placement power_grid clocked timed}
+  }
+  hold_buffers.tcl -
+  repair_buffers.tcl {
+    check_run {placement}
   }
   route.tcl -
   final.tcl {
