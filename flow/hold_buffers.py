@@ -197,11 +197,15 @@ def main():
     hops = {"with": collections.defaultdict(list), "without": collections.defaultdict(list)}
     same_leaf = 0
     register_hops = 0
+    untimed = []
     for scan in scans:
         capture = scan["flop"]
         found = {c: ends.get((c, f"{capture}/SI")) for c in ("slow", "fast")}
         if not all(found.values()):
-            sys.exit(f"{args.table}: no hold check at {capture}/SI")
+            # A hop between clocks, behind a lockup latch, whose hold the
+            # constraints take off
+            untimed.append(capture)
+            continue
         launch = found["fast"]["start"].rsplit("/", 1)[0]
         if launch not in registers:
             continue
@@ -213,6 +217,8 @@ def main():
             hops[group][corner].append(found[corner]["skew"])
     lines.append(f"  register to register hops: {register_hops}, on one clock leaf {same_leaf}, "
                  f"with hold buffers {len(hops['with']['fast'])}")
+    lines.append(f"  scan inputs without a hold check (a hop between clocks): {len(untimed)}"
+                 + (f", {', '.join(untimed[:3])}" if untimed else ""))
     columns = [bin_name(BINS[i], BINS[i + 1]) for i in range(len(BINS) - 1)]
     lines.append("  " + f"{'':<24}" + "".join(f"{c:>11}" for c in columns) + f"{'mean':>8}")
     for group in ("without", "with"):
