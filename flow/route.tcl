@@ -35,14 +35,15 @@ detailed_route -output_drc $::env(LEVEL_DIR)/route_drc.rpt -verbose 1
 # holds every path to the margin for what sign-off reads apart from the
 # extraction here, HOLD_MARGIN_INSIDE, since the global route's estimates
 # read up to 14 ps more hold slack than sign-off inside a level (run r17).
-# Hold first, where the kit's hold buffers are free, then the limits alone.
+# Hold first, where the kit's hold buffers are free, then setup to the
+# level's margin and the limits.
 read_constraints
 set routed_repair [list -skip_antennas -extract_args [list -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules] \
   -route_args [list -output_drc $::env(LEVEL_DIR)/route_drc.rpt]]
 unset_dont_use $::env(HOLD_CELLS)
 repair_routed_timing -hold_margin $::env(HOLD_MARGIN_INSIDE) -skip_design {*}$routed_repair
 set_dont_use $::env(DONT_USE_CELLS)
-repair_routed_timing -skip_hold {*}$routed_repair
+repair_routed_timing -skip_hold -setup_margin $::env(SETUP_MARGIN) {*}$routed_repair
 set violations [drt::detailed_route_num_drvs]
 write_db $::env(LEVEL_DIR)/route.odb
 write_def $::env(LEVEL_DIR)/route.def
