@@ -30,19 +30,3 @@ bimini_top,setup_slack_ns,0.037699
 bimini_top,synth_cells,10800
 bimini_top,timed_endpoints,18924
 bimini_top,wire_length_um,269429
-bimini_top_eco1,bench_tile_cycles,24
-bimini_top_eco1,bench_workload_end_ns,6161.62
-bimini_top_eco1,bench_workload_start_ns,3898.42
-bimini_top_eco1,cell_area_um2,2939.4
-bimini_top_eco1,core_area_um2,23198.1
-bimini_top_eco1,die_area_um2,123844
-bimini_top_eco1,excepted_endpoints,574
-bimini_top_eco1,exceptions,13
-bimini_top_eco1,hold_slack_ns,0.015002
-bimini_top_eco1,max_delays_ns,0.943
-bimini_top_eco1,period_ns,0.943
-bimini_top_eco1,power_mw,332.545
-bimini_top_eco1,setup_slack_ns,0.059835
-bimini_top_eco1,synth_cells,10886
-bimini_top_eco1,timed_endpoints,18924
-bimini_top_eco1,wire_length_um,266477
