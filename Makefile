@@ -218,6 +218,11 @@ layout-top: $(TOP_NETLIST) layout-slice
 floorplan-check:
 	$(FLOW_MAKE) floorplan-check
 
+# Hold and repair buffers of the laid out levels (flow/hold_buffers.tcl)
+.PHONY: hold-buffers
+hold-buffers: layout-top
+	$(FLOW_MAKE) hold-buffers
+
 floorplan-check-routed: layout-top
 	$(FLOW_MAKE) floorplan-check-routed
 
@@ -266,7 +271,7 @@ ci:
 
 .PHONY: signoff signoff-slice signoff-top
 signoff: signoff-slice signoff-top checks floorplan-check-routed memory-markers flat-timing budget-table \
-  frozen-abstract-routed bench-sweep
+  frozen-abstract-routed bench-sweep hold-buffers
 
 # The scan shift runs on the routed netlists of both levels
 scan-shift: layout-top

@@ -342,7 +342,15 @@ endef
 
 HOLD_STAGES = cts final
 .PHONY: hold-buffers hold-buffers-of
-hold-buffers: $(foreach stage,$(HOLD_STAGES),$(SLICE_DIR)/$(stage)_hold_buffers.rpt $(TOP_DIR)/$(stage)_hold_buffers.rpt)
+hold-buffers: $(foreach stage,$(HOLD_STAGES),$(SLICE_DIR)/$(stage)_hold_buffers.rpt $(TOP_DIR)/$(stage)_hold_buffers.rpt) \
+  $(SLICE_DIR)/final_repair_buffers.rpt $(TOP_DIR)/final_repair_buffers.rpt
+
+# The repair's buffers of the final stage, by the net each one serves
+$(SLICE_DIR)/final_repair_buffers.rpt: $(SLICE_DIR)/final.odb flow/repair_buffers.tcl
+	$(call run,bimini_slice,flow/repair_buffers.tcl,$(SLICE_DIR)/final_repair_buffers,REPAIR_STAGE=final)
+
+$(TOP_DIR)/final_repair_buffers.rpt: $(TOP_DIR)/final.odb flow/repair_buffers.tcl
+	$(call run,bimini_top,flow/repair_buffers.tcl,$(TOP_DIR)/final_repair_buffers,REPAIR_STAGE=final)
 
 $(SLICE_DIR)/%_hold_buffers.rpt: $(SLICE_DIR)/%.odb flow/hold_buffers.tcl flow/hold_buffers.py
 	$(call hold_report,bimini_slice,$(SLICE_DIR),$*)
@@ -362,4 +370,7 @@ hold-buffers-of:
 	    $(PYTHON) flow/hold_buffers.py $(BUILT)/$$level/$${stage}_hold_buffers.tsv \
 	      --out $(BUILT)/$$level/$${stage}_hold_buffers.rpt > /dev/null; \
 	  done; \
+	  $(MAKE) --no-print-directory -f flow/Makefile stage LEVEL=$$level SCRIPT=flow/repair_buffers.tcl \
+	    LOG=$(BUILT)/$$level/final_repair_buffers.log REPAIR_STAGE=final \
+	    SLICE_DIR=$(BUILT)/bimini_slice TOP_DIR=$(BUILT)/bimini_top > /dev/null; \
 	done
