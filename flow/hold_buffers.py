@@ -152,7 +152,7 @@ def main():
     registers = {n: c for n, c in clocks.items() if c["kind"] == "register"}
     if not registers or not scans:
         sys.exit(f"{args.table}: no registers or no scan inputs in the table")
-    lines = [f"Hold buffers of {header}", ""]
+    lines = [f"Hold buffers of {header}, written by flow/hold_buffers.py", ""]
 
     # Cells and area
     by_master = collections.Counter(h["master"] for h in holds.values())

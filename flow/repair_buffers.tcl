@@ -102,7 +102,7 @@ foreach inst [$block getInsts] {
 }
 
 set report [open $::env(LEVEL_DIR)/${stage}_repair_buffers.rpt w]
-puts $report "Repair buffers of $::env(DESIGN_NAME) at $stage: $total, [format %.1f $total_area] um2"
+puts $report "Repair buffers of $::env(DESIGN_NAME) at $stage, written by flow/repair_buffers.tcl: $total, [format %.1f $total_area] um2"
 puts $report ""
 puts $report [format "%-10s %6s %8s  %-44s %s" kind cells "um2" source "reaches"]
 set rows {}
