@@ -281,6 +281,20 @@ set hold_worst [worst_slack -min]
 set setup_total [total_negative_slack -max]
 set hold_total [total_negative_slack -min]
 
+# Every hold end with its slack and startpoint, where FLAT_HOLD_ENDS names a
+# file for them (flow/hold_difference.py reads it)
+if {[info exists ::env(FLAT_HOLD_ENDS)]} {
+  set ends_file [open $::env(FLAT_HOLD_ENDS) w]
+  foreach end [find_timing_paths -path_delay min -group_path_count 10000000 -endpoint_path_count 1] {
+    if {[$end is_path_delay]} {
+      continue
+    }
+    puts $ends_file [join [list [get_full_name [get_property $end endpoint]] \
+      [format %.2f [sta::time_sta_ui [$end slack]]] [get_full_name [get_property $end startpoint]]] \t]
+  }
+  close $ends_file
+}
+
 # Slice pins of every instance, the clock pin aside
 set slice_pins {}
 foreach instance $instances {
