@@ -5,9 +5,17 @@ These notes are for the SoC's integration team. They say how to place, power,
 clock, constrain and test the Bimini-SDE block from its hand-off views. Port
 and register behaviour stays in the Bimini-SDE interface (the single place
 for it); the reasons behind the numbers are in the Bimini-SDE plan. The notes
-describe the main line, release 2.0, with the core clock at 833 ps (1.2 GHz).
-Every figure below comes from the sign-off and hand-off runs of release 2.0
-(run ``r17``), unless its row or sentence names another run.
+describe the main line, release 2.1, with the core clock at 833 ps (1.2 GHz).
+Every figure below comes from the sign-off and hand-off runs of release 2.1
+(run ``r19``), unless its row or sentence names another run.
+
+Release 2.1 is release 2.0 with new layouts of the slice and the top that
+take back the area spent on hold buffers (Bimini-SDE plan, Area recovery). The
+RTL, the function, the ports, the registers, the outlines, the slice's pins
+and pin order, the supply grids, the bump pattern and the port budgets are
+release 2.0's, so the SoC changes nothing but the views, which it takes
+together. What the SoC's test team reads changes: each level now orders its
+scan chains along its clock tree (Scan).
 
 Release 2.0 is release 1.2's design at 833 ps in place of 943 ps (1.06 GHz):
 the same RTL and function, the same ports, registers and port budgets in time,
@@ -16,12 +24,12 @@ placement, pins and pin order, supply grids and bump pattern. Releases 1.0 to
 1.2 run at 943 ps; each is built from its own commit against its own limits,
 and the integration notes of that commit go with it.
 
-Release 1.2 fixed one fault (Bimini-SDE design review, row F1), and release
-2.0 keeps the fix: ``reg_ack`` falls with ``reg_rst_n``, so it is low from the
-first ``reg_clk`` edge of a register port reset, as the Bimini-SDE interface
+Release 1.2 fixed one fault (Bimini-SDE design review, row F1), and releases
+2.0 and 2.1 keep the fix: ``reg_ack`` falls with ``reg_rst_n``, so it is low
+from the first ``reg_clk`` edge of a register port reset, as the Bimini-SDE interface
 (Resets) gives it. In releases 1.0 and 1.1 an acknowledged ``reg_ack`` stayed
 high until the reset's third edge, and the SoC had to wait three edges before
-reading it; with releases 1.2 and 2.0 it need not.
+reading it; with releases 1.2, 2.0 and 2.1 it need not.
 
 Moving to release 2.0
 ---------------------
@@ -74,7 +82,7 @@ block on layers above M9 only.
    * - outline, area
      - 318.528 x 388.8 um, 123,844 um2
    * - cells placed (without fill)
-     - 21,289 in the spine, 35,081 in each slice, 161,613 in all
+     - 19,487 in the spine, 26,254 in each slice, 124,503 in all (release 2.0: 161,613)
    * - macros
      - 48 SRAMs, inside the four slices
    * - routing layers
@@ -88,7 +96,7 @@ Hand-off views
 ``make handoff`` builds every view into ``build/handoff`` from the closed
 run's databases, and checks each one once (the ``README.rst`` written there
 lists each check's result). The timing models and functional SDCs of
-release 2.0 are at 833 ps.
+releases 2.0 and 2.1 are at 833 ps.
 
 .. list-table::
    :header-rows: 1
@@ -157,10 +165,10 @@ top of the block's figures, outside the specification's 3%.
      - VDD / VSS
    * - top (bumps to the slices' straps and the spine's rails)
      - 2.5%
-     - 1.84% / 1.88%
+     - 1.82% / 1.86%
    * - slice (its M6 straps to its cells)
      - 0.5%
-     - 0.212% / 0.210%
+     - 0.257% / 0.234%
 
 The SRAM power in both analyses is the specification's full-activity estimate
 at 1.2 GHz, added to what the SRAM Liberty gives at the same clock, so the
@@ -203,9 +211,9 @@ modes.
    * - corner
      - mean clock arrival (ps): spine; ``u_slice_0`` to ``u_slice_3``; every register of the block
    * - SS
-     - 391.0; 401.9, 400.2, 396.8, 400.0; 398.7
+     - 424.8; 433.1, 435.0, 429.4, 431.4; 431.4
    * - FF
-     - 242.1; 232.2, 237.3, 226.5, 237.2; 234.3
+     - 250.4; 246.9, 254.1, 244.1, 251.3; 249.3
 
 The spine's tree runs on long wires, whose delay is the same at both corners,
 and the slices' trees on cells, so the slices' registers are clocked after
@@ -264,7 +272,7 @@ the one-page summary below sets each against its flat timing. From release
 slice's mean clock arrival, which the slice's functional SDC writes as a
 minimum output delay of -50 ps (Bimini-SDE plan, Budgets).
 
-The summary of run ``r17``, as the budget table's script writes it; the full
+The summary of run ``r19``, as the budget table's script writes it; the full
 table, port by port and instance by instance, is in the run's records:
 
 .. list-table::
@@ -280,94 +288,94 @@ table, port by port and instance by instance, is in the run's records:
    * - ``rst_n``
      - in
      - 325 / 0
-     - +242.3 (u_slice_2, SS)
-     - +366.1 (u_slice_2, SS)
-     - +128.4 (u_slice_3, FF)
-     - +79.1 (u_slice_3, FF)
+     - +226.1 (u_slice_2, SS)
+     - +383.8 (u_slice_2, SS)
+     - +115.2 (u_slice_1, FF)
+     - +66.7 (u_slice_1, FF)
    * - ``cfg_*``
      - in
      - 225/325 / 0
-     - margin +41.2 (u_slice_0, SS)
-     - +362.5 (u_slice_3, SS)
-     - +67.1 (u_slice_0, FF)
-     - +33.0 (u_slice_0, FF)
+     - margin +50.4 (u_slice_3, SS)
+     - +319.7 (u_slice_2, SS)
+     - +66.7 (u_slice_1, FF)
+     - +32.4 (u_slice_1, FF)
    * - ``ctl_busy``
      - out
      - 350 / -50
-     - +147.0 (u_slice_3, SS)
-     - +321.0 (u_slice_3, SS)
-     - +100.1 (u_slice_2, FF)
-     - +68.6 (u_slice_2, FF)
+     - +222.4 (u_slice_3, SS)
+     - +325.1 (u_slice_3, SS)
+     - +105.9 (u_slice_2, FF)
+     - +97.2 (u_slice_0, FF)
    * - ``ctl_start``
      - in
      - 325 / 0
-     - +220.5 (u_slice_2, SS)
-     - +408.2 (u_slice_2, SS)
-     - +136.0 (u_slice_0, FF)
-     - +90.5 (u_slice_0, FF)
+     - +175.6 (u_slice_2, SS)
+     - +418.2 (u_slice_2, SS)
+     - +105.8 (u_slice_1, FF)
+     - +58.3 (u_slice_1, FF)
    * - ``feed_credit``
      - out
      - 350 / -50
-     - +165.5 (u_slice_2, SS)
-     - +333.9 (u_slice_2, SS)
-     - +109.2 (u_slice_0, FF)
-     - +71.5 (u_slice_2, FF)
+     - +230.8 (u_slice_0, SS)
+     - +299.5 (u_slice_0, SS)
+     - +110.8 (u_slice_2, FF)
+     - +99.2 (u_slice_2, FF)
    * - ``feed_data``
      - in
      - 225 / 0
-     - +190.6 (u_slice_2, SS)
-     - +390.7 (u_slice_2, SS)
-     - +79.4 (u_slice_1, FF)
-     - +42.2 (u_slice_1, FF)
+     - +179.7 (u_slice_2, SS)
+     - +420.9 (u_slice_2, SS)
+     - +63.7 (u_slice_3, FF)
+     - +22.8 (u_slice_0, FF)
    * - ``feed_valid``
      - in
      - 225 / 0
-     - +171.5 (u_slice_3, SS)
-     - +419.8 (u_slice_3, SS)
-     - +94.7 (u_slice_0, FF)
-     - +47.1 (u_slice_0, FF)
+     - +169.1 (u_slice_3, SS)
+     - +441.3 (u_slice_1, SS)
+     - +79.2 (u_slice_2, FF)
+     - +38.6 (u_slice_2, FF)
    * - ``hin_credit``
      - out
      - 350 / -50
-     - +187.7 (u_slice_2, SS)
-     - +307.5 (u_slice_2, SS)
-     - +109.9 (u_slice_0, FF)
-     - +70.6 (u_slice_0, FF)
+     - +246.3 (u_slice_2, SS)
+     - +224.0 (u_slice_2, SS)
+     - +121.3 (u_slice_0, FF)
+     - +88.4 (u_slice_0, FF)
    * - ``hin_data``
      - in
      - 225 / 0
-     - +161.0 (u_slice_2, SS)
-     - +426.7 (u_slice_3, SS)
-     - +75.1 (u_slice_3, FF)
-     - +39.6 (u_slice_3, FF)
+     - +169.2 (u_slice_0, SS)
+     - +435.7 (u_slice_0, SS)
+     - +64.6 (u_slice_1, FF)
+     - +27.5 (u_slice_0, FF)
    * - ``hin_valid``
      - in
      - 225 / 0
-     - +159.5 (u_slice_3, SS)
-     - +474.0 (u_slice_3, SS)
-     - +88.1 (u_slice_1, FF)
-     - +48.8 (u_slice_1, FF)
+     - +166.5 (u_slice_3, SS)
+     - +432.2 (u_slice_3, SS)
+     - +66.7 (u_slice_0, FF)
+     - +26.9 (u_slice_0, FF)
    * - ``hout_credit``
      - in
      - 225 / 0
-     - +157.8 (u_slice_2, SS)
-     - +487.2 (u_slice_0, SS)
-     - +74.1 (u_slice_3, FF)
-     - +39.4 (u_slice_0, FF)
+     - +167.1 (u_slice_0, SS)
+     - +423.7 (u_slice_0, SS)
+     - +67.4 (u_slice_1, FF)
+     - +27.9 (u_slice_1, FF)
    * - ``hout_data``
      - out
      - 350 / -50
-     - +259.8 (u_slice_2, SS)
-     - +216.8 (u_slice_2, SS)
-     - +63.5 (u_slice_0, FF)
-     - +40.5 (u_slice_0, FF)
+     - +318.6 (u_slice_0, SS)
+     - +140.5 (u_slice_0, SS)
+     - +93.5 (u_slice_0, FF)
+     - +87.5 (u_slice_1, FF)
    * - ``hout_valid``
      - out
      - 350 / -50
-     - +160.3 (u_slice_1, SS)
-     - +314.9 (u_slice_1, SS)
-     - +112.8 (u_slice_2, FF)
-     - +74.8 (u_slice_2, FF)
+     - +254.2 (u_slice_0, SS)
+     - +271.1 (u_slice_0, SS)
+     - +111.1 (u_slice_1, FF)
+     - +97.6 (u_slice_2, FF)
 
 No port has a negative slack or margin.
 
@@ -377,13 +385,18 @@ Scan
 Four chains run from ``scan_in[i]`` to ``scan_out[i]``: first through the
 spine's part of chain i, then through chain i of ``u_slice_0`` to
 ``u_slice_3`` in that order. ``scan_out`` is gated low by ``scan_en`` in
-functional mode. Chain 0 changes clock domain once in the spine, from
-``reg_clk`` to ``clk``, through two lockup latches; the other chains hold
-``clk`` registers only. The reset synchronizers and the crossing's
+functional mode. Chain 0 carries the spine's 97 ``reg_clk`` flops at the end
+of its spine part, between two lockup latches: one where the chain passes from
+``clk`` to ``reg_clk``, one where it passes back to ``clk`` on its way into
+``u_slice_0``. The other chains hold ``clk`` registers only. The reset synchronizers and the crossing's
 synchronizers are not on a chain.
 
-The chains of release 2.0 (run ``r17``) have the same lengths as those of
-release 1.2:
+From release 2.1 on, each level orders its chains along its built clock tree
+(Bimini-SDE plan, Area recovery): the flops of one leaf of the tree follow one
+another, so the order of the flops on a chain is not their order in the RTL
+and changes with each layout. The test patterns are written from the
+hand-off netlists, which give each chain's order. The parts of the chains
+within a level are within one flop of each other in length:
 
 .. list-table::
    :header-rows: 1
@@ -392,21 +405,26 @@ release 1.2:
      - spine flops
      - flops a slice
      - total
+     - release 2.0's total
    * - 0
-     - 1,123
-     - 1,954
+     - 1,052 (97 of them on ``reg_clk``)
+     - 1,956
+     - 8,876
      - 8,939
    * - 1
-     - 1,026
-     - 1,954
+     - 1,052
+     - 1,956
+     - 8,876
      - 8,842
    * - 2
-     - 1,026
-     - 1,954
+     - 1,052
+     - 1,956
+     - 8,876
      - 8,842
    * - 3
-     - 1,032
-     - 1,961
+     - 1,051
+     - 1,955
+     - 8,871
      - 8,876
 
 Corners and parasitics

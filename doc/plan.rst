@@ -393,6 +393,9 @@ Clocks, resets and modes
 trunk to two taps, one at the mid-height of each slice row, each driving the
 two facing slice clock pins and the local spine registers. The top's tree is
 balanced against the slices' own insertion delay as their timing views give it.
+Inside the slice each SRAM's clock pin has a buffer of its own, fed one level
+above the register tree's nearest leaf, so that the SRAMs are clocked ahead of
+the registers that write them (Area recovery).
 ``reg_clk`` serves only the register front end at the south end of the spine.
 The two clocks are never timed together. Each crossing between ``clk`` and
 ``reg_clk`` is bounded by ``set_max_delay -ignore_clock_latency`` of one core
@@ -782,7 +785,7 @@ part of the chain from 1,026 to 1,029 flops (8,845 with the slices' segments).
 Speed grade
 -----------
 
-The main line, release 2.0, runs ``clk`` at 833 ps (1.2 GHz) at SS, 0.63 V,
+Release 2.0 and the main line run ``clk`` at 833 ps (1.2 GHz) at SS, 0.63 V,
 100 C, with hold at FF, where releases 1.0 to 1.2 ran it at 943 ps
 (1.06 GHz). It is the same design at a shorter period, judged by the same
 testbench. Releases 1.0 to 1.2 stay buildable from their own commits at
@@ -808,9 +811,11 @@ clock-to-output time, which keeps the spine's hold padding within them
 Repair and placement change where the trial at 833 ps (run ``r12``) left
 little room. The slice's setup repair aims for 60 ps, so that it reaches over
 the whole group of endpoints within 10 ps of the worst, by Vt and sizing
-within the specification's 25% SLVT bound. Its hold repair aims for 20 ps, as
-the top's does, since in the trial the slice's hold fell from +10.0 ps after
-the clock tree to +1.8 ps routed. At the top, the port registers of the stream
+within the specification's 25% SLVT bound. Its hold repair aimed for 20 ps in
+release 2.0, as the top's did, since in the trial the slice's hold fell from
++10.0 ps after the clock tree to +1.8 ps routed; release 2.1 sets the margins
+by path class and repairs hold once more on the extracted routes (Area
+recovery). At the top, the port registers of the stream
 inputs stand in a band along the south edge (Floorplan), and hold repair of
 those inputs counts from the whole block's mean clock arrival (Budgets).
 
@@ -853,6 +858,72 @@ those inputs counts from the whole block's mean clock arrival (Budgets).
    * - SRAM power for IR analysis, 256x64, 64x256, 128x64
      - 2.5, 3.5, 1.5 mW
      - 2.83, 3.96, 1.70 mW
+
+Area recovery
+-------------
+
+Release 2.1 keeps release 2.0's function, RTL, testbench, limits, outlines,
+pins and port budgets, and takes back the area that release 2.0 spent on hold
+buffers: 9,370 in each slice (782 um2 of 5,605 um2 of cells) and 4,881 in the
+spine (run ``r17``, read by ``flow/hold_buffers.tcl``). Four causes were found,
+and each is mended where it arises (run record ``r18``).
+
+Scan chains. The chains were stitched by location after a first global
+placement, before the clock tree existed, so only 2,148 of the slice's 7,819
+hops between scan flops had both flops on one leaf of the tree. A hop between
+leaves sees, in its hold check, the skew of the two branches and the 5%
+derates on the part of the clock paths that they do not share, 10 to 30 ps at
+FF, and 4,643 hops were padded. A stage between the clock tree and timing
+repair now orders the chains along the tree: every flop of a leaf in a row, in
+a path of nearest neighbours, sibling branches next to each other and the
+later branch first, so that a hop between branches is clocked earlier at its
+capturing flop. The walk is cut into four chains whose lengths differ by at
+most one flop, and each chain is turned to start and end where the walk comes
+nearest its ports, since the paths of the scan ports reach the top through
+the slice's timing view. The same rules hold at the top, for the spine's part
+of each chain; chain 0 keeps the ``reg_clk`` flops behind its lockup latch at
+its end. Each chain still starts at ``scan_in[i]`` and ends at
+``scan_out[i]``, and a chain of odd length ends in an inverter.
+
+Hold margins by path class. Release 2.0 repaired every hold path to 20 ps. That
+margin covers what flat timing reads apart from a level's own timing, which
+matters at the ports and the slice pins (the top's sign-off read +18.1 ps of
+hold and flat timing +8.5 ps on release 2.0's port registers, run ``r17``),
+not inside a level: on release 2.0, flat timing read every hold
+end inside the slices within 0.14 ps of the slice's sign-off, and the router's
+extraction read the slice's ends at most 4.6 ps above sign-off (run ``r18``).
+Paths from and to the ports, and at the top from and to the slices' pins, keep
+20 ps; paths that start and end on the level's own tree keep 5 ps. A last
+hold repair on the extracted routes, after detailed routing, holds every path
+to the 5 ps, since the global route's estimates read up to 14 ps more hold
+than sign-off on paths inside the slice.
+
+Hold cells. The kit's hold buffers give about twice the delay per area of
+``BUFx2`` at FF (``HB4xp67`` 48.6 ps for 0.102 um2 against 15.6 ps for
+0.073 um2), and release 2.0 barred them with the platform's other fractional
+cells. With them barred, hold repair took ``BUFx4`` as its slowest buffer,
+which gives more delay than ``BUFx2`` but less per area. Hold repair alone may
+now use them; their nets keep 20% of the slew limit in hand, since they drive
+weakly and routed wires come out longer than the estimates.
+
+SRAM clocks. The SRAMs ask 50 ps of hold at every corner, and their clock pins
+were the latest sinks of the slice's tree, so their 1,075 inputs took chains
+of hold buffers while they had over 300 ps of setup slack. Each SRAM's clock
+is now taken one level above its nearest leaf (Clocks, resets and modes).
+
+The spine's repair buffers (``load_slew`` and ``rebuffer``) lie on the long
+nets from the stream inputs' port registers in the band along the south edge
+to the feeds of the north slices, on those from the link registers to the
+hypothesis merge, and on the ``scan_en`` tree of 4,207 scan flops and four
+slices; they repair slew, load and setup on wires that run along the spine's
+388 um, and stay.
+
+Release 2.1 (run ``r19``) routes the slice with 26,254 cells of 4,871 um2, at
+55.8% utilization against the specification's 56% (release 2.0: 35,081 cells,
+5,605 um2, 58.9%), with 584 hold buffers in the slice and 2,711 in the spine.
+Setup at the slice's sign-off rose from +61.3 to +70.3 ps; the top's fell from
++37.7 to +22.4 ps, on the feature inputs, whose capturing registers stand at
+the root of the top's tree, which came out later against them.
 
 Verification
 ------------

@@ -299,6 +299,46 @@ view, derated by 10%, so timing next to the SRAMs is an estimate.
      - 10,037 (pending)
      - 21,289 (spine)
      - 3,007
+   * - :doc:`r18_development`
+     - slice
+     - area recovery in development: chains along the tree, hold margins by class, hold cells, SRAM clocks; SIGNOFF PASS at 55.8% utilization
+     - +70.3
+     - 0
+     - +6.3 (FF)
+     - 0
+     - 0
+     - 26,254
+     - 4,871
+   * - :doc:`r18_development`
+     - top
+     - the same; open only the pending drc row; flat +7.2 (SS) / +6.3 (FF)
+     - +18.6
+     - 0
+     - +8.9 (FF)
+     - 0
+     - 10,013 (pending)
+     - 19,477 (spine)
+     - 2,842
+   * - :doc:`r19_release`
+     - slice
+     - release 2.1 from a clean checkout, SIGNOFF PASS; 584 hold buffers (2.0: 9,370)
+     - +70.3
+     - 0
+     - +6.3 (FF)
+     - 0
+     - 0
+     - 26,254
+     - 4,871
+   * - :doc:`r19_release`
+     - top
+     - release 2.1, open only the pending drc row; every hand-off check passes; flat +12.0 (SS) / +6.3 (FF)
+     - +22.4
+     - 0
+     - +8.9 (FF)
+     - 0
+     - 10,013 (pending)
+     - 19,487 (spine)
+     - 2,844
 
 The survivors of the top's mutants are examined in :doc:`r06_mutants`; the
 port budget table of release 1.0 is :doc:`r08_budget_table`, with its
@@ -306,7 +346,8 @@ one-page summary :doc:`r08_budget_summary`; those of release 1.1 are
 :doc:`r10_budget_table` and :doc:`r10_budget_summary`; those of the 833 ps
 trial are :doc:`r12_budget_table` and :doc:`r12_budget_summary`; those of
 release 1.2 are :doc:`r15_budget_table` and :doc:`r15_budget_summary`; those
-of release 2.0 are :doc:`r17_budget_table` and :doc:`r17_budget_summary`.
+of release 2.0 are :doc:`r17_budget_table` and :doc:`r17_budget_summary`;
+those of release 2.1 are :doc:`r19_budget_table` and :doc:`r19_budget_summary`.
 
 The bench's failures away from the default clk period, and their causes, are
 in :doc:`r11_bench_periods`.
