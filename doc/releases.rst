@@ -23,7 +23,7 @@ commits; the main line's ``CLOCK_PERIOD_PS`` does not rebuild them.
      - run
      - what ``make signoff`` builds there
    * - 2.1
-     - ``v2.1``
+     - ``v2.1``, ``984ac73``
      - ``07cbf06``
      - ``r19``
      - the slice and the top at 833 ps, with the chains ordered along the clock tree and hold margins by path class; ``make handoff`` builds release 2.1's views
