@@ -212,7 +212,7 @@ Sign-off of the development build
 ---------------------------------
 
 ``make -j3 signoff RUN_NAME=r18``, started on commit ``d72ee3a`` in the
-development tree (the router's end checks of ``ab40828`` and ``3d04e1a`` came in
+development tree (the router's end checks of ``3e925bd`` came in
 while it ran, and it laid the levels out again under them), ended with exit 0:
 bimini_slice SIGNOFF PASS (setup +70.3, hold +6.3, utilization 55.84%,
 26,254 placed cells, 90.44 mW at the workload), bimini_top SIGNOFF OPEN on the
