@@ -121,3 +121,25 @@ mutant-odd_distance:
 	  echo "mutant proofs: the property at an odd distance passed"; exit 1; fi
 	grep -q 'DONE (FAIL, rc=2)' $(MUTANT_DIR)/odd_distance.log || { tail -20 $(MUTANT_DIR)/odd_distance.log; exit 1; }
 	grep -E 'failed assertion' $(MUTANT_DIR)/odd_distance.log
+
+# The power breakdown on a hand-made sign-off folder of a level tiny, then the
+# same folder without the activity line of the SRAM's clk pin, which must fail
+POWER_CASES = tests/power/power_breakdown
+POWER_DIR = $(CHECKS_DIR)/power_breakdown
+
+# $(call power_breakdown_run,NAME)
+power_breakdown_run = $(PYTHON) flow/power_breakdown.py --level tiny --signoff $(POWER_CASES)/$(1) \
+  --limits $(POWER_CASES)/tiny.limits.toml --out $(POWER_DIR)/$(1).rst --tsv $(POWER_DIR)/$(1).tsv \
+  > $(POWER_DIR)/$(1).log 2>&1
+
+.PHONY: power-breakdown-cases
+power-breakdown-cases:
+	rm -rf $(POWER_DIR)
+	mkdir -p $(POWER_DIR)
+	@$(call power_breakdown_run,good) || { echo "power-breakdown: the good case failed"; cat $(POWER_DIR)/good.log; exit 1; }
+	grep -E '^SRAM clock pins +1 +2\.00 ' $(POWER_DIR)/good.rst || { echo "power-breakdown: no 2.00 mW of SRAM clock pins"; cat $(POWER_DIR)/good.rst; exit 1; }
+	grep -E '^u_gate\.u_cell +0\.250 +1 +0\.12 +0$$' $(POWER_DIR)/good.rst || { echo "power-breakdown: the clock gate row is wrong"; cat $(POWER_DIR)/good.rst; exit 1; }
+	cat $(POWER_DIR)/good.log
+	@if ( $(call power_breakdown_run,no_clk_activity) ); then \
+	  echo "power-breakdown: the case without clk activity passed"; exit 1; fi
+	grep 'no activity line for u_ram.u_macro.clk' $(POWER_DIR)/no_clk_activity.log
