@@ -1,6 +1,7 @@
 // One bank of the right-image band, 256 words of 64 bits
 module bimini_bank_ram (
   input  logic        clk,
+  input  logic        test_enable,
   input  logic        enable,
   input  logic        write,
   input  logic [7:0]  address,
@@ -8,8 +9,18 @@ module bimini_bank_ram (
   output logic [63:0] read_data
 );
 
+  // The macro's clock runs only in cycles that access it; scan shift opens it
+  logic macro_clk;
+
+  bimini_clock_gate u_gate (
+    .clk         (clk),
+    .enable      (enable),
+    .test_enable (test_enable),
+    .gated_clk   (macro_clk)
+  );
+
   fakeram_256x64 u_macro (
-    .clk     (clk),
+    .clk     (macro_clk),
     .ce_in   (enable),
     .we_in   (write),
     .addr_in (address),

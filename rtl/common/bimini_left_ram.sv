@@ -1,6 +1,7 @@
 // Left-image tile memory, 64 words of four features
 module bimini_left_ram (
   input  logic         clk,
+  input  logic         test_enable,
   input  logic         enable,
   input  logic         write,
   input  logic [5:0]   address,
@@ -8,8 +9,18 @@ module bimini_left_ram (
   output logic [255:0] read_data
 );
 
+  // The macro's clock runs only in cycles that access it; scan shift opens it
+  logic macro_clk;
+
+  bimini_clock_gate u_gate (
+    .clk         (clk),
+    .enable      (enable),
+    .test_enable (test_enable),
+    .gated_clk   (macro_clk)
+  );
+
   fakeram7_64x256 u_macro (
-    .clk     (clk),
+    .clk     (macro_clk),
     .ce_in   (enable),
     .we_in   (write),
     .addr_in (address),

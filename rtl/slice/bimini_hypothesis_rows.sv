@@ -9,6 +9,7 @@ module bimini_hypothesis_rows
 (
   input  logic                  clk,
   input  logic                  rst_n,
+  input  logic                  scan_en,
   input  logic                  start,
   input  logic [6:0]            cfg_width,
 
@@ -126,12 +127,13 @@ module bimini_hypothesis_rows
     end
 
     bimini_hypothesis_ram u_row (
-      .clk        (clk),
-      .enable     (ram_enable[buffer]),
-      .write      (ram_write[buffer]),
-      .address    (ram_address[buffer]),
-      .write_data ({28'd0, ram_write_plane[buffer]}),
-      .read_data  (ram_read_data[buffer])
+      .clk         (clk),
+      .test_enable (scan_en),
+      .enable      (ram_enable[buffer]),
+      .write       (ram_write[buffer]),
+      .address     (ram_address[buffer]),
+      .write_data  ({28'd0, ram_write_plane[buffer]}),
+      .read_data   (ram_read_data[buffer])
     );
   end
 

@@ -9,6 +9,7 @@ module bimini_read_aligner
 (
   input  logic                                clk,
   input  logic                                rst_n,
+  input  logic                                scan_en,
 
   input  logic [BANKS-1:0][7:0]               bank_address,
   input  logic [BANKS-1:0]                    bank_enable,
@@ -45,22 +46,24 @@ module bimini_read_aligner
 
   for (genvar bank = 0; bank < BANKS; bank++) begin : g_bank
     bimini_bank_ram u_bank (
-      .clk        (clk),
-      .enable     (bank_enable[bank]),
-      .write      (bank_write[bank]),
-      .address    (bank_address[bank]),
-      .write_data (bank_write_data[FEATURE_BITS*(bank%4) +: FEATURE_BITS]),
-      .read_data  (bank_read_data[bank])
+      .clk         (clk),
+      .test_enable (scan_en),
+      .enable      (bank_enable[bank]),
+      .write       (bank_write[bank]),
+      .address     (bank_address[bank]),
+      .write_data  (bank_write_data[FEATURE_BITS*(bank%4) +: FEATURE_BITS]),
+      .read_data   (bank_read_data[bank])
     );
   end
 
   bimini_left_ram u_left (
-    .clk        (clk),
-    .enable     (left_enable),
-    .write      (left_write),
-    .address    (left_address),
-    .write_data (left_write_data),
-    .read_data  (left_read_data)
+    .clk         (clk),
+    .test_enable (scan_en),
+    .enable      (left_enable),
+    .write       (left_write),
+    .address     (left_address),
+    .write_data  (left_write_data),
+    .read_data   (left_read_data)
   );
 
   // Read cycle

@@ -197,6 +197,7 @@ module bimini_slice
   bimini_hypothesis_rows u_hypothesis_rows (
     .clk            (clk),
     .rst_n          (reset_n),
+    .scan_en        (scan_en),
     .start          (start_q),
     .cfg_width      (width_q),
     .entry_valid    (hin_valid_q),
@@ -298,6 +299,7 @@ module bimini_slice
   bimini_read_aligner u_read_aligner (
     .clk                (clk),
     .rst_n              (reset_n),
+    .scan_en            (scan_en),
     .bank_address       (bank_address),
     .bank_enable        (bank_enable),
     .bank_write         (bank_write),

@@ -2,8 +2,10 @@
 // moved to the tile center, and then maps it onto the right image one tile line
 // a cycle (half a line at two lanes). Stage 1 finds each lane's column offset,
 // stage 2 clamps it to the image and the disparity range and addresses the eight
-// banks with the window of eight columns that starts at lane 0. The refill slot
-// uses the same bank and left-tile address registers for its writes.
+// banks with the window of eight columns that starts at lane 0. A read enables
+// only the banks that the lanes' clamped selects name, A and B both, so that the
+// others' gated clocks stay still. The refill slot uses the same bank and
+// left-tile address registers for its writes.
 module bimini_warp
   import bimini_pkg::*;
 (
@@ -323,6 +325,17 @@ module bimini_warp
     end
   end
 
+  // Banks that the lanes read
+  logic [BANKS-1:0] read_span;
+
+  always_comb begin
+    read_span = '0;
+    for (int lane = 0; lane < LANES; lane++) begin
+      read_span[select_a_next[lane]] = 1'b1;
+      read_span[select_b_next[lane]] = 1'b1;
+    end
+  end
+
   // Bank and left-tile pins
   logic [7:0] refill_address;
 
@@ -342,7 +355,7 @@ module bimini_warp
       left_enable <= 1'b1;
       left_write <= 1'b1;
     end else begin
-      bank_enable <= {BANKS{offset_valid}};
+      bank_enable <= {BANKS{offset_valid}} & read_span;
       bank_write <= '0;
       left_enable <= offset_valid;
       left_write <= 1'b0;
