@@ -246,7 +246,7 @@ early-top: $(TOP_NETLIST)
 
 SLICE_PLACED_NETLIST ?= build/bimini_slice/place.v
 CI_STEPS = bench bench-sweep-ci bench-sweep-bad-input cases-check synth-slice place-slice equivalence-placed frozen-abstract-placed synth-top early \
-  floorplan-check
+  floorplan-check memory-gates-placed
 
 .PHONY: ci equivalence-placed frozen-abstract-placed
 equivalence-placed:
@@ -270,7 +270,7 @@ ci:
 # slice's shipped views; then the project's own checks
 
 .PHONY: signoff signoff-slice signoff-top
-signoff: signoff-slice signoff-top checks floorplan-check-routed memory-markers flat-timing budget-table \
+signoff: signoff-slice signoff-top checks floorplan-check-routed memory-markers memory-gates flat-timing budget-table \
   frozen-abstract-routed bench-sweep hold-buffers
 
 # The scan shift runs on the routed netlists of both levels
@@ -293,6 +293,25 @@ memory-markers: signoff-top
 	$(call memory_markers,build/signoff/bimini_top/drc/violations.txt)
 	@if $(call memory_markers,tests/cases/drc_markers/off_bar.txt); then \
 	  echo "memory markers: a marker off the bars passed"; exit 1; fi
+
+# Each memory's clock runs through its own gate, enabled by its access and
+# opened by scan_en (plan, Power recovery); three hand-made netlists show the
+# check at work, two of which must fail
+memory_gates = $(PYTHON) flow/check_memory_gates.py --netlist $(1)
+
+.PHONY: memory-gates memory-gates-placed memory-gates-cases
+memory-gates: layout-slice memory-gates-cases
+	$(call memory_gates,build/bimini_slice/final.v)
+
+memory-gates-placed: memory-gates-cases
+	$(call memory_gates,$(SLICE_PLACED_NETLIST))
+
+memory-gates-cases:
+	$(call memory_gates,tests/power/memory_gates/good.v)
+	@for bad in bypass other_enable; do \
+	  if $(call memory_gates,tests/power/memory_gates/$$bad.v) > /dev/null; then \
+	    echo "memory gates: the bad input $$bad passed"; exit 1; fi; \
+	  echo "memory gates: the bad input $$bad fails, as it must"; done
 
 # Flat timing follows the top's sign-off run, and the budget table is written
 # even where a flat run fails

@@ -63,6 +63,12 @@ export MEMORY_CLOCK_PIN = clk
 # slack, so each memory's clock is taken one level above its nearest leaf,
 # ahead of the registers that feed it (run r18)
 export MEMORY_TAP_LEVELS = 1
+# Each memory's clock gate stands at its pin in place of release 2.1's BUFx8.
+# Into the 25 fF pin ICGx8DC is 13 ps faster than BUFx8 at SS and 9 ps at FF,
+# ICGx5 11 ps slower at SS, which left the memories late on their write data
+# and took 1,025 hold buffers against 843 (development run r20)
+export MEMORY_GATE_PATTERN = ICG*
+export MEMORY_GATE_MASTER = ICGx8DC_ASAP7_75t_R
 export CLOCK_PORT = clk
 export SETUP_MARGIN = 60
 # Hold margins by path class (flow/timing.tcl). The paths at the pins keep

@@ -17,7 +17,28 @@ set_wire_rc -clock -layer $::env(CLOCK_WIRE_LAYER)
 # The tree builder would put the memories on a macro tree of their own and
 # clock them well before the registers. Their clock pins come off the clock
 # here and are hung on the register tree once it stands.
+set db [ord::get_db]
 set block [ord::get_db_block]
+proc pin_center {iterm} {
+  set box [$iterm getBBox]
+  list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+# The clock gate that drives a memory's clock pin alone, if any
+proc memory_gate {pin} {
+  set net [$pin getNet]
+  if {$net eq "NULL"} {
+    error "[[$pin getInst] getName]: clock pin unconnected"
+  }
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal] && [string match $::env(MEMORY_GATE_PATTERN) [[[$iterm getInst] getMaster] getName]]} {
+      if {[llength [$net getITerms]] != 2} {
+        error "[[$iterm getInst] getName]: the gate drives more than its memory"
+      }
+      return [$iterm getInst]
+    }
+  }
+  return ""
+}
 set memory_clocks {}
 foreach inst [$block getInsts] {
   set memory 0
@@ -30,6 +51,13 @@ foreach inst [$block getInsts] {
     continue
   }
   set pin [$inst findITerm $::env(MEMORY_CLOCK_PIN)]
+  set place($pin) [pin_center $pin]
+  # A gated memory keeps its gate: the gate's clock input comes off instead
+  set gate [memory_gate $pin]
+  if {$gate ne ""} {
+    set place([$gate findITerm CLK]) $place($pin)
+    set pin [$gate findITerm CLK]
+  }
   lappend memory_clocks $pin
   $pin disconnect
 }
@@ -45,14 +73,11 @@ if {$::env(CTS_EVEN_OUT)} {
   repair_clock_tree -no_timing -judge_by skew -max_skew $::env(CTS_MAX_SKEW)
 }
 
-# Each memory gets a buffer of its own beside its clock pin, fed from the
+# Each memory gets a driver of its own beside its clock pin, fed from the
 # input of the nearest leaf buffer of the register tree and of that buffer's
-# master. The memory's 25 fF then sees the leaf's delay, and the leaf's own
+# master: its clock gate, made strong enough for the pin, or else a buffer.
+# The memory's 25 fF then sees about the leaf's delay, and the leaf's own
 # registers keep theirs.
-proc pin_center {iterm} {
-  set box [$iterm getBBox]
-  list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
-}
 # A leaf counts only if buffers alone lead back to the clock port. A leaf
 # behind a clock gate would clock the memory with that gate's enable.
 proc ungated {net} {
@@ -100,7 +125,7 @@ if {[llength $memory_clocks] > 0 && [llength $leaves] == 0} {
   error "no leaf buffer of the register tree found"
 }
 foreach pin $memory_clocks {
-  lassign [pin_center $pin] x y
+  lassign $place($pin) x y
   set nearest ""
   set best 1e18
   foreach leaf $leaves {
@@ -128,15 +153,24 @@ foreach pin $memory_clocks {
     set tap $driver
   }
   set memory [$pin getInst]
-  set name [string map {. _ \\ "" [ _ ] _} [$memory getName]]
-  set buffer [odb::dbInst_create $block [$nearest getMaster] clkbuf_memory_$name]
-  [$buffer findITerm A] connect [[$tap findITerm A] getNet]
-  set net [odb::dbNet_create $block clknet_memory_$name]
-  $net setSigType CLOCK
-  [$buffer findITerm Y] connect $net
-  $pin connect $net
-  $buffer setLocation $x $y
-  $buffer setPlacementStatus PLACED
+  if {[string match $::env(MEMORY_GATE_PATTERN) [[$memory getMaster] getName]]} {
+    # A gate strong enough for the memory's pin takes the buffer's place
+    $memory swapMaster [$db findMaster $::env(MEMORY_GATE_MASTER)]
+    $pin connect [[$tap findITerm A] getNet]
+    [[$memory findITerm GCLK] getNet] setSigType CLOCK
+    $memory setLocation $x $y
+    $memory setPlacementStatus PLACED
+  } else {
+    set name [string map {. _ \\ "" [ _ ] _} [$memory getName]]
+    set buffer [odb::dbInst_create $block [$nearest getMaster] clkbuf_memory_$name]
+    [$buffer findITerm A] connect [[$tap findITerm A] getNet]
+    set net [odb::dbNet_create $block clknet_memory_$name]
+    $net setSigType CLOCK
+    [$buffer findITerm Y] connect $net
+    $pin connect $net
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+  }
   puts [format "%s on the input of %s, %d levels above the leaf %s %.1f um away" [$memory getName] \
     [$tap getName] $level [$nearest getName] [expr {$best / double([$block getDbUnitsPerMicron])}]]
 }
