@@ -45,9 +45,19 @@ module bimini_hypothesis_rows
   assign blocked = (read_request && read_buffer == written_buffer) || (write_request && write_buffer == written_buffer);
   assign pop = hold_count != 3'd0 && !blocked;
 
-  always_ff @(posedge clk) begin
-    if (entry_valid) begin
-      hold[hold_write] <= entry_plane;
+  // Each entry is clocked only in the cycle that loads it
+  for (genvar entry = 0; entry < HOLD_DEPTH; entry++) begin : g_hold
+    logic hold_clk;
+
+    bimini_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (entry_valid && hold_write == 2'(entry)),
+      .test_enable (scan_en),
+      .gated_clk   (hold_clk)
+    );
+
+    always_ff @(posedge hold_clk) begin
+      hold[entry] <= entry_plane;
     end
   end
 

@@ -8,6 +8,7 @@ module bimini_selector
 (
   input  logic                  clk,
   input  logic                  rst_n,
+  input  logic                  scan_en,
   input  logic                  candidate_push,
   input  logic [FIELD_BITS-1:0] candidate_d0,
   input  logic [SLOPE_BITS-1:0] candidate_a,
@@ -32,9 +33,19 @@ module bimini_selector
   logic [1:0]                queue_read;
   logic [CANDIDATE_BITS-1:0] head;
 
-  always_ff @(posedge clk) begin
-    if (candidate_push) begin
-      queue[queue_write] <= {candidate_code, candidate_b, candidate_a, candidate_d0};
+  // Each entry is clocked only in the cycle that loads it
+  for (genvar entry = 0; entry < 4; entry++) begin : g_queue
+    logic queue_clk;
+
+    bimini_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (candidate_push && queue_write == 2'(entry)),
+      .test_enable (scan_en),
+      .gated_clk   (queue_clk)
+    );
+
+    always_ff @(posedge queue_clk) begin
+      queue[entry] <= {candidate_code, candidate_b, candidate_a, candidate_d0};
     end
   end
 

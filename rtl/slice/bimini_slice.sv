@@ -241,6 +241,7 @@ module bimini_slice
   bimini_warp u_warp (
     .clk              (clk),
     .rst_n            (reset_n),
+    .scan_en          (scan_en),
     .cfg_dmax         (dmax_q),
     .tile_load        (tile_load),
     .tile_column      (tile_column),
@@ -354,6 +355,7 @@ module bimini_slice
   bimini_selector u_selector (
     .clk              (clk),
     .rst_n            (reset_n),
+    .scan_en          (scan_en),
     .candidate_push   (candidate_push),
     .candidate_d0     (candidate_d0),
     .candidate_a      (candidate_a),

@@ -11,6 +11,7 @@ module bimini_warp
 (
   input  logic                         clk,
   input  logic                         rst_n,
+  input  logic                         scan_en,
   input  logic [7:0]                   cfg_dmax,
 
   input  logic                         tile_load,
@@ -101,17 +102,25 @@ module bimini_warp
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (tile_load) begin
-      position <= tile_position;
-      slot <= tile_slot;
-      for (int i = 0; i < 4; i++) begin
-        lower_bound[i] <= (disparity_floor[i] < column_floor) ? column_floor : disparity_floor[i];
-      end
-      for (int part = 0; part < LINE_PARTS; part++) begin
-        low_position[part] <= (low_unwrapped[part] < 0) ? 9'(low_unwrapped[part] + 11'sd480) : low_unwrapped[part][8:0];
-        high_position[part] <= tile_position + 9'(LANES * part);
-      end
+  // Tile constants, clocked only at a tile load
+  logic tile_clk;
+
+  bimini_clock_gate u_tile_gate (
+    .clk         (clk),
+    .enable      (tile_load),
+    .test_enable (scan_en),
+    .gated_clk   (tile_clk)
+  );
+
+  always_ff @(posedge tile_clk) begin
+    position <= tile_position;
+    slot <= tile_slot;
+    for (int i = 0; i < 4; i++) begin
+      lower_bound[i] <= (disparity_floor[i] < column_floor) ? column_floor : disparity_floor[i];
+    end
+    for (int part = 0; part < LINE_PARTS; part++) begin
+      low_position[part] <= (low_unwrapped[part] < 0) ? 9'(low_unwrapped[part] + 11'sd480) : low_unwrapped[part][8:0];
+      high_position[part] <= tile_position + 9'(LANES * part);
     end
   end
 
@@ -119,21 +128,35 @@ module bimini_warp
   logic [PLANE_BITS-1:0] own_plane;
   logic [PLANE_BITS-1:0] source_plane;
 
-  always_ff @(posedge clk) begin
-    if (own_load) begin
-      own_plane <= read_plane;
-    end
+  // Sources and the formed candidate, clocked only when they load
+  logic own_clk;
+  logic source_clk;
+
+  bimini_clock_gate u_own_gate (
+    .clk         (clk),
+    .enable      (own_load),
+    .test_enable (scan_en),
+    .gated_clk   (own_clk)
+  );
+
+  bimini_clock_gate u_source_gate (
+    .clk         (clk),
+    .enable      (source_load),
+    .test_enable (scan_en),
+    .gated_clk   (source_clk)
+  );
+
+  always_ff @(posedge own_clk) begin
+    own_plane <= read_plane;
   end
 
-  always_ff @(posedge clk) begin
-    if (source_load) begin
-      case (source_select)
-        FROM_ROWS: source_plane <= read_plane;
-        FROM_OWN: source_plane <= own_plane;
-        FROM_WINNER: source_plane <= winner_plane;
-        default: source_plane <= {24'd0, init_disparity, 4'd0};
-      endcase
-    end
+  always_ff @(posedge source_clk) begin
+    case (source_select)
+      FROM_ROWS: source_plane <= read_plane;
+      FROM_OWN: source_plane <= own_plane;
+      FROM_WINNER: source_plane <= winner_plane;
+      default: source_plane <= {24'd0, init_disparity, 4'd0};
+    endcase
   end
 
   // Candidate forming; floor(-s / 8) is taken as ~floor(s / 8) + (s mod 8 == 0)
@@ -178,15 +201,22 @@ module bimini_warp
   logic signed [11:0]           formed_b3;
   logic [2:0]                   formed_code;
 
-  always_ff @(posedge clk) begin
-    if (form_load) begin
-      formed_d0 <= formed_d0_next;
-      formed_a <= source_a;
-      formed_b <= source_b;
-      formed_a3 <= 12'(source_a) + 12'(source_a <<< 1);
-      formed_b3 <= 12'(source_b) + 12'(source_b <<< 1);
-      formed_code <= form_code;
-    end
+  logic form_clk;
+
+  bimini_clock_gate u_form_gate (
+    .clk         (clk),
+    .enable      (form_load),
+    .test_enable (scan_en),
+    .gated_clk   (form_clk)
+  );
+
+  always_ff @(posedge form_clk) begin
+    formed_d0 <= formed_d0_next;
+    formed_a <= source_a;
+    formed_b <= source_b;
+    formed_a3 <= 12'(source_a) + 12'(source_a <<< 1);
+    formed_b3 <= 12'(source_b) + 12'(source_b <<< 1);
+    formed_code <= form_code;
   end
 
   always_ff @(posedge clk) begin
