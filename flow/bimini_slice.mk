@@ -60,13 +60,13 @@ export CTS_EVEN_OUT = 0
 export MEMORY_MASTERS = fakeram*
 export MEMORY_CLOCK_PIN = clk
 # The memories' hold time is 50 ps and their inputs have over 300 ps of setup
-# slack, so each memory's clock is taken one level above its nearest leaf,
-# ahead of the registers that feed it (run r18)
-export MEMORY_TAP_LEVELS = 1
-# Each memory's clock gate stands at its pin in place of release 2.1's BUFx8.
-# Into the 25 fF pin ICGx8DC is 13 ps faster than BUFx8 at SS and 9 ps at FF,
-# ICGx5 11 ps slower at SS, which left the memories late on their write data
-# and took 1,025 hold buffers against 843 (development run r20)
+# slack, so each memory's clock is taken ahead of the registers that feed it
+# (run r18). Each memory's clock gate stands at its pin in place of release
+# 2.1's BUFx8; into the 25 fF pin ICGx8DC is 13 ps faster than BUFx8 at SS and
+# 9 ps at FF. Fed two levels above the nearest leaf, the memories are clocked
+# 32 ps ahead of the registers at FF (2.1: 22 ps), and 93 write data bits need
+# hold buffers against 245 one level above (development run r20)
+export MEMORY_TAP_LEVELS = 2
 export MEMORY_GATE_PATTERN = ICG*
 export MEMORY_GATE_MASTER = ICGx8DC_ASAP7_75t_R
 export CLOCK_PORT = clk
