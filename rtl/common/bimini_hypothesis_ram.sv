@@ -19,6 +19,11 @@ module bimini_hypothesis_ram (
     .gated_clk   (macro_clk)
   );
 
+  // Outside scan shift the macro sees an edge only in a cycle that accesses
+  // it; the edge shares its time step with clk's, so the sampled enable is
+  // the one that the gate latched
+  assert property (@(posedge macro_clk) !(test_enable === 1'b0 && enable === 1'b0));
+
   fakeram7_128x64 u_macro (
     .clk     (macro_clk),
     .ce_in   (enable),

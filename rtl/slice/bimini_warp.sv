@@ -429,4 +429,18 @@ module bimini_warp
   // The refill slot never meets a bank read
   assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(refill_valid && offset_valid));
 
+  // A read enables exactly the banks that the lanes' selects name, a refill
+  // exactly the banks it writes, and an idle cycle none
+  function automatic logic [BANKS-1:0] named_banks(input logic [LANES-1:0][2:0] select_a,
+                                                    input logic [LANES-1:0][2:0] select_b);
+    named_banks = '0;
+    for (int lane = 0; lane < LANES; lane++) begin
+      named_banks[select_a[lane]] = 1'b1;
+      named_banks[select_b[lane]] = 1'b1;
+    end
+  endfunction
+
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+    bank_enable == (bank_write != '0 ? bank_write : lane_valid ? named_banks(lane_select_a, lane_select_b) : '0));
+
 endmodule
