@@ -3,6 +3,7 @@
 include tools/tools.mk
 include tests/checks.mk
 include tests/bench_sweep.mk
+include tests/power/power_checks.mk
 
 # Flat timing reads the netlists and parasitics of each level's sign-off run
 FLAT_SOURCE := signoff
@@ -246,7 +247,7 @@ early-top: $(TOP_NETLIST)
 
 SLICE_PLACED_NETLIST ?= build/bimini_slice/place.v
 CI_STEPS = bench bench-sweep-ci bench-sweep-bad-input cases-check synth-slice place-slice equivalence-placed frozen-abstract-placed synth-top early \
-  floorplan-check memory-gates-placed
+  floorplan-check memory-gates-placed power-checks power-breakdown-cases
 
 .PHONY: ci equivalence-placed frozen-abstract-placed
 equivalence-placed:
@@ -270,7 +271,7 @@ ci:
 # slice's shipped views; then the project's own checks
 
 .PHONY: signoff signoff-slice signoff-top
-signoff: signoff-slice signoff-top checks floorplan-check-routed memory-markers memory-gates flat-timing budget-table \
+signoff: signoff-slice signoff-top checks floorplan-check-routed memory-markers memory-gates power-checks flat-timing budget-table \
   frozen-abstract-routed bench-sweep hold-buffers
 
 # The scan shift runs on the routed netlists of both levels

@@ -125,3 +125,19 @@ mode = "func"
 workload = "test=workload"
 from_ns = "workload_start_ns"
 to_ns = "workload_end_ns"
+
+# Power-only faults in the SRAM clock gates and the bank reads, which the
+# RTL's assertions catch (Bimini-SDE plan, Power recovery)
+[[fault]]
+patch = "tests/faults/sram_gate_enable_stuck.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/bank_span_all.patch"
+fails = "bench"
+
+# The same bank fault against the bench's own bound checkers (make power-checks)
+[[fault]]
+patch = "tests/faults/bank_span_all.patch"
+command = "make -f tests/power/power_checks.mk power-checks"
+says = "POWER-CHECK read enables banks"
