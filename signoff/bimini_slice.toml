@@ -138,6 +138,7 @@ fails = "bench"
 
 # The same bank fault against the bench's own bound checkers (make power-checks)
 [[fault]]
+name = "bank_span_all_power_checks"
 patch = "tests/faults/bank_span_all.patch"
 command = "make -f tests/power/power_checks.mk power-checks"
 says = "POWER-CHECK read enables banks"

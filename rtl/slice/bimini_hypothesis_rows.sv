@@ -56,9 +56,13 @@ module bimini_hypothesis_rows
       .gated_clk   (hold_clk)
     );
 
+    logic [PLANE_BITS-1:0] word;
+
     always_ff @(posedge hold_clk) begin
-      hold[entry] <= entry_plane;
+      word <= entry_plane;
     end
+
+    assign hold[entry] = word;
   end
 
   always_ff @(posedge clk) begin

@@ -44,9 +44,13 @@ module bimini_selector
       .gated_clk   (queue_clk)
     );
 
+    logic [CANDIDATE_BITS-1:0] word;
+
     always_ff @(posedge queue_clk) begin
-      queue[entry] <= {candidate_code, candidate_b, candidate_a, candidate_d0};
+      word <= {candidate_code, candidate_b, candidate_a, candidate_d0};
     end
+
+    assign queue[entry] = word;
   end
 
   always_ff @(posedge clk) begin
