@@ -13,6 +13,9 @@ export FLOW_HOME
 POWER_RUNS := $(shell $(PYTHON) -c 'import json; print(" ".join(p.replace(" ", ",") for p in json.load(open("design.json"))["bench"]["plusargs"]))')
 POWER_PERIOD := $(shell $(PYTHON) -c 'import json; print(json.load(open("design.json"))["clocks"][0]["period_ns"])')
 
+# A run goes on after the RTL's own assertions fail, so that the checkers
+# here show on their own what they catch
+
 # Twelve SRAMs and one read aligner in each of the four slices
 POWER_LINES = 52
 
@@ -26,7 +29,7 @@ power-checks:
 	  > $(POWER_CHECK_DIR)/build.log 2>&1 || { tail -20 $(POWER_CHECK_DIR)/build.log; exit 1; }
 	@status=0; for run in $(POWER_RUNS); do \
 	  log=$(POWER_CHECK_DIR)/run.$$run.log; \
-	  timeout $(CHECK_SECONDS) $(POWER_CHECK_DIR)/build/bimini_tb $$(echo $$run | tr ',' ' ') +period_ns=$(POWER_PERIOD) \
+	  timeout $(CHECK_SECONDS) $(POWER_CHECK_DIR)/build/bimini_tb $$(echo $$run | tr ',' ' ') +period_ns=$(POWER_PERIOD) +verilator+error+limit+100 \
 	    > $$log 2>&1 || status=1; \
 	  grep -q '%Error\|^BENCH FAIL' $$log && status=1; \
 	  grep -q '^BENCH PASS' $$log || status=1; \
