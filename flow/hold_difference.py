@@ -38,13 +38,38 @@ def signoff_ends(folder):
     return ends
 
 
-def path_class(end, start):
+def clock_gates(netlist):
+    """The clock gate (or none) above each instance's clock pin, from a flat netlist."""
+    sys.path.insert(0, str(Path(__file__).parent))
+    from check_memory_gates import read_netlist, trace
+    instances, drivers, aliases = read_netlist(netlist)
+    gates = {}
+    for name, (master, pins) in instances.items():
+        if "CLK" in pins and not master.startswith("ICG"):
+            gate = None
+            net = pins["CLK"]
+            while True:
+                driver, net, _ = trace(net, instances, drivers, aliases, ["BUF*", "CKBUF*"])
+                if driver is None or not instances[driver][0].startswith("ICG"):
+                    break
+                gate = gate or driver
+                net = instances[driver][1].get("CLK", "")
+            gates[name] = gate
+    return gates
+
+
+def path_class(end, start, gates=None):
     if end.endswith("/SI"):
         return "scan inputs"
     if "/" not in start:
         return "from the ports"
     if "/" not in end:
         return "to the ports"
+    if gates is not None:
+        launch = gates.get(start.rsplit("/", 1)[0], "")
+        capture = gates.get(end.rsplit("/", 1)[0], "")
+        if "" not in (launch, capture) and launch != capture:
+            return "across gates"
     return "inside"
 
 
@@ -63,22 +88,24 @@ def main():
     parser.add_argument("--router", required=True, help="table of flow/hold_buffers.tcl")
     parser.add_argument("--signoff", required=True, help="the level's sign-off folder")
     parser.add_argument("--flat", help="flat timing's hold ends at FF, for a slice")
+    parser.add_argument("--netlist", help="the level's flat netlist: ends between registers behind different clock gates count apart")
     parser.add_argument("--near", type=float, default=30.0, help="sign-off slack (ps) under which ends count as near")
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
 
     router = router_ends(args.router)
     signoff = signoff_ends(args.signoff)
+    gates = clock_gates(args.netlist) if args.netlist else None
     lines = [f"Hold at FF, router against sign-off, written by flow/hold_difference.py",
              f"router: {args.router}", f"sign-off: {args.signoff}", "",
              "router minus sign-off (ps), by class of path"]
     classes = collections.defaultdict(list)
     for end, (slack, start) in router.items():
         if end in signoff:
-            classes[path_class(end, start)].append((slack - signoff[end], signoff[end]))
+            classes[path_class(end, start, gates)].append((slack - signoff[end], signoff[end]))
     if not classes:
         sys.exit("no end is common to the router's table and sign-off")
-    for name in ("scan inputs", "inside", "from the ports", "to the ports"):
+    for name in ("scan inputs", "inside", "across gates", "from the ports", "to the ports"):
         if classes.get(name):
             lines.append(summary(name, classes[name], args.near))
 
