@@ -232,7 +232,6 @@ module bimini_top (
     .clk                (clk),
     .rst_n              (core_rst_n),
     .link_rst_n         (link_rst_n),
-    .scan_en            (scan_en),
     .hyp_out_valid      (hyp_out_valid),
     .hyp_out_ready      (hyp_out_ready),
     .hyp_out_data       (hyp_out_data),

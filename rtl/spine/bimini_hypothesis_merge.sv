@@ -11,7 +11,6 @@ module bimini_hypothesis_merge
   input  logic             clk,
   input  logic             rst_n,
   input  logic             link_rst_n,
-  input  logic             scan_en,
 
   output logic             hyp_out_valid,
   input  logic             hyp_out_ready,
@@ -44,30 +43,18 @@ module bimini_hypothesis_merge
     end
   end
 
-  // Winner buffers; each entry is clocked only in the cycle that loads it
+  // Winner buffers
   logic [3:0][3:0][63:0] buffer;
   logic [3:0][1:0]       write_pointer;
   logic [3:0][1:0]       read_pointer;
   logic [3:0][2:0]       fill;
   logic [3:0]            pop;
 
-  for (genvar s = 0; s < 4; s++) begin : g_slice
-    for (genvar e = 0; e < 4; e++) begin : g_entry
-      logic        entry_clk;
-      logic [63:0] word;
-
-      bimini_clock_gate u_gate (
-        .clk         (clk),
-        .enable      (link_valid[s] && write_pointer[s] == 2'(e)),
-        .test_enable (scan_en),
-        .gated_clk   (entry_clk)
-      );
-
-      always_ff @(posedge entry_clk) begin
-        word <= link_data[s];
+  always_ff @(posedge clk) begin
+    for (int s = 0; s < 4; s++) begin
+      if (link_valid[s]) begin
+        buffer[s][write_pointer[s]] <= link_data[s];
       end
-
-      assign buffer[s][e] = word;
     end
   end
 
