@@ -464,13 +464,9 @@ for {set chain 0} {$chain < $chains} {incr chain} {
     incr flops
   }
 
-  # Each flop inverts, so a chain of odd length ends in an inverter. The end
-  # cell drives the way to the exit, up to 76 um in the slice, and a chain's
-  # timing view carries that wire into the paths between slices: an INVx1 or
-  # BUFx2 there gave scan_out[0] 52 ps more clock-to-output at 40 um than at
-  # 17 um (development run r20)
+  # Each flop inverts, so a chain of odd length ends in an inverter
   set tail [lindex $tails $chain]
-  set end_master [$db findMaster [expr {$flops % 2 ? "INVx3_ASAP7_75t_R" : "BUFx4_ASAP7_75t_R"}]]
+  set end_master [$db findMaster [expr {$flops % 2 ? "INVx1_ASAP7_75t_R" : "BUFx2_ASAP7_75t_R"}]]
   if {[[$tail getMaster] getName] ne [$end_master getName]} {
     $tail swapMaster $end_master
   }
