@@ -42,6 +42,8 @@ export MIN_CLOCK_ROUTING_LAYER = M4
 # Scan; the chains are stitched on the floorplan with its grid
 export STITCH_INPUT = floorplan_grid
 export SCAN_CHAINS = 4
+# A chain's exit counts this many times its entry when the walk is cut
+export EXIT_WEIGHT = 4
 export SCAN_EXCLUDE =
 
 # Placement; scan_en is left free in the constraints, so that shift paths are repaired too

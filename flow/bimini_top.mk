@@ -66,6 +66,8 @@ export PORT_REGION_DENSITY = 0.25
 # reset synchronizers and the crossing's synchronizers stay off the chains
 export STITCH_INPUT = floorplan_links
 export SCAN_CHAINS = 4
+# A chain's exit counts this many times its entry when the walk is cut
+export EXIT_WEIGHT = 4
 export SCAN_EXCLUDE = *_reset.* *_sync.*
 
 # Placement; scan_en is left free in the constraints, so that shift paths are repaired too

@@ -384,7 +384,12 @@ for {set chain 0} {$chain < $chains} {incr chain} {
 # Each chain starts at the piece boundary where its first flop lies nearest
 # its entry and its last flop nearest its exit. The walk then wraps around
 # from the last piece to the first, one long hop in a chain, in exchange
-# for short ones at both ends, where the scan ports' paths are timed.
+# for short ones at both ends, where the scan ports' paths are timed. The
+# exit counts EXIT_WEIGHT times: a scan input is padded for hold by far more
+# than its wire, while the last flop's clock-to-output reaches the next
+# slice and the top's scan outputs through the slice's timing view as it is
+# (chain 0 ending 40 um from its exit gave scan_out[0] 79 ps more
+# clock-to-output than release 2.1, development run r20).
 proc distance {a b} {
   expr {abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])}
 }
@@ -401,7 +406,7 @@ for {set chain 0} {$chain < $chains} {incr chain} {
   for {set index 0} {$index < [llength $chain_pieces]} {incr index} {
     set first [lindex $chain_pieces $index 0]
     set last [lindex $chain_pieces [expr {$index == 0 ? [llength $chain_pieces] - 1 : $index - 1}] end]
-    set cost [expr {[distance $entry [location $first]] + [distance [location $last] $exit]}]
+    set cost [expr {[distance $entry [location $first]] + $::env(EXIT_WEIGHT) * [distance [location $last] $exit]}]
     if {$cost < $shortest} {
       set shortest $cost
       set best $index
