@@ -65,12 +65,14 @@ export MEMORY_CLOCK_PIN = clk
 # slack, so each memory's clock is taken ahead of the registers that feed it
 # (run r18). Each memory's clock gate stands at its pin in place of release
 # 2.1's BUFx8; into the 25 fF pin ICGx8DC is 13 ps faster than BUFx8 at SS and
-# 9 ps at FF. Fed two levels above the nearest leaf, the memories are clocked
-# 32 ps ahead of the registers at FF (2.1: 22 ps), and 93 write data bits need
-# hold buffers against 245 one level above (development run r20)
+# 9 ps at FF. The gate stands beside its tap and drives the wire to the pin.
+# Fed two levels above the nearest leaf, the memories are clocked 29 ps ahead
+# of the registers at FF (2.1: 22 ps), and 241 write data bits need hold
+# buffers against 550 one level above (development run r20)
 export MEMORY_TAP_LEVELS = 2
 export MEMORY_GATE_PATTERN = ICG*
 export MEMORY_GATE_MASTER = ICGx8DC_ASAP7_75t_R
+export MEMORY_GATE_AT_TAP = 1
 export CLOCK_PORT = clk
 export SETUP_MARGIN = 60
 # Hold margins by path class (flow/timing.tcl). The paths at the pins keep

@@ -154,10 +154,16 @@ foreach pin $memory_clocks {
   }
   set memory [$pin getInst]
   if {[string match $::env(MEMORY_GATE_PATTERN) [[$memory getMaster] getName]]} {
-    # A gate strong enough for the memory's pin takes the buffer's place
+    # A gate strong enough for the memory's pin takes the buffer's place. It
+    # stands beside the tap and drives the wire to the pin itself: hung at
+    # the pin, up to 47 um of wire on the tap's net slowed every leaf below
+    # it, and the registers there came 30 to 40 ps late (development run r20)
     $memory swapMaster [$db findMaster $::env(MEMORY_GATE_MASTER)]
     $pin connect [[$tap findITerm A] getNet]
     [[$memory findITerm GCLK] getNet] setSigType CLOCK
+    if {$::env(MEMORY_GATE_AT_TAP)} {
+      lassign [$tap getLocation] x y
+    }
     $memory setLocation $x $y
     $memory setPlacementStatus PLACED
   } else {
