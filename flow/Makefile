@@ -343,7 +343,11 @@ endef
 HOLD_STAGES = cts final
 .PHONY: hold-buffers hold-buffers-of
 hold-buffers: $(foreach stage,$(HOLD_STAGES),$(SLICE_DIR)/$(stage)_hold_buffers.rpt $(TOP_DIR)/$(stage)_hold_buffers.rpt) \
-  $(SLICE_DIR)/final_repair_buffers.rpt $(TOP_DIR)/final_repair_buffers.rpt
+  $(SLICE_DIR)/final_repair_buffers.rpt $(TOP_DIR)/final_repair_buffers.rpt $(SLICE_DIR)/final_memory_clocks.rpt
+
+# The SRAMs' clock arrival and transition against the registers'
+$(SLICE_DIR)/final_memory_clocks.rpt: $(SLICE_DIR)/final.odb flow/memory_clocks.tcl
+	$(call run,bimini_slice,flow/memory_clocks.tcl,$(SLICE_DIR)/final_memory_clocks)
 
 # The repair's buffers of the final stage, by the net each one serves
 $(SLICE_DIR)/final_repair_buffers.rpt: $(SLICE_DIR)/final.odb flow/repair_buffers.tcl
@@ -374,3 +378,5 @@ hold-buffers-of:
 	    LOG=$(BUILT)/$$level/final_repair_buffers.log REPAIR_STAGE=final \
 	    SLICE_DIR=$(BUILT)/bimini_slice TOP_DIR=$(BUILT)/bimini_top > /dev/null; \
 	done
+	$(MAKE) --no-print-directory -f flow/Makefile stage LEVEL=bimini_slice SCRIPT=flow/memory_clocks.tcl \
+	  LOG=$(BUILT)/bimini_slice/final_memory_clocks.log SLICE_DIR=$(BUILT)/bimini_slice > /dev/null

@@ -63,16 +63,16 @@ export MEMORY_MASTERS = fakeram*
 export MEMORY_CLOCK_PIN = clk
 # The memories' hold time is 50 ps and their inputs have over 300 ps of setup
 # slack, so each memory's clock is taken ahead of the registers that feed it
-# (run r18). Each memory's clock gate stands at its pin in place of release
-# 2.1's BUFx8; into the 25 fF pin ICGx8DC is 13 ps faster than BUFx8 at SS and
-# 9 ps at FF. The gate stands beside its tap and drives the wire to the pin.
-# Fed two levels above the nearest leaf, the memories are clocked 29 ps ahead
-# of the registers at FF (2.1: 22 ps), and 241 write data bits need hold
-# buffers against 550 one level above (development run r20)
-export MEMORY_TAP_LEVELS = 2
+# (run r18). Each memory's clock gate is ICGx8DC beside its pin, in place of
+# release 2.1's BUFx8 (13 ps faster into the 25 fF pin at SS, 9 ps at FF), fed
+# by a BUFx8 of its own beside a tap three levels above the nearest leaf: the
+# memories are clocked 33 ps ahead of the registers at FF (2.1: 22 ps), with
+# 40 ps of transition at SS, and 58 write data bits need hold buffers, against
+# 425 two levels above (development run r20)
+export MEMORY_TAP_LEVELS = 3
 export MEMORY_GATE_PATTERN = ICG*
 export MEMORY_GATE_MASTER = ICGx8DC_ASAP7_75t_R
-export MEMORY_GATE_AT_TAP = 1
+export MEMORY_GATE_DRIVER = BUFx8_ASAP7_75t_R
 export CLOCK_PORT = clk
 export SETUP_MARGIN = 60
 # Hold margins by path class (flow/timing.tcl). The paths at the pins keep

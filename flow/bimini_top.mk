@@ -85,7 +85,6 @@ export CTS_EVEN_OUT = 1
 export MEMORY_MASTERS =
 export MEMORY_CLOCK_PIN = clk
 export MEMORY_TAP_LEVELS = 0
-export MEMORY_GATE_AT_TAP = 0
 export CLOCK_PORT = clk
 export SETUP_MARGIN = 20
 # Hold margins by path class (flow/timing.tcl). Hold at the port registers

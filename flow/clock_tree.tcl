@@ -74,10 +74,10 @@ if {$::env(CTS_EVEN_OUT)} {
 }
 
 # Each memory gets a driver of its own beside its clock pin, fed from the
-# input of the nearest leaf buffer of the register tree and of that buffer's
-# master: its clock gate, made strong enough for the pin, or else a buffer.
-# The memory's 25 fF then sees about the leaf's delay, and the leaf's own
-# registers keep theirs.
+# input of a buffer of the register tree above the memory's nearest leaf:
+# its clock gate, made strong enough for the pin and fed by a buffer beside
+# that tap, or else a buffer. The memory's 25 fF then sees about a leaf's
+# delay, and the tree's own registers keep theirs.
 # A leaf counts only if buffers alone lead back to the clock port. A leaf
 # behind a clock gate would clock the memory with that gate's enable.
 proc ungated {net} {
@@ -154,16 +154,24 @@ foreach pin $memory_clocks {
   }
   set memory [$pin getInst]
   if {[string match $::env(MEMORY_GATE_PATTERN) [[$memory getMaster] getName]]} {
-    # A gate strong enough for the memory's pin takes the buffer's place. It
-    # stands beside the tap and drives the wire to the pin itself: hung at
-    # the pin, up to 47 um of wire on the tap's net slowed every leaf below
-    # it, and the registers there came 30 to 40 ps late (development run r20)
+    # A gate strong enough for the memory's pin takes the buffer's place
+    # beside the pin, and a buffer of its own beside the tap drives the wire
+    # to it. Hung on the tap's net itself, up to 47 um of wire slowed every
+    # leaf below the tap and the registers there came 30 to 40 ps late; the
+    # gate beside the tap gave the pin up to 131 ps of transition at SS
+    # (development run r20)
     $memory swapMaster [$db findMaster $::env(MEMORY_GATE_MASTER)]
-    $pin connect [[$tap findITerm A] getNet]
     [[$memory findITerm GCLK] getNet] setSigType CLOCK
-    if {$::env(MEMORY_GATE_AT_TAP)} {
-      lassign [$tap getLocation] x y
-    }
+    set name [string map {. _ \\ "" [ _ ] _} [$memory getName]]
+    set buffer [odb::dbInst_create $block [$db findMaster $::env(MEMORY_GATE_DRIVER)] clkbuf_memory_$name]
+    [$buffer findITerm A] connect [[$tap findITerm A] getNet]
+    set net [odb::dbNet_create $block clknet_memory_$name]
+    $net setSigType CLOCK
+    [$buffer findITerm Y] connect $net
+    $pin connect $net
+    lassign [$tap getLocation] tap_x tap_y
+    $buffer setLocation $tap_x $tap_y
+    $buffer setPlacementStatus PLACED
     $memory setLocation $x $y
     $memory setPlacementStatus PLACED
   } else {
