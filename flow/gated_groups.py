@@ -100,7 +100,7 @@ def main():
     width = max(len(r[0]) for r in rows)
     rule = " ".join(["=" * width, "=====", "======", "=========", "=========", "========", "======"])
     lines = [f"Register groups gated since the reference, written by flow/gated_groups.py from {args.after}", "",
-             rule, f"{'gate':<{width}} flops  duty   before mW  after mW   saved mW chains", rule]
+             rule, f"{'gate':<{width}} {'flops':>5} {'duty':>6} {'before mW':>9} {'after mW':>9} {'saved mW':>8} {'chains':>6}", rule]
     for gate, count, enable, before, gated, held in rows:
         lines.append(f"{gate:<{width}} {count:5d} {enable:6.3f} {before:9.3f} {gated:9.3f} {before - gated:8.3f} {held:6d}")
     total = (sum(r[1] for r in rows), sum(r[3] for r in rows), sum(r[4] for r in rows), sum(r[5] for r in rows))
