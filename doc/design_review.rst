@@ -9,7 +9,9 @@ review of the plan, rows C1 to C6 from a second one, and rows E1 to E3 from the
 review of ECO 1, which adds ``IRQ_ENABLE`` in release 1.1. Row F1 is a fault
 of the design found after release 1.1, by a check of the bench tightened to
 the interface, and fixed in release 1.2. Rows S1 to S4 come from the review
-of the speed grade of release 2.0 (Bimini-SDE plan, Speed grade).
+of the speed grade of release 2.0 (Bimini-SDE plan, Speed grade). Rows P1 and
+P2 come from the review of the power recovery of release 2.2 (Bimini-SDE plan,
+Power recovery).
 
 .. list-table::
    :header-rows: 1
@@ -160,6 +162,16 @@ of the speed grade of release 2.0 (Bimini-SDE plan, Speed grade).
      - moderate
      - the promise is written ``set_output_delay -min -50``, checked at FF and SS by the slice's own hold check; the slice's sign-off configuration bounds the minimum at -50 ps at most, and the budget table counts it into the output's hold margin
      - the slice's sign-off (``output_hold``, ``sdc``) in run ``r17``; ``make budget-table-bad-input``, which makes the minimum +50 in a copy and must fail the budget table on the hold margins
+   * - P1
+     - a fixed ``ICGx1`` at each SRAM's clock pin gives about 330 ps of transition at SS into the 25 fF pin, against the macro's 227 ps limit, and lands the macro clock about 44 ps later at FF, where SRAM write data is already the flat hold's worst path; hold buffers on the 1,075 macro inputs would use up release 2.1's 0.2 points of utilization margin; the clock tree script disconnects the macro pins from their drivers and could bypass the gate unseen after CI's last equivalence check
+     - serious
+     - each macro's gate stays in its clock path and becomes ``ICGx8DC`` at the macro's pin, in place of release 2.1's ``BUFx8``, fed by a ``BUFx8`` of its own beside a tap three levels above the nearest leaf, so that the macros stay ahead of the registers that write them and the wire to the pin loads no net of the tree; hold buffers count in the 56%
+     - sign-off's slew, gating and equivalence checks of the routed slice, flat hold at FF and the floorplan check's utilization in release run ``r21``; ``make memory-gates`` on the routed netlist, which two hand-made netlists fail (a macro on the tree beside its gate, a gate on another enable)
+   * - P2
+     - register clock gating splits clock branches that the 5 ps inside hold margin was never measured on, such as the chain from the selector's best register through ``hout_data``, the warp's source plane and the formed candidate, for at most about 1.8 mW a slice
+     - serious
+     - a group is gated only if it pays on the layout, counting its gate, its hold buffers and its area; port registers, the registers that feed SRAMs and registers with a reset or pass-start term stay ungated; the router-to-sign-off hold difference is measured again on paths between registers behind different gates; the step stops at 56% utilization or below release 2.1's flat hold
+     - the release record's per-group table and the hold difference by class in run ``r21``; flat hold at FF
 
 In release 1.1 the checks of rows E1 to E3 ran on the patched RTL (runs
 ``r09`` and ``r10``), ECO 1's own runs as an extra bench. On the main line,

@@ -5,9 +5,18 @@ These notes are for the SoC's integration team. They say how to place, power,
 clock, constrain and test the Bimini-SDE block from its hand-off views. Port
 and register behaviour stays in the Bimini-SDE interface (the single place
 for it); the reasons behind the numbers are in the Bimini-SDE plan. The notes
-describe the main line, release 2.1, with the core clock at 833 ps (1.2 GHz).
-Every figure below comes from the sign-off and hand-off runs of release 2.1
-(run ``r19``), unless its row or sentence names another run.
+describe the main line, release 2.2, with the core clock at 833 ps (1.2 GHz).
+Every figure below comes from the sign-off and hand-off runs of release 2.2
+(run ``r21``), unless its row or sentence names another run.
+
+Release 2.2 is release 2.1 with the clocks of the slice's SRAMs and of twelve
+of its register groups gated by their use (Bimini-SDE plan, Power recovery).
+The block uses 288.70 mW at the workload against release 2.1's 374.32 mW. The
+function, the ports, the registers, the cycle timing, the outlines, the
+slice's pins and pin order, the supply grids, the bump pattern, the port
+budgets and the scan chains' lengths are release 2.1's, so the SoC changes
+nothing but the views, which it takes together. The gates are inside the
+slices; no port shows them, and in scan shift ``scan_en`` opens every one.
 
 Release 2.1 is release 2.0 with new layouts of the slice and the top that
 take back the area spent on hold buffers (Bimini-SDE plan, Area recovery). The
@@ -25,11 +34,11 @@ placement, pins and pin order, supply grids and bump pattern. Releases 1.0 to
 and the integration notes of that commit go with it.
 
 Release 1.2 fixed one fault (Bimini-SDE design review, row F1), and releases
-2.0 and 2.1 keep the fix: ``reg_ack`` falls with ``reg_rst_n``, so it is low
+2.0 to 2.2 keep the fix: ``reg_ack`` falls with ``reg_rst_n``, so it is low
 from the first ``reg_clk`` edge of a register port reset, as the Bimini-SDE interface
 (Resets) gives it. In releases 1.0 and 1.1 an acknowledged ``reg_ack`` stayed
 high until the reset's third edge, and the SoC had to wait three edges before
-reading it; with releases 1.2, 2.0 and 2.1 it need not.
+reading it; with releases 1.2 to 2.2 it need not.
 
 Moving to release 2.0
 ---------------------
@@ -82,7 +91,7 @@ block on layers above M9 only.
    * - outline, area
      - 318.528 x 388.8 um, 123,844 um2
    * - cells placed (without fill)
-     - 19,487 in the spine, 26,254 in each slice, 124,503 in all (release 2.0: 161,613)
+     - 19,278 in the spine, 25,879 in each slice, 122,794 in all (release 2.1: 124,503)
    * - macros
      - 48 SRAMs, inside the four slices
    * - routing layers
@@ -96,7 +105,7 @@ Hand-off views
 ``make handoff`` builds every view into ``build/handoff`` from the closed
 run's databases, and checks each one once (the ``README.rst`` written there
 lists each check's result). The timing models and functional SDCs of
-releases 2.0 and 2.1 are at 833 ps.
+releases 2.0 to 2.2 are at 833 ps.
 
 .. list-table::
    :header-rows: 1
@@ -127,7 +136,11 @@ releases 2.0 and 2.1 are at 833 ps.
      - IR drop of each rail, port budget table and its one-page summary
 
 The SRAMs' cells are empty in both GDS files, since the kit ships no layout for
-them. The SDCs source the sign-off command's ``sdc.tcl`` for
+them. From release 2.2 each SRAM's clock inside a slice passes through its own
+clock gate; the timing models, netlists and parasitics are written from the
+routed databases with the gates in place, so their clock-to-output and
+setup arcs count the gated clocks, and the clock gating checks are signed off
+inside the slice. The models keep ``clk`` as the one clock pin of each view. The SDCs source the sign-off command's ``sdc.tcl`` for
 ``at_mean_arrival``, which sets each port delay against the mean clock arrival
 at the block's registers; an integrator without that file replaces the call by
 ``-clock clk`` (or ``-clock reg_clk``) and adds the mean arrival that the
@@ -165,15 +178,38 @@ top of the block's figures, outside the specification's 3%.
      - VDD / VSS
    * - top (bumps to the slices' straps and the spine's rails)
      - 2.5%
-     - 1.82% / 1.86%
+     - 1.39% / 1.42%
    * - slice (its M6 straps to its cells)
      - 0.5%
-     - 0.257% / 0.234%
+     - 0.14% / 0.18%
 
 The SRAM power in both analyses is the specification's full-activity estimate
-at 1.2 GHz, added to what the SRAM Liberty gives at the same clock, so the
-figures are conservative. Both terms are 13.2% above those of releases 1.0 to
-1.2, and the limits are the same.
+at 1.2 GHz, added to what the SRAM Liberty gives at the workload, so the
+figures are conservative. From release 2.2 the Liberty term follows the gated
+SRAM clocks; the estimate stays whole.
+
+Power at the workload, at TT and 833 ps, from sign-off's power check on the
+workload of the bench's steady state:
+
+.. list-table::
+   :header-rows: 1
+
+   * - part
+     - release 2.2
+     - release 2.1
+   * - block
+     - 288.70 mW
+     - 374.32 mW
+   * - each slice
+     - 69.11 mW, of which 31.70 mW the SRAM estimate and 18.74 mW the SRAMs' clock pins
+     - 90.44 mW, of which 31.70 mW and 38.75 mW
+   * - spine
+     - 12.24 mW
+     - 12.57 mW
+
+With the SRAMs' clocks gated, the block's power follows its work: a slice
+that waits for features or credits clocks its SRAMs only as it accesses
+them. The workload's figure is that of a sustained propagation pass.
 
 Clocks and resets
 -----------------
@@ -211,9 +247,9 @@ modes.
    * - corner
      - mean clock arrival (ps): spine; ``u_slice_0`` to ``u_slice_3``; every register of the block
    * - SS
-     - 424.8; 433.1, 435.0, 429.4, 431.4; 431.4
+     - 427.8; 437.4, 429.0, 430.3, 433.9; 432.1
    * - FF
-     - 250.4; 246.9, 254.1, 244.1, 251.3; 249.3
+     - 257.0; 256.2, 251.0, 251.7, 252.3; 253.3
 
 The spine's tree runs on long wires, whose delay is the same at both corners,
 and the slices' trees on cells, so the slices' registers are clocked after
@@ -272,7 +308,7 @@ the one-page summary below sets each against its flat timing. From release
 slice's mean clock arrival, which the slice's functional SDC writes as a
 minimum output delay of -50 ps (Bimini-SDE plan, Budgets).
 
-The summary of run ``r19``, as the budget table's script writes it; the full
+The summary of run ``r21``, as the budget table's script writes it; the full
 table, port by port and instance by instance, is in the run's records:
 
 .. list-table::
@@ -288,94 +324,94 @@ table, port by port and instance by instance, is in the run's records:
    * - ``rst_n``
      - in
      - 325 / 0
-     - +226.1 (u_slice_2, SS)
-     - +383.8 (u_slice_2, SS)
-     - +115.2 (u_slice_1, FF)
-     - +66.7 (u_slice_1, FF)
+     - +263.0 (u_slice_2, SS)
+     - +356.7 (u_slice_2, SS)
+     - +129.4 (u_slice_3, FF)
+     - +77.2 (u_slice_3, FF)
    * - ``cfg_*``
      - in
      - 225/325 / 0
-     - margin +50.4 (u_slice_3, SS)
-     - +319.7 (u_slice_2, SS)
-     - +66.7 (u_slice_1, FF)
-     - +32.4 (u_slice_1, FF)
+     - margin +44.4 (u_slice_2, SS)
+     - +296.9 (u_slice_2, SS)
+     - +77.2 (u_slice_0, FF)
+     - +31.8 (u_slice_0, FF)
    * - ``ctl_busy``
      - out
      - 350 / -50
-     - +222.4 (u_slice_3, SS)
-     - +325.1 (u_slice_3, SS)
-     - +105.9 (u_slice_2, FF)
-     - +97.2 (u_slice_0, FF)
+     - +218.4 (u_slice_3, SS)
+     - +273.6 (u_slice_3, SS)
+     - +123.6 (u_slice_2, FF)
+     - +84.3 (u_slice_2, FF)
    * - ``ctl_start``
      - in
      - 325 / 0
-     - +175.6 (u_slice_2, SS)
-     - +418.2 (u_slice_2, SS)
-     - +105.8 (u_slice_1, FF)
-     - +58.3 (u_slice_1, FF)
+     - +264.0 (u_slice_2, SS)
+     - +319.8 (u_slice_2, SS)
+     - +156.0 (u_slice_3, FF)
+     - +103.0 (u_slice_0, FF)
    * - ``feed_credit``
      - out
      - 350 / -50
-     - +230.8 (u_slice_0, SS)
-     - +299.5 (u_slice_0, SS)
-     - +110.8 (u_slice_2, FF)
-     - +99.2 (u_slice_2, FF)
+     - +211.1 (u_slice_3, SS)
+     - +287.9 (u_slice_3, SS)
+     - +121.5 (u_slice_1, FF)
+     - +91.4 (u_slice_1, FF)
    * - ``feed_data``
      - in
      - 225 / 0
-     - +179.7 (u_slice_2, SS)
-     - +420.9 (u_slice_2, SS)
-     - +63.7 (u_slice_3, FF)
-     - +22.8 (u_slice_0, FF)
+     - +176.6 (u_slice_2, SS)
+     - +433.5 (u_slice_1, SS)
+     - +66.8 (u_slice_0, FF)
+     - +23.5 (u_slice_0, FF)
    * - ``feed_valid``
      - in
      - 225 / 0
-     - +169.1 (u_slice_3, SS)
-     - +441.3 (u_slice_1, SS)
-     - +79.2 (u_slice_2, FF)
-     - +38.6 (u_slice_2, FF)
+     - +165.2 (u_slice_1, SS)
+     - +442.5 (u_slice_1, SS)
+     - +80.7 (u_slice_0, FF)
+     - +37.2 (u_slice_0, FF)
    * - ``hin_credit``
      - out
      - 350 / -50
-     - +246.3 (u_slice_2, SS)
-     - +224.0 (u_slice_2, SS)
-     - +121.3 (u_slice_0, FF)
-     - +88.4 (u_slice_0, FF)
+     - +237.6 (u_slice_2, SS)
+     - +258.5 (u_slice_2, SS)
+     - +115.8 (u_slice_0, FF)
+     - +87.7 (u_slice_0, FF)
    * - ``hin_data``
      - in
      - 225 / 0
-     - +169.2 (u_slice_0, SS)
-     - +435.7 (u_slice_0, SS)
-     - +64.6 (u_slice_1, FF)
-     - +27.5 (u_slice_0, FF)
+     - +162.8 (u_slice_2, SS)
+     - +455.4 (u_slice_1, SS)
+     - +77.8 (u_slice_3, FF)
+     - +36.1 (u_slice_0, FF)
    * - ``hin_valid``
      - in
      - 225 / 0
-     - +166.5 (u_slice_3, SS)
-     - +432.2 (u_slice_3, SS)
-     - +66.7 (u_slice_0, FF)
-     - +26.9 (u_slice_0, FF)
+     - +175.4 (u_slice_2, SS)
+     - +440.2 (u_slice_2, SS)
+     - +83.1 (u_slice_0, FF)
+     - +35.9 (u_slice_0, FF)
    * - ``hout_credit``
      - in
      - 225 / 0
-     - +167.1 (u_slice_0, SS)
-     - +423.7 (u_slice_0, SS)
-     - +67.4 (u_slice_1, FF)
-     - +27.9 (u_slice_1, FF)
+     - +162.4 (u_slice_2, SS)
+     - +420.7 (u_slice_0, SS)
+     - +76.6 (u_slice_3, FF)
+     - +36.9 (u_slice_3, FF)
    * - ``hout_data``
      - out
      - 350 / -50
-     - +318.6 (u_slice_0, SS)
-     - +140.5 (u_slice_0, SS)
-     - +93.5 (u_slice_0, FF)
-     - +87.5 (u_slice_1, FF)
+     - +304.3 (u_slice_3, SS)
+     - +188.2 (u_slice_1, SS)
+     - +104.6 (u_slice_0, FF)
+     - +79.2 (u_slice_0, FF)
    * - ``hout_valid``
      - out
      - 350 / -50
-     - +254.2 (u_slice_0, SS)
-     - +271.1 (u_slice_0, SS)
-     - +111.1 (u_slice_1, FF)
-     - +97.6 (u_slice_2, FF)
+     - +212.2 (u_slice_3, SS)
+     - +278.6 (u_slice_0, SS)
+     - +129.2 (u_slice_1, FF)
+     - +94.4 (u_slice_1, FF)
 
 No port has a negative slack or margin.
 

@@ -6,9 +6,10 @@ of a rectified stereo pair. The SoC streams feature maps and last-pass
 hypotheses in, configures and starts a pass over the register port, and reads
 the updated hypotheses from the output stream. This document gives what is
 seen at the ports and registers, and is the reference for the testbench. It
-describes the main line, release 2.1, whose core clock runs at 833 ps
-(1.2 GHz); release 2.1 has release 2.0's ports and registers, and lays them
-out anew. At the ports it differs from release 1.2 only in that period,
+describes the main line, release 2.2, whose core clock runs at 833 ps
+(1.2 GHz); releases 2.1 and 2.2 have release 2.0's ports and registers, cycle
+for cycle, and lay them out anew (release 2.2 gates clocks inside the block,
+which no port shows). At the ports it differs from release 1.2 only in that period,
 which is 943 ps (1.06 GHz) in releases 1.0 to 1.2 (Clocks). Release 1.1 added
 one register, ``IRQ_ENABLE``, to release 1.0 by ECO 1. With that register at
 its reset value, every port behaves cycle for cycle as in release 1.0, except

@@ -263,7 +263,10 @@ The kit's ``fakeram_256x64`` has a behavioral model. The kit ships none for
 ``fakeram7_64x256`` and ``fakeram7_128x64``, so the project's models in
 ``rtl/models`` stand in, with the same read timing: the read data of a cycle
 with ``ce_in`` high appears after the next clock edge, a write returns the old
-word, and the output is unknown after a cycle with ``ce_in`` low. Every SRAM
+word, and the output is unknown after a cycle with ``ce_in`` low. Since
+release 2.2 each wrapper clocks its macro through a clock gate whose enable is
+``ce_in`` (Power recovery), so a macro sees a clock edge only in a cycle that
+accesses it and otherwise holds its last output, which nothing reads. Every SRAM
 has only a typical timing view, so the figures that rest on it are estimates,
 and sign-off derates it by 10%.
 
@@ -393,9 +396,10 @@ Clocks, resets and modes
 trunk to two taps, one at the mid-height of each slice row, each driving the
 two facing slice clock pins and the local spine registers. The top's tree is
 balanced against the slices' own insertion delay as their timing views give it.
-Inside the slice each SRAM's clock pin has a buffer of its own, fed one level
-above the register tree's nearest leaf, so that the SRAMs are clocked ahead of
-the registers that write them (Area recovery).
+Inside the slice each SRAM's clock passes through a gate of its own beside its
+pin, fed two levels above the register tree's nearest leaf, so that the SRAMs
+are clocked ahead of the registers that write them (Area recovery, Power
+recovery).
 ``reg_clk`` serves only the register front end at the south end of the spine.
 The two clocks are never timed together. Each crossing between ``clk`` and
 ``reg_clk`` is bounded by ``set_max_delay -ignore_clock_latency`` of one core
@@ -532,7 +536,10 @@ a 256x64, 3.96 mW for the 64x256 and 1.70 mW for a 128x64), added to what the
 SRAM Liberty gives at the same clock, so the figure is conservative. Both
 terms scale with the frequency: the estimate was 2.5, 3.5 and 1.5 mW at
 1.06 GHz, and the Liberty's 2.85 mW a macro at 1.06 GHz becomes 3.23 mW at
-1.2 GHz. The limits of the two levels stay as they are.
+1.2 GHz. The limits of the two levels stay as they are. From release 2.2 the
+SRAMs' clocks are gated, and the Liberty term follows the edges that the
+workload gives them (18.74 mW of clock pins a slice against 38.75 mW); the
+estimate stays whole.
 
 Budgets
 -------
@@ -924,6 +931,130 @@ Release 2.1 (run ``r19``) routes the slice with 26,254 cells of 4,871 um2, at
 Setup at the slice's sign-off rose from +61.3 to +70.3 ps; the top's fell from
 +37.7 to +22.4 ps, on the feature inputs, whose capturing registers stand at
 the root of the top's tree, which came out later against them.
+
+Power recovery
+--------------
+
+Release 2.2 keeps release 2.1's function, cycle timing, ports, outlines, pins,
+port budgets and bench, and takes back clock power that does no work. In
+release 2.1 (run ``r19``) the top used 374.32 mW at the workload and each slice
+90.44 mW, of which 31.70 mW is the specification's fixed SRAM estimate and
+38.75 mW the twelve SRAMs' clock pins: the SRAMs' Liberty charges 1.345 pJ on
+each edge of ``clk``, rising and falling, whether ``ce_in`` is high or not, so
+each macro took 3.23 mW while the banks were accessed in 0.917 of the cycles
+and the hypothesis rows in 0.042 to 0.125. ``flow/power_breakdown.py`` breaks
+each level's sign-off power into these groups and adds them up to sign-off's
+figure (``runs/reports``).
+
+SRAM clock gates. Each SRAM wrapper passes ``clk`` through
+``bimini_clock_gate``, enabled by the macro's ``ce_in`` and opened by
+``scan_en``, so a macro sees an edge only in a cycle that accesses it. The
+enable is the register that drives ``ce_in``, of the same stage as the macro's
+address, so the gate's latch holds the access of the cycle. The clock tree
+script takes each gate's clock input off the tree together with its memory,
+makes it ``ICGx8DC`` beside the memory's pin, in place of release 2.1's
+``BUFx8``, and feeds it from a ``BUFx8`` of its own that stands beside a tap
+three levels above the memory's nearest leaf. Into the 25 fF pin ``ICGx8DC``
+is 13 ps faster than ``BUFx8`` at SS and 9 ps at FF; a fixed ``ICGx1`` there
+would give about 330 ps of transition (design review, row P1). The buffer
+keeps the wire to the pin off the tree's nets: hung on a tap's net itself,
+that wire slowed every leaf below the tap, and with the gate beside the tap
+instead the pin saw up to 131 ps of transition at SS (run ``r20``). The
+memories' clocks arrive 23 to 41 ps ahead of the registers' mean at FF
+(release 2.1: 13 to 41 ps), with 40 ps of transition at SS and 18 ps at FF
+(release 2.1: 44 ps and 21 ps), which keeps the 50 ps hold of their write data
+within a few hold buffers.
+``make memory-gates`` checks on the routed netlist that each memory's ``clk``
+comes from its own gate, with ``ce_in`` as enable and ``scan_en`` as test
+enable. The left-tile memory is accessed in every cycle of the workload and
+gains nothing, but is gated like the others.
+
+Bank reads by span. A candidate cycle enables only the banks that the four
+lanes' A and B selects name, taken from the warp's final clamped selects in
+the cycle that registers the bank addresses; a refill cycle enables the four
+banks that it writes, as before. At the workload a read enables 4.46 banks on
+average against 8 (``make power-checks``). A bank left out holds its last
+output; the aligner still registers it, and no lane selects it.
+
+Register clock gates. A register group is gated only where it pays on the
+layout, and only if it is neither a port register nor feeds an SRAM and has no
+synchronous reset or pass-start term, so that its enable is its load alone.
+The groups below have low-duty enables; each gate replaces one enable
+multiplexer a flop.
+
+The groups and what each saves in the routed slice of run ``r21`` against
+release 2.1 (``flow/gated_groups.py``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - group
+     - flops
+     - enable
+     - enable duty
+     - saved mW
+   * - hypothesis rows, four holding entries
+     - 4 x 36
+     - an input entry into that entry
+     - 0.000
+     - 4 x 0.052
+   * - selector, four queue entries
+     - 4 x 35
+     - a formed candidate into that entry
+     - 0.052
+     - 4 x 0.043
+   * - warp, tile constants
+     - 87
+     - ``tile_load``
+     - 0.042
+     - 0.116
+   * - warp, own plane
+     - 36
+     - ``own_load``
+     - 0.042
+     - 0.044
+   * - warp, source plane
+     - 36
+     - ``source_load``
+     - 0.208
+     - 0.037
+   * - warp, formed candidate
+     - 59
+     - ``form_load``
+     - 0.208
+     - 0.061
+
+In all 502 flops behind 12 gates save 0.64 mW a slice, and synthesis drops
+81 um2 of enable multiplexers for 3 um2 of gates. Eight chains of hold
+buffers end at the gated flops.
+
+The selector's best candidate and cost stay ungated, since their enable is the
+compare loop's own result, and so do the counters of the tile controller and
+the hypothesis rows, whose enables hold resets and pass starts. The spine's
+winner buffers (1,024 flops behind 16 gates) were gated in run ``r20`` and
+taken back: the top's placement moved so that ``hyp_in_valid`` reached the
+hypothesis split's counters 94 ps later, which stopped the top at global
+route, for about 1.8 mW.
+
+Power-only faults. A gate enable stuck high or a span that reads too many
+banks changes only power, which the bench's functional checks cannot see.
+The SRAM wrappers and the warp carry assertions for both, which every bench,
+coverage and mutant run of sign-off compiles, and
+``tests/power/bimini_power_checks.sv`` binds a second set into the same
+modules for ``make power-checks`` (testbench checks document, Power checks).
+The planted faults ``sram_gate_enable_stuck`` and ``bank_span_all`` fail both.
+
+Release 2.2 (run ``r21``) uses 288.70 mW at the top at the workload against
+release 2.1's 374.32 mW, and 69.11 mW a slice against 90.44 mW: the SRAMs'
+clock pins take 18.74 mW (38.75 mW), the flops 7.41 mW (8.29 mW), and the
+fixed SRAM estimate stays 31.70 mW. The slice routes with 25,879 cells of
+4,842 um2 at 55.7% utilization (release 2.1: 26,254 cells, 4,871 um2, 55.8%).
+Setup at the slice's sign-off reads +69.1 ps (+70.3 ps) and at the top's
++24.9 ps (+22.4 ps); flat timing reads +16.4 ps of setup and +9.4 ps of hold
+(+12.0 and +6.3 ps). The feature feed's walk registers stand at the spine's
+mean clock arrival; clocking them later would take their input hold at FF
+under the ports' 20 ps margin, so the top's tree is not changed for
+``feat_valid`` (run record ``r20``).
 
 Verification
 ------------

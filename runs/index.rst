@@ -339,6 +339,46 @@ view, derated by 10%, so timing next to the SRAMs is an estimate.
      - 10,013 (pending)
      - 19,487 (spine)
      - 2,844
+   * - :doc:`r20_development`
+     - slice
+     - power recovery in development: SRAM clock gates and bank reads by span, register groups behind gates, the gates' feed; SIGNOFF PASS, 69.11 mW
+     - +69.1
+     - 0
+     - +12.4 (FF)
+     - 0
+     - 0
+     - 25,879
+     - 4,842
+   * - :doc:`r20_development`
+     - top
+     - the same, the spine's gated winner buffers taken back; open only the pending drc row; 288.70 mW
+     - +24.9
+     - 0
+     - +9.4 (FF)
+     - 0
+     - 9,328 (pending)
+     - 19,278 (spine)
+     - 2,811
+   * - :doc:`r21_release`
+     - slice
+     - release 2.2 from a clean checkout, SIGNOFF PASS; 69.11 mW (2.1: 90.44)
+     - +69.1
+     - 0
+     - +12.4 (FF)
+     - 0
+     - 0
+     - 25,879
+     - 4,842
+   * - :doc:`r21_release`
+     - top
+     - release 2.2, open only the pending drc row; 288.70 mW (2.1: 374.32); flat +16.4 (SS) / +9.4 (FF)
+     - +24.9
+     - 0
+     - +9.4 (FF)
+     - 0
+     - 9,328 (pending)
+     - 19,278 (spine)
+     - 2,811
 
 The survivors of the top's mutants are examined in :doc:`r06_mutants`; the
 port budget table of release 1.0 is :doc:`r08_budget_table`, with its
@@ -347,7 +387,8 @@ one-page summary :doc:`r08_budget_summary`; those of release 1.1 are
 trial are :doc:`r12_budget_table` and :doc:`r12_budget_summary`; those of
 release 1.2 are :doc:`r15_budget_table` and :doc:`r15_budget_summary`; those
 of release 2.0 are :doc:`r17_budget_table` and :doc:`r17_budget_summary`;
-those of release 2.1 are :doc:`r19_budget_table` and :doc:`r19_budget_summary`.
+those of release 2.1 are :doc:`r19_budget_table` and :doc:`r19_budget_summary`;
+those of release 2.2 are :doc:`r21_budget_table` and :doc:`r21_budget_summary`.
 
 The bench's failures away from the default clk period, and their causes, are
 in :doc:`r11_bench_periods`.
