@@ -23,7 +23,7 @@ commits; the main line's ``CLOCK_PERIOD_PS`` does not rebuild them.
      - run
      - what ``make signoff`` builds there
    * - 2.2
-     - ``v2.2``, @@COMMIT@@
+     - ``v2.2``, ``a5a6b98``
      - ``3b64714``
      - ``r21``
      - the slice and the top at 833 ps, with the SRAMs and twelve register groups of the slice clocked through gates; ``make handoff`` builds release 2.2's views
