@@ -1042,7 +1042,9 @@ The SRAM wrappers and the warp carry assertions for both, which every bench,
 coverage and mutant run of sign-off compiles, and
 ``tests/power/bimini_power_checks.sv`` binds a second set into the same
 modules for ``make power-checks`` (testbench checks document, Power checks).
-The planted faults ``sram_gate_enable_stuck`` and ``bank_span_all`` fail both.
+The planted faults ``sram_gate_enable_stuck`` and ``bank_span_all`` fail the
+RTL's assertions in sign-off's faults check, and the second also fails
+``make power-checks``.
 
 Release 2.2 (run ``r21``) uses 288.70 mW at the top at the workload against
 release 2.1's 374.32 mW, and 69.11 mW a slice against 90.44 mW: the SRAMs'
