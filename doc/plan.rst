@@ -1064,6 +1064,7 @@ Verification
 A Python model of the engine (``model/bimini_model.py``) computes the expected
 output from the same rules. The self-checking testbench drives ``bimini_top``
 from files that the model writes into ``tests/cases``, and tests the slice where
-it stands. Its workload is a sustained propagation pass that prints
-``FIGURE tile_cycles``, the mean cycles a tile a slice in steady state at the
-output stream.
+it stands. Its workload is a sustained propagation pass of three row steps a band that
+prints ``FIGURE tile_cycles``, the mean cycles a tile a slice over the middle
+row step at the output stream. Sign-off's power figure is taken over the same
+window.

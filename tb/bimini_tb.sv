@@ -1001,7 +1001,7 @@ module bimini_tb;
     run_pass(0);
     width = par(0, P_WIDTH);
     height = par(0, P_HEIGHT);
-    if (row_steps(height) < 2 || width < 40) begin
+    if (row_steps(height) < 3 || width < 40) begin
       fatal("workload case too small for a steady state");
     end
     // slice 0's winners of row step 1, tile columns 10 to WIDTH - 10
@@ -1018,8 +1018,8 @@ module bimini_tb;
     $display("FIGURE tile_cycles %0.3f", tile_cycles);
     $display("FIGURE workload_start_ns %0.3f", first_time);
     $display("FIGURE workload_end_ns %0.3f", last_time);
-    if (tile_cycles > 24.5) begin
-      fail($sformatf("tile_cycles %0.3f above 24.5", tile_cycles));
+    if (tile_cycles > 24.0005) begin
+      fail($sformatf("tile_cycles %0.3f above 24", tile_cycles));
     end
   endtask
 

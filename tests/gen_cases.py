@@ -110,7 +110,7 @@ CLAMPS = Styles(plane=3, near=3, wild=2, extreme=3)
 
 RUNS = {
     "workload": [
-        prop(120, 8, 128, scene(11, 30, 24, -12)),
+        prop(120, 12, 128, scene(11, 30, 24, -12)),
     ],
     "init": [
         init(16, 6, 2, 45, 6, scene(21, 15, 80, 20)),
