@@ -30,7 +30,7 @@ Power recovery).
    * - R2
      - with ``hyp_out_ready`` low for 100 cycles a winner has no slot; after a gap in ``feat_valid`` a refill is short; an initialization tile of one candidate needs 16 cycles of feed
      - serious
-     - a tile starts only with its refill, its hypothesis entries and an output credit, and never stalls; initialization tiles take max(4 + 4n, 16) cycles
+     - a tile starts only with its refill, its hypothesis entries and an output credit, and never stalls; initialization tiles take max(4 + 16n/``LANES``, 16) cycles
      - ``stalls``, ``init``
    * - R3
      - a neighbor's plane used without moving it to the current tile's center is evaluated about the wrong center, and the error adds up along the row

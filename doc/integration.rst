@@ -230,7 +230,7 @@ Clocks and resets
      - asynchronous to ``clk``
      - the register front end at the spine's south end
    * - both, in scan shift
-     - 10 ns
+     - 10 ns, from one tester clock, in phase
      - ``scan_en`` high
      - every scan flop
 
@@ -265,9 +265,9 @@ for ``reg_clk``, asserted asynchronously and released through a synchronizer.
 The SoC asserts both at power-up with both clocks running, and releases
 ``reg_rst_n`` first or together with ``rst_n``. After ``rst_n`` rises, the
 slices leave reset two ``clk`` cycles later and the spine's link stages one
-cycle after that; a register access may start in the first ``reg_clk`` cycle
-after the front end leaves reset. The Bimini-SDE interface (Resets) gives what
-each reset alone does at every port.
+cycle after that. The Bimini-SDE interface (Resets) gives when the first
+register request may be raised after ``reg_rst_n`` rises, and what each reset
+alone does at every port.
 
 Constraints and port budgets
 ----------------------------

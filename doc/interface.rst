@@ -86,7 +86,8 @@ drops valid or changes data before its beat transfers.
      - in, in, out
      - 1, 4, 4
      - ``clk``
-     - scan shift; four chains, low in functional mode
+     - scan shift; four chains; in functional mode ``scan_in`` is ignored and
+       ``scan_out`` is low
 
 Clocks
 ------
@@ -103,7 +104,7 @@ Only the times change, and the throughput in time rises by 943/833, 13.2%:
      - cycles of ``clk``
      - 833 ps
      - 943 ps (releases 1.0 to 1.2)
-   * - propagation tile, a slice, in steady state
+   * - propagation tile, a slice, every tile after its first, with the streams at full rate
      - 24
      - 19.99 ns
      - 22.63 ns
@@ -244,11 +245,11 @@ The register port is a four-phase handshake on ``reg_clk``. The SoC drives
 ``reg_write``, ``reg_addr`` and ``reg_wdata`` and then raises ``reg_req``, and
 holds them until ``reg_ack`` rises. The block raises ``reg_ack`` once the
 access has been executed in the core clock domain, with ``reg_rdata`` valid for
-a read (zero for a write). The SoC then drops ``reg_req``, and the block drops
-``reg_ack``. A new request may start once ``reg_ack`` is low. Addresses are
-byte addresses of 32-bit registers; the low two bits are ignored. An address
-outside the map reads zero, and a write to it has no effect, but it is
-acknowledged.
+a read (zero for a write) and held until ``reg_ack`` falls. The SoC then drops
+``reg_req``, and the block drops ``reg_ack``. A new request may start once
+``reg_ack`` is low. Addresses are byte addresses of 32-bit registers; the low
+two bits are ignored. An address outside the map reads zero, and a write to it
+has no effect, but it is acknowledged.
 
 .. list-table::
    :header-rows: 1
@@ -307,9 +308,10 @@ changes nothing else: ``DONE`` keeps its value, so ``DONE`` and ``ERROR`` can
 both be set. An accepted start clears ``ERROR`` and ``DONE`` and sets
 ``BUSY``.
 
-A pass ends when its last output beat is accepted. ``BUSY`` then falls and
-``DONE`` rises. Writing ``STATUS`` with bit 1 set clears ``DONE``, and bit 2
-clears ``ERROR``.
+A pass ends in the ``clk`` cycle after the one in which its last output beat
+transfers, and ``BUSY`` falls and ``DONE`` rises at the end of that cycle.
+Writing ``STATUS`` with bit 1 set clears ``DONE``, and bit 2 clears
+``ERROR``.
 
 ``irq`` is high while ``DONE`` and ``DONE_ENABLE`` are both set, or ``ERROR``
 and ``ERROR_ENABLE``. It is the output of a flop of ``clk``, so it can't
@@ -352,7 +354,7 @@ outcomes:
    * - ``START`` while ``BUSY``
      - no effect, ``ERROR`` unchanged
    * - read of ``STATUS`` in the cycle in which a pass ends
-     - either the old or the new value, each bit consistent with one of the two
+     - the whole old value or the whole new value
    * - write of ``IRQ_ENABLE`` in the cycle in which a pass ends
      - ``DONE`` rises; ``irq`` follows the old ``DONE_ENABLE`` for one cycle,
        then the new one
@@ -381,24 +383,29 @@ their reset values. ``IRQ_ENABLE`` is then 0x1, so ``irq`` follows ``DONE``
 alone, as in release 1.0. ``feat_ready``, ``hyp_in_ready`` and
 ``hyp_out_valid`` fall at the third ``clk`` edge after ``rst_n`` falls,
 because the reset reaches the logic through synchronous stages, and stay low until a new pass starts. A beat
-transferred before they fall belongs to the aborted pass and is lost. The register port
-keeps working. An access that was executed before the reset is acknowledged
-once and never repeated. An access that arrives during the reset waits and is
-executed after the reset ends, so a read then returns the reset value.
+transferred before they fall belongs to the aborted pass and is lost. Each
+source then drops the beats of the aborted pass, so that the streams of the
+next pass begin with its first beat. The register port keeps working. An
+access that was executed before the reset is acknowledged once and never
+repeated. An access is executed before the reset only in a
+``clk`` cycle that ends by the second edge after ``rst_n`` falls; any other
+waits and is executed from the cycle that begins at the fourth ``clk`` edge
+after ``rst_n`` rises, so a read then returns the reset value.
 
 Register port reset (``reg_rst_n`` low). Only the register front end and the
 crossing into the core domain are cleared. ``reg_ack`` is low during the reset.
 An access that was not yet executed is dropped. The reset reaches the core
 side of the crossing two ``clk`` cycles late, so an access can still be
-executed in that window, and it is then not acknowledged. The configuration registers,
-``STATUS``, ``irq`` and a running pass are not affected, nor is
-``IRQ_ENABLE``, which is one of the core-side registers. A request must not be
-raised until two ``reg_clk`` cycles after ``reg_rst_n`` rises.
+executed in a ``clk`` cycle that ends by the third ``clk`` edge after
+``reg_rst_n`` falls, and it is then not acknowledged. The configuration
+registers, ``STATUS``, ``irq`` and a running pass are not affected, nor is
+``IRQ_ENABLE``, which is one of the core-side registers. A request may be
+raised from the second ``reg_clk`` edge after ``reg_rst_n`` rises; the front
+end takes it once it is out of reset, two edges later.
 
-An access may start in the first ``reg_clk`` cycle in which the front end is
-out of reset, and a stream beat may be offered in the first cycle after a start.
-A start reaches the slices two cycles after the ``START`` write is executed,
-and the streams' ready signals rise from the cycle after that.
+A stream beat may be offered in the first cycle after a start. The streams'
+ready signals rise in the fifth ``clk`` cycle after the one in which the
+``START`` write is executed, or later while a stream is out of credit.
 
 Scan
 ----

@@ -133,8 +133,8 @@ counted from the start of the tile, at 4 lanes.
 The warp of a candidate runs two cycles ahead of its bank read. The refill slot
 is the only time the banks and the left-tile memory are written, since every
 candidate cycle reads all eight banks and the left-tile memory. An
-initialization tile takes max(4 + 4n, 16) cycles, since its 32 features take
-16 cycles at two a cycle.
+initialization tile takes max(4 + 16n/L, 16) cycles, max(4 + 4n, 16) at 4
+lanes, since its 32 features take 16 cycles at two a cycle.
 
 A tile starts only when the loader holds its whole refill (16 right and 16 left
 features), the hypothesis entries that it reads have arrived, and an output
@@ -397,7 +397,7 @@ trunk to two taps, one at the mid-height of each slice row, each driving the
 two facing slice clock pins and the local spine registers. The top's tree is
 balanced against the slices' own insertion delay as their timing views give it.
 Inside the slice each SRAM's clock passes through a gate of its own beside its
-pin, fed two levels above the register tree's nearest leaf, so that the SRAMs
+pin, fed three levels above the register tree's nearest leaf, so that the SRAMs
 are clocked ahead of the registers that write them (Area recovery, Power
 recovery).
 ``reg_clk`` serves only the register front end at the south end of the spine.
@@ -585,7 +585,7 @@ register of one slice and 170 um from a shared one. The spine's share is the
 clock offset between the spine's registers and the slice's (30 ps, the tree's
 skew bound), the register's own delay (70 ps: clock to output with its output
 inverter, or setup) and 1 ps a um of wire at SS. An input's budget adds 60 ps
-to the share and is rounded up to 25 ps, and its minimum delay is 0.
+to the share and is rounded to the nearest 25 ps, and its minimum delay is 0.
 
 A slice output carries, on top of that, the hold padding that the spine's
 sampling register needs against the output's earliest change at FF. Its delay
@@ -916,7 +916,8 @@ weakly and routed wires come out longer than the estimates.
 SRAM clocks. The SRAMs ask 50 ps of hold at every corner, and their clock pins
 were the latest sinks of the slice's tree, so their 1,075 inputs took chains
 of hold buffers while they had over 300 ps of setup slack. Each SRAM's clock
-is now taken one level above its nearest leaf (Clocks, resets and modes).
+was taken one level above its nearest leaf in release 2.1 (Clocks, resets and
+modes).
 
 The spine's repair buffers (``load_slew`` and ``rebuffer``) lie on the long
 nets from the stream inputs' port registers in the band along the south edge
