@@ -247,7 +247,7 @@ early-top: $(TOP_NETLIST)
 
 SLICE_PLACED_NETLIST ?= build/bimini_slice/place.v
 CI_STEPS = bench bench-sweep-ci bench-sweep-bad-input cases-check synth-slice place-slice equivalence-placed frozen-abstract-placed synth-top early \
-  floorplan-check memory-gates-placed power-checks power-breakdown-cases
+  floorplan-check memory-gates-placed power-checks power-breakdown-cases throughput reset-x
 
 .PHONY: ci equivalence-placed frozen-abstract-placed
 equivalence-placed:

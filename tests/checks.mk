@@ -21,10 +21,12 @@ CELL_MODELS = $(addprefix $(CELL_MODEL_DIR)/,asap7sc7p5t_AO_RVT_TT_201020.v asap
 cell_twins = PYTHONDONTWRITEBYTECODE=1 $(PYTHON) tests/scan_shift/cell_twins.py --model-list rtl/models.f \
   $(foreach m,$(CELL_MODELS),--model $(m)) --out $(1) $(2)
 
-.PHONY: checks reset-x latency scan-shift scan-shift-cases
-checks: reset-x latency scan-shift
+.PHONY: checks reset-x latency throughput scan-shift scan-shift-cases
+checks: reset-x latency throughput scan-shift
 
-# Four-state reset, on the RTL or on the netlists that RESET_X_NETLISTS names
+# Four-state reset, on the RTL or on the netlists that RESET_X_NETLISTS names:
+# no unknown output after a reset (reset_x_tb), then no stream transfer from
+# the fall of rst_n to the next start (reset_streams_tb)
 
 RESET_X_NETLISTS ?=
 RESET_X_SEED ?= 1
@@ -40,6 +42,10 @@ reset-x:
 	  > $(RESET_X_DIR)/run.log 2>&1 || { grep -i -m 30 error $(RESET_X_DIR)/run.log; tail -3 $(RESET_X_DIR)/run.log; exit 1; }
 	grep -qx 'RESET-X PASS' $(RESET_X_DIR)/run.log || { tail -40 $(RESET_X_DIR)/run.log; exit 1; }
 	grep -E '^(checked|RESET-X)' $(RESET_X_DIR)/run.log
+	status=0; timeout $(CHECK_SECONDS) $(call simulate_four_state,$(RESET_X_LISTS),$(RESET_X_FILES) tests/reset_x/reset_streams_tb.sv,reset_streams_tb,$(RESET_X_SEED)) \
+	  > $(RESET_X_DIR)/streams.log 2>&1 || status=$$?; \
+	grep -E '^(ERROR|case|RESET-STREAMS)' $(RESET_X_DIR)/streams.log || tail -20 $(RESET_X_DIR)/streams.log; \
+	test $$status = 0 && grep -qx 'RESET-STREAMS PASS' $(RESET_X_DIR)/streams.log
 
 # Feature latency and winner loop, on the RTL
 
@@ -54,6 +60,36 @@ latency:
 	timeout $(CHECK_SECONDS) $(LATENCY_DIR)/build/latency_tb > $(LATENCY_DIR)/run.log 2>&1 || { tail -40 $(LATENCY_DIR)/run.log; exit 1; }
 	grep -qx 'LATENCY PASS' $(LATENCY_DIR)/run.log || { tail -40 $(LATENCY_DIR)/run.log; exit 1; }
 	grep -E '^(FIGURE|LATENCY)' $(LATENCY_DIR)/run.log
+
+# Throughput at full stream rate, on the RTL at each value of LANES. A build
+# takes a copy of rtl/bimini_pkg.sv with LANES set, in place of the package in
+# rtl/top.f's list. Every run goes to its end; the target fails unless each
+# log has the pass line.
+
+THROUGHPUT_DIR = $(CHECKS_DIR)/throughput
+THROUGHPUT_LANES ?= 4 2
+
+# $(call throughput_run,LANES)
+throughput_run = d=$(THROUGHPUT_DIR)/lanes_$(1); mkdir -p $$d \
+  && { sed -E "s/^( *localparam int LANES = )[0-9]+;/\1$(1);/" rtl/bimini_pkg.sv > $$d/bimini_pkg.sv \
+       && test "$$(grep -c '^ *localparam int LANES = ' $$d/bimini_pkg.sv)" = 1 \
+       && grep -qx "  localparam int LANES = $(1);" $$d/bimini_pkg.sv \
+       && sed "s|^rtl/bimini_pkg\.sv\$$|$$d/bimini_pkg.sv|" rtl/top.f > $$d/top.f \
+       && grep -qx "$$d/bimini_pkg.sv" $$d/top.f && ! grep -q '^rtl/bimini_pkg\.sv$$' $$d/top.f \
+       || { echo "throughput: no copy of rtl/bimini_pkg.sv and rtl/top.f at LANES $(1)"; false; }; } \
+  && { timeout $(CHECK_SECONDS) $(call build_two_state,rtl/models.f $$d/top.f,tests/throughput/throughput_tb.sv,throughput_tb,$$d/build) \
+       > $$d/build.log 2>&1 || { tail -20 $$d/build.log; false; }; } \
+  && { timeout $(CHECK_SECONDS) $$d/build/throughput_tb > $$d/run.log 2>&1 || { tail -40 $$d/run.log; false; }; } \
+  && grep -E '^(CASE|MISSES|ERROR|THROUGHPUT)' $$d/run.log && grep -qx 'THROUGHPUT PASS' $$d/run.log
+
+throughput:
+	rm -rf $(THROUGHPUT_DIR)
+	mkdir -p $(THROUGHPUT_DIR)
+	@failed=; for lanes in $(THROUGHPUT_LANES); do \
+	  echo "throughput at LANES $$lanes, log in $(THROUGHPUT_DIR)/lanes_$$lanes"; \
+	  ( $(call throughput_run,$$lanes) ) || failed="$$failed $$lanes"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "throughput: fails at LANES$$failed"; exit 1; fi
 
 # Scan shift through the chains of stitched netlists. A run traces the chains,
 # then shifts a pattern through each; it stops at the first step that fails.
