@@ -28,6 +28,7 @@ module bimini_top (
   // Resets
   logic core_rst_n;
   logic port_rst_n;
+  logic core_early_rst_n;
   logic port_early_rst_n;
   logic crossing_rst_n;
   logic slice_rst_n;
@@ -37,7 +38,7 @@ module bimini_top (
     .clk         (clk),
     .rst_n       (rst_n),
     .rst_sync_n  (core_rst_n),
-    .rst_early_n ()
+    .rst_early_n (core_early_rst_n)
   );
 
   bimini_reset_sync u_port_reset (
@@ -200,6 +201,7 @@ module bimini_top (
     .clk         (clk),
     .rst_n       (core_rst_n),
     .link_rst_n  (link_rst_n),
+    .rst_early_n (core_early_rst_n),
     .feat_valid  (feat_valid),
     .feat_ready  (feat_ready),
     .feat_data   (feat_data),
@@ -216,6 +218,7 @@ module bimini_top (
     .clk             (clk),
     .rst_n           (core_rst_n),
     .link_rst_n      (link_rst_n),
+    .rst_early_n     (core_early_rst_n),
     .hyp_in_valid    (hyp_in_valid),
     .hyp_in_ready    (hyp_in_ready),
     .hyp_in_data     (hyp_in_data),
@@ -232,6 +235,7 @@ module bimini_top (
     .clk                (clk),
     .rst_n              (core_rst_n),
     .link_rst_n         (link_rst_n),
+    .rst_early_n        (core_early_rst_n),
     .hyp_out_valid      (hyp_out_valid),
     .hyp_out_ready      (hyp_out_ready),
     .hyp_out_data       (hyp_out_data),

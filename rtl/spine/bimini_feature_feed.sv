@@ -11,6 +11,7 @@ module bimini_feature_feed
   input  logic              clk,
   input  logic              rst_n,
   input  logic              link_rst_n,
+  input  logic              rst_early_n,
 
   input  logic              feat_valid,
   output logic              feat_ready,
@@ -27,7 +28,10 @@ module bimini_feature_feed
 );
 
   logic accept;
+  logic ready_level;
 
+  // The ready closes with the core reset's assertion, without a clock edge
+  assign feat_ready = ready_level && rst_early_n;
   assign accept = feat_valid & feat_ready;
 
   // Walk, at the next beat to accept
@@ -117,13 +121,13 @@ module bimini_feature_feed
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      feat_ready <= 1'b0;
+      ready_level <= 1'b0;
     end else if (pass_start) begin
-      feat_ready <= 1'b0;
+      ready_level <= 1'b0;
     end else if (accept) begin
-      feat_ready <= ready_taken;
+      ready_level <= ready_taken;
     end else begin
-      feat_ready <= ready_kept;
+      ready_level <= ready_kept;
     end
   end
 

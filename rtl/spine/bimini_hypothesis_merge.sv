@@ -11,6 +11,7 @@ module bimini_hypothesis_merge
   input  logic             clk,
   input  logic             rst_n,
   input  logic             link_rst_n,
+  input  logic             rst_early_n,
 
   output logic             hyp_out_valid,
   input  logic             hyp_out_ready,
@@ -197,23 +198,26 @@ module bimini_hypothesis_merge
 
   // Output register. hyp_out_ready enters only the load select here; every
   // other use takes it through a register.
+  logic out_valid;
   logic out_last;
   logic take;
   logic move;
 
-  assign take = !hyp_out_valid || hyp_out_ready;
+  // The valid closes with the core reset's assertion, without a clock edge
+  assign hyp_out_valid = out_valid && rst_early_n;
+  assign take = !out_valid || (hyp_out_ready && rst_early_n);
   assign move = take && pending_complete && !pending_moved;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      hyp_out_valid <= 1'b0;
+      out_valid <= 1'b0;
       hyp_out_data <= 128'd0;
       out_last <= 1'b0;
       pending_moved <= 1'b0;
       pass_last_accepted <= 1'b0;
     end else begin
       if (take) begin
-        hyp_out_valid <= pending_complete && !pending_moved;
+        out_valid <= pending_complete && !pending_moved;
       end
       if (move) begin
         hyp_out_data <= {pending_high, pending_low};

@@ -1,10 +1,11 @@
 // Hypothesis input split. A propagation pass streams the input rows by row
 // slot, tile column first and then slice, two entries a beat. The split walks
-// the slots with a mask of its own and tags each accepted beat with the slices
-// of its two halves, then sends the halves from a two-beat queue onto the four
-// 64-bit links, one entry a link and cycle and only against a credit. Halves
-// for two slices leave together; halves for one slice take two cycles. Only
-// d0 and the slopes are carried, since the slices score every entry again.
+// the slots with a mask of its own, tags each accepted beat with the slices of
+// its two halves and queues each half for its own slice. Every slice's queue
+// drains into its 64-bit link register, one entry a cycle and only against
+// that slice's credit, so that no slice's entries wait for another slice's
+// credit. Only d0 and the slopes are carried, since the slices score every
+// entry again.
 module bimini_hypothesis_split
   import bimini_spine_pkg::*;
   import bimini_pkg::PLANE_BITS;
@@ -12,6 +13,7 @@ module bimini_hypothesis_split
   input  logic             clk,
   input  logic             rst_n,
   input  logic             link_rst_n,
+  input  logic             rst_early_n,
 
   input  logic             hyp_in_valid,
   output logic             hyp_in_ready,
@@ -28,7 +30,10 @@ module bimini_hypothesis_split
 );
 
   logic accept;
+  logic ready_level;
 
+  // The ready closes with the core reset's assertion, without a clock edge
+  assign hyp_in_ready = ready_level && rst_early_n;
   assign accept = hyp_in_valid & hyp_in_ready;
 
   // Slot walk, at the next beat to accept
@@ -131,67 +136,132 @@ module bimini_hypothesis_split
     end
   end
 
-  // Beat queue
-  logic [1:0][1:0][PLANE_BITS-1:0] queue_data;
-  beat_tags_t [1:0]                queue_tags;
-  logic                            write_index;
-  logic                            read_index;
-  logic [1:0]                      queue_count;
-  logic [1:0]                      queue_count_next;
-  logic                            queue_pop;
+  // Slice queues. A beat's two halves go to the queues of their slices, in
+  // stream order; both go to one queue when a slot has a single slice.
+  localparam int QUEUE_DEPTH = 3;
 
-  assign queue_count_next = queue_count + {1'b0, port_valid} - {1'b0, queue_pop};
+  logic [3:0][QUEUE_DEPTH-1:0][PLANE_BITS-1:0] queue_data;
+  logic [3:0][1:0]                             queue_write;
+  logic [3:0][1:0]                             queue_read;
+  logic [3:0][1:0]                             queue_count;
+  logic [3:0][2:0]                             queue_count_next;
+  logic [3:0]                                  low_in;
+  logic [3:0]                                  high_in;
+  logic [3:0]                                  send;
+  logic [3:0]                                  credit_free;
 
-  always_ff @(posedge clk) begin
-    if (port_valid) begin
-      queue_data[write_index] <= port_data;
-      queue_tags[write_index] <= port_tags;
+  // Queue slot a given number of places after a slot
+  function automatic logic [1:0] slot_after(input logic [1:0] slot, input logic [1:0] places);
+    logic [2:0] sum;
+    sum = {1'b0, slot} + {1'b0, places};
+    return (sum >= 3'(QUEUE_DEPTH)) ? 2'(sum - 3'(QUEUE_DEPTH)) : sum[1:0];
+  endfunction
+
+  always_comb begin
+    for (int s = 0; s < 4; s++) begin
+      low_in[s] = port_valid && port_tags.low_slice == 2'(s);
+      high_in[s] = port_valid && port_tags.high_used && port_tags.high_slice == 2'(s);
+      send[s] = queue_count[s] != 2'd0 && credit_free[s];
+      queue_count_next[s] = {1'b0, queue_count[s]} + {2'd0, low_in[s]} + {2'd0, high_in[s]} - {2'd0, send[s]};
+    end
+  end
+
+  for (genvar slice = 0; slice < 4; slice++) begin : g_queue
+    logic [1:0] high_slot;
+
+    assign high_slot = slot_after(queue_write[slice], {1'b0, low_in[slice]});
+
+    always_ff @(posedge clk) begin
+      for (int entry = 0; entry < QUEUE_DEPTH; entry++) begin
+        if (low_in[slice] && queue_write[slice] == 2'(entry)) begin
+          queue_data[slice][entry] <= port_data[0];
+        end else if (high_in[slice] && high_slot == 2'(entry)) begin
+          queue_data[slice][entry] <= port_data[1];
+        end
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        queue_write[slice] <= 2'd0;
+        queue_read[slice] <= 2'd0;
+        queue_count[slice] <= 2'd0;
+      end else begin
+        queue_write[slice] <= slot_after(queue_write[slice], {1'b0, low_in[slice]} + {1'b0, high_in[slice]});
+        queue_read[slice] <= slot_after(queue_read[slice], {1'b0, send[slice]});
+        queue_count[slice] <= queue_count_next[slice][1:0];
+      end
+    end
+
+    // The ready keeps every queue within its depth
+    assert property (@(posedge clk) disable iff (rst_n !== 1'b1) queue_count_next[slice] <= 3'(QUEUE_DEPTH));
+  end
+
+  // Ready for the next cycle. A beat accepted then is queued two cycles later,
+  // so every queue keeps room for it beyond the beat now in the port register
+  // and the one accepted in this cycle, if any. Such a beat puts one entry
+  // into a queue, or two where its slot has a single slice.
+  logic [3:0] walk_low;
+  logic [3:0] walk_high;
+  logic [2:0] room;
+  logic       single_slots;
+  logic       ready_kept;
+  logic       ready_taken;
+
+  // A pass has slots of a single slice only if one slice has more input rows
+  // than any other; the room for the whole pass is set at its start.
+  always_comb begin
+    single_slots = 1'b0;
+    for (int s = 0; s < 4; s++) begin
+      logic most;
+      most = 1'b1;
+      for (int other = 0; other < 4; other++) begin
+        if (other != s && input_rows[other] >= input_rows[s]) begin
+          most = 1'b0;
+        end
+      end
+      single_slots = single_slots | most;
     end
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      write_index <= 1'b0;
-      read_index <= 1'b0;
-      queue_count <= 2'd0;
-    end else begin
-      write_index <= write_index ^ port_valid;
-      read_index <= read_index ^ queue_pop;
-      queue_count <= queue_count_next;
-    end
-  end
-
-  // A beat accepted in the next cycle is queued two cycles later, so it needs a
-  // free queue slot even if nothing leaves the queue meanwhile.
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      hyp_in_ready <= 1'b0;
+      room <= 3'(QUEUE_DEPTH - 2);
     end else if (pass_start) begin
-      hyp_in_ready <= 1'b0;
-    end else if (accept) begin
-      hyp_in_ready <= !input_done && queue_count_next == 2'd0;
-    end else begin
-      hyp_in_ready <= input_open && queue_count_next <= 2'd1;
+      room <= single_slots ? 3'(QUEUE_DEPTH - 2) : 3'(QUEUE_DEPTH - 1);
     end
   end
 
-  // Dispatch
-  logic [1:0][PLANE_BITS-1:0] head_data;
-  beat_tags_t   head_tags;
-  logic         head_valid;
-  logic         low_sent;
-  logic [3:0]   credit_free;
-  logic         send_low;
-  logic         send_high;
-  logic [3:0]   low_here;
-  logic [3:0]   high_here;
+  always_comb begin
+    ready_kept = input_open;
+    ready_taken = !input_done;
+    for (int s = 0; s < 4; s++) begin
+      walk_low[s] = walk_tags.low_slice == 2'(s);
+      walk_high[s] = walk_tags.high_used && walk_tags.high_slice == 2'(s);
+      if (queue_count_next[s] > room) begin
+        ready_kept = 1'b0;
+      end
+      if (queue_count_next[s] + {2'd0, walk_low[s]} + {2'd0, walk_high[s]} > room) begin
+        ready_taken = 1'b0;
+      end
+    end
+  end
 
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      ready_level <= 1'b0;
+    end else if (pass_start) begin
+      ready_level <= 1'b0;
+    end else if (accept) begin
+      ready_level <= ready_taken;
+    end else begin
+      ready_level <= ready_kept;
+    end
+  end
+
+  // Credits, granted anew by every slice at each start
   logic [3:0]      credit_return;
   logic [3:0][8:0] credit;
-
-  assign head_data = queue_data[read_index];
-  assign head_tags = queue_tags[read_index];
-  assign head_valid = queue_count != 2'd0;
 
   always_comb begin
     for (int s = 0; s < 4; s++) begin
@@ -199,29 +269,6 @@ module bimini_hypothesis_split
     end
   end
 
-  assign send_low = head_valid && !low_sent && credit_free[head_tags.low_slice];
-  assign send_high = head_valid && head_tags.high_used && credit_free[head_tags.high_slice]
-                     && (low_sent || (send_low && head_tags.high_slice != head_tags.low_slice));
-  assign queue_pop = send_high || (send_low && !head_tags.high_used);
-
-  always_comb begin
-    for (int s = 0; s < 4; s++) begin
-      low_here[s] = send_low && head_tags.low_slice == 2'(s);
-      high_here[s] = send_high && head_tags.high_slice == 2'(s);
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      low_sent <= 1'b0;
-    end else if (queue_pop) begin
-      low_sent <= 1'b0;
-    end else if (send_low) begin
-      low_sent <= 1'b1;
-    end
-  end
-
-  // Credits, granted anew by every slice at each start
   always_ff @(posedge clk) begin
     if (!link_rst_n) begin
       credit_return <= 4'd0;
@@ -232,41 +279,40 @@ module bimini_hypothesis_split
         if (pass_start) begin
           credit[s] <= 9'd0;
         end else begin
-          credit[s] <= credit[s] + {8'd0, credit_return[s]} - {8'd0, low_here[s] | high_here[s]};
+          credit[s] <= credit[s] + {8'd0, credit_return[s]} - {8'd0, send[s]};
         end
       end
     end
   end
 
-  // Link stages
-  logic [3:0]                 stage_a_valid;
-  logic [3:0][PLANE_BITS-1:0] stage_a_data;
-  logic [3:0]                 stage_b_valid;
-  logic [3:0][PLANE_BITS-1:0] stage_b_data;
+  // Link stage, loaded from the head of each slice's queue
+  logic [3:0]                 stage_valid;
+  logic [3:0][PLANE_BITS-1:0] stage_data;
 
   always_ff @(posedge clk) begin
     for (int s = 0; s < 4; s++) begin
-      stage_a_data[s] <= high_here[s] ? head_data[1] : head_data[0];
+      case (queue_read[s])
+        2'd1: stage_data[s] <= queue_data[s][1];
+        2'd2: stage_data[s] <= queue_data[s][2];
+        default: stage_data[s] <= queue_data[s][0];
+      endcase
     end
-    stage_b_data <= stage_a_data;
   end
 
   always_ff @(posedge clk) begin
     if (!link_rst_n) begin
-      stage_a_valid <= 4'd0;
-      stage_b_valid <= 4'd0;
+      stage_valid <= 4'd0;
     end else begin
-      stage_a_valid <= low_here | high_here;
-      stage_b_valid <= stage_a_valid;
+      stage_valid <= send;
     end
   end
 
-  assign hin_valid = stage_b_valid;
+  assign hin_valid = stage_valid;
 
   // Cost and descriptor low
   always_comb begin
     for (int s = 0; s < 4; s++) begin
-      hin_data[s] = {{(64 - PLANE_BITS){1'b0}}, stage_b_data[s]};
+      hin_data[s] = {{(64 - PLANE_BITS){1'b0}}, stage_data[s]};
     end
   end
 
