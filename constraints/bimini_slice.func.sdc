@@ -31,8 +31,8 @@ set_load 4 [all_outputs]
 # pin, one that serves all four (reset, shared configuration, start) within
 # 170 um. The spine's share is the clock offset between the spine and the
 # slice (30 ps), the register's own delay (70 ps) and 1 ps a um of wire at
-# SS, plus 60 ps, rounded up to 25 ps: 225 ps for a link of one slice and
-# 325 ps for a shared one.
+# SS, plus 60 ps, rounded to the nearest 25 ps: 225 ps for a link of one
+# slice and 325 ps for a shared one.
 #
 # A slice output also carries the hold padding that the spine's sampling
 # register needs at FF. The slice promises that an output changes no sooner

@@ -1,14 +1,11 @@
 # bimini_top, scan shift mode (ps, fF)
 
-# Core clock at the tester's rate
-create_clock -name clk -period 10000 [get_ports clk]
-set_clock_uncertainty -setup 30 [get_clocks clk]
-set_clock_uncertainty -hold 10 [get_clocks clk]
-
-# Register port clock at the tester's rate
-create_clock -name reg_clk -period 10000 [get_ports reg_clk]
-set_clock_uncertainty -setup 30 [get_clocks reg_clk]
-set_clock_uncertainty -hold 10 [get_clocks reg_clk]
+# Core and register port clocks, both from one tester clock, in phase. Chain 0
+# passes between them through lockup latches, so they are timed as one clock.
+create_clock -name clk -period 10000 -waveform {0 5000} [get_ports clk]
+create_clock -name reg_clk -period 10000 -waveform {0 5000} [get_ports reg_clk]
+set_clock_uncertainty -setup 30 [get_clocks {clk reg_clk}]
+set_clock_uncertainty -hold 10 [get_clocks {clk reg_clk}]
 
 # Variation
 set_timing_derate -early 0.95
@@ -39,10 +36,3 @@ set_input_delay {*}$port -max 4000 $register_in
 set_input_delay {*}$port -min 0 $register_in
 set_output_delay {*}$port -max 4000 $register_out
 set_output_delay {*}$port -min 0 $register_out
-
-# Crossings between reg_clk and clk. The clocks stay asynchronous in shift, so
-# the same bound of one core period holds and hold between them means nothing.
-set_max_delay 833 -ignore_clock_latency -from [get_clocks reg_clk] -to [get_clocks clk]
-set_false_path -hold -from [get_clocks reg_clk] -to [get_clocks clk]
-set_max_delay 833 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks reg_clk]
-set_false_path -hold -from [get_clocks clk] -to [get_clocks reg_clk]
