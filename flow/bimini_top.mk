@@ -80,12 +80,22 @@ export MAX_FANOUT = 24
 # balances them by the insertion delay of their timing views.
 export CLOCK_WIRE_LAYER = M5
 export CTS_MAX_SKEW = 30
+# The tree's cells: LVT buffers. Left to pick, the tree builder took RVT ones
+# once the split had its slice queues, and hyp_in_valid missed by 41 ps at
+# global route (development run r22).
+export CTS_BUFFERS = BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx4f_ASAP7_75t_L BUFx5_ASAP7_75t_L \
+  BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx10_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L \
+  BUFx24_ASAP7_75t_L
 # Slices and spine evened out after the tree (run r06)
 export CTS_EVEN_OUT = 1
 export MEMORY_MASTERS =
 export MEMORY_CLOCK_PIN = clk
 export MEMORY_TAP_LEVELS = 0
 export CLOCK_PORT = clk
+# reg_clk's tree is delayed at its root to meet clk's registers at FF, since
+# scan shift drives both from one tester clock
+export CLOCK_BALANCE = reg_clk clk
+export CLOCK_BALANCE_CELL = BUFx4_ASAP7_75t_L
 export SETUP_MARGIN = 20
 # Hold margins by path class (flow/timing.tcl). Hold at the port registers
 # read 12 ps worse at FF in flat timing than in the router's own figures, so

@@ -64,7 +64,12 @@ foreach inst [$block getInsts] {
 puts "memory clock pins taken off the tree: [llength $memory_clocks]"
 
 estimate_parasitics -placement
-clock_tree_synthesis -max_skew $::env(CTS_MAX_SKEW)
+# The tree's cells, where the level names them
+set tree_cells {}
+if {[info exists ::env(CTS_BUFFERS)] && $::env(CTS_BUFFERS) ne ""} {
+  set tree_cells [list -buf_list $::env(CTS_BUFFERS)]
+}
+clock_tree_synthesis -max_skew $::env(CTS_MAX_SKEW) {*}$tree_cells
 
 # At the top the tree builder can leave the slices' clock pins, with the mean
 # arrival of their models, tens of ps apart from the spine's registers; a
@@ -188,6 +193,74 @@ foreach pin $memory_clocks {
   puts [format "%s on the input of %s, %d levels above the leaf %s %.1f um away" [$memory getName] \
     [$tap getName] $level [$nearest getName] [expr {$best / double([$block getDbUnitsPerMicron])}]]
 }
+# In scan shift both clocks come from one tester clock, and chain 0 and the
+# register crossings pass between them. The later clock's tree gets buffers
+# at its root until its registers are clocked with those of the earlier one
+# at the fast corner, where hold binds.
+if {[info exists ::env(CLOCK_BALANCE)] && $::env(CLOCK_BALANCE) ne ""} {
+  lassign $::env(CLOCK_BALANCE) early_clock reference
+  read_constraints
+  estimate_parasitics -placement
+  set port_net [[$block findBTerm $early_clock] getNet]
+  set root_loads [$port_net getITerms]
+  set first_load [lindex $root_loads 0]
+  lassign [[$first_load getInst] getLocation] root_x root_y
+  set tail [odb::dbNet_create $block clknet_balance_$early_clock]
+  $tail setSigType CLOCK
+  foreach iterm $root_loads {
+    $iterm disconnect
+    $iterm connect $tail
+  }
+  set chain {}
+  set gap [expr {[mean_clock_arrival $reference fast] - [mean_clock_arrival $early_clock fast]}]
+  puts [format "%s %.1f ps ahead of %s at the fast corner" $early_clock $gap $reference]
+  while {$gap > 0} {
+    set index [llength $chain]
+    set buffer [odb::dbInst_create $block [$db findMaster $::env(CLOCK_BALANCE_CELL)] clkbuf_balance_${early_clock}_$index]
+    $buffer setLocation $root_x $root_y
+    $buffer setPlacementStatus PLACED
+    # The new buffer goes last, just ahead of the tree's root
+    set input_net [expr {$index == 0 ? $port_net : [[[lindex $chain end] findITerm Y] getNet]}]
+    if {$index > 0} {
+      [[lindex $chain end] findITerm Y] disconnect
+      set link [odb::dbNet_create $block clknet_balance_${early_clock}_$index]
+      $link setSigType CLOCK
+      [[lindex $chain end] findITerm Y] connect $link
+      set input_net $link
+    }
+    [$buffer findITerm A] connect $input_net
+    [$buffer findITerm Y] connect $tail
+    lappend chain $buffer
+    estimate_parasitics -placement
+    set before $gap
+    set gap [expr {[mean_clock_arrival $reference fast] - [mean_clock_arrival $early_clock fast]}]
+    if {$gap < 0 && -$gap > $before} {
+      # One buffer too many: the last is taken out again
+      [$buffer findITerm A] disconnect
+      [$buffer findITerm Y] disconnect
+      odb::dbInst_destroy $buffer
+      set chain [lrange $chain 0 end-1]
+      set last [expr {[llength $chain] ? [[lindex $chain end] findITerm Y] : ""}]
+      if {$last ne ""} {
+        set dangling [$last getNet]
+        $last disconnect
+        $last connect $tail
+        odb::dbNet_destroy $dangling
+      } else {
+        foreach iterm [$tail getITerms] {
+          $iterm disconnect
+          $iterm connect $port_net
+        }
+      }
+      estimate_parasitics -placement
+      set gap $before
+      break
+    }
+  }
+  puts [format "%d buffers of %s at the root of %s; it is %.1f ps ahead of %s at the fast corner" \
+    [llength $chain] $::env(CLOCK_BALANCE_CELL) $early_clock $gap $reference]
+}
+
 detailed_placement
 
 check_placement
