@@ -28,11 +28,12 @@ set_load 4 [all_outputs]
 # floorplan (Bimini-SDE plan, slice port budgets). Each link is registered at
 # both ends, and the spine's link registers stand in regions beside the pin
 # group they serve. A register that serves one slice lies within 65 um of its
-# pin, one that serves all four (reset, shared configuration, start) within
-# 170 um. The spine's share is the clock offset between the spine and the
-# slice (30 ps), the register's own delay (70 ps) and 1 ps a um of wire at
-# SS, plus 60 ps, rounded to the nearest 25 ps: 225 ps for a link of one
-# slice and 325 ps for a shared one.
+# pin, one that serves all four (reset, start) within 170 um; the shared
+# configuration comes from a copy a slice but keeps the shared budget. The
+# spine's share is the clock offset between the spine and the slice (30 ps),
+# the register's own delay (70 ps) and 1 ps a um of wire at SS, plus 60 ps,
+# rounded to the nearest 25 ps: 225 ps for a link of one slice and 325 ps for
+# a shared one.
 #
 # A slice output also carries the hold padding that the spine's sampling
 # register needs at FF. The slice promises that an output changes no sooner

@@ -65,13 +65,9 @@ set_output_delay {*}$port -min 0 $register_out
 # them means nothing; each crossing's setup is bounded by one core period, which
 # the four-phase handshake allows for. Clock groups would drop the bound.
 set_max_delay 833 -ignore_clock_latency -from [get_clocks reg_clk] -to [get_clocks clk]
+set_false_path -hold -from [get_clocks reg_clk] -to [get_clocks clk]
 set_max_delay 833 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks reg_clk]
-# Layout keeps hold between them, which scan shift needs: there both come from
-# one tester clock, in phase.
-if {![info exists ::env(SCAN_EN_FREE)]} {
-  set_false_path -hold -from [get_clocks reg_clk] -to [get_clocks clk]
-  set_false_path -hold -from [get_clocks clk] -to [get_clocks reg_clk]
-}
+set_false_path -hold -from [get_clocks clk] -to [get_clocks reg_clk]
 
 # Resets are asserted asynchronously and reach only their synchronizers. Their
 # release is bounded by one core period; no hold check applies to a pin without

@@ -284,7 +284,7 @@ Spine
      - 512-bit input register, split into four 128-bit slice feeds, 4 cycles to every slice, feed credits, beat count of the pass and row-step mask
    * - hypothesis input
      - ``bimini_hypothesis_split``
-     - splits the 128-bit stream into the four 64-bit links by row slot, with its own slot counter and mask
+     - splits the 128-bit stream into the four 64-bit links by row slot, with its own slot counter and mask; a queue of three entries a slice, drained against that slice's credit alone
    * - hypothesis output
      - ``bimini_hypothesis_merge``
      - merges the four 64-bit links into the 128-bit stream by row step, with its own counter and mask; counts the last beat
@@ -401,11 +401,16 @@ pin, fed three levels above the register tree's nearest leaf, so that the SRAMs
 are clocked ahead of the registers that write them (Area recovery, Power
 recovery).
 ``reg_clk`` serves only the register front end at the south end of the spine.
-The two clocks are never timed together. Each crossing between ``clk`` and
+In ``func`` the two clocks are asynchronous: each crossing between ``clk`` and
 ``reg_clk`` is bounded by ``set_max_delay -ignore_clock_latency`` of one core
-period, 833 ps, with ``set_false_path -hold``, in ``func`` and in ``shift``
-alike, never by clock groups. The release of each reset is bounded the same
-way in ``func``; ``shift`` holds the resets inactive.
+period, 833 ps, with ``set_false_path -hold``, never by clock groups. In
+``shift`` both come from one tester clock, in phase, and are timed as one
+clock with no exception between them, since chain 0 and the crossings pass
+between them. ``reg_clk``'s tree therefore starts with a chain of buffers that
+clocks its registers with the ``clk`` registers that they exchange data with,
+at FF. The release of
+each reset is bounded like a crossing in ``func``; ``shift`` holds the resets
+inactive.
 
 .. list-table::
    :header-rows: 1
@@ -417,7 +422,7 @@ way in ``func``; ``shift`` holds the resets inactive.
      - ``clk`` 833 ps, ``reg_clk`` 4 ns
      - feature 470 ps, hypotheses and ``irq`` 425 ps, register port 1.6 ns of ``reg_clk``
    * - ``shift``
-     - both 10 ns
+     - both 10 ns, from one tester clock, in phase
      - 4.0 ns; ``scan_en`` high, resets held inactive
 
 Each reset is asserted asynchronously and released by a two-stage synchronizer,
@@ -426,7 +431,10 @@ the execution gate of the crossing are taken from the last plain flip-flop, so
 that both edges of the reset reach ordinary logic synchronously. The core
 reset reaches the slices through a pipeline of two more stages, and the spine's
 link stages are held in reset for one stage longer, until every slice is out of
-reset. Credit counters in the spine start at zero, each slice grants its credits
+reset. The core synchronizer's second stage, which falls with ``rst_n``, gates
+``feat_ready``, ``hyp_in_ready`` and ``hyp_out_valid`` and the handshakes that
+the feed, the split and the merge see, so that no stream beat transfers once
+``rst_n`` has fallen. Credit counters in the spine start at zero, each slice grants its credits
 only after its own reset ends, and the spine ignores slice valids and credits
 until then.
 
@@ -578,10 +586,13 @@ The budgets come from the top's floorplan. Every link is registered at both
 ends, and each of the spine's link registers stands in a placement region
 beside the pin group it serves (``flow/link_regions.tcl``): a register of one
 slice in a region 20 um wide along the spine's edge next to its slice, over
-the span of its pin group; a register that all four slices share (the reset,
-the shared configuration fields and the start) in one region across the spine
-between the south and north pin groups. The farthest pin is then 65 um from a
-register of one slice and 170 um from a shared one. The spine's share is the
+the span of its pin group; a register that all four slices share (the reset
+and the start) in one region across the spine between the south and north pin
+groups. The configuration fields that every slice receives alike
+(``cfg_width``, ``cfg_dmin``, ``cfg_dmax``, ``cfg_dstep``, ``cfg_init``) come
+from a copy for each slice in that slice's region, and keep the budget of a
+shared link. The farthest pin is then 65 um from a register of one slice and
+170 um from a shared one. The spine's share is the
 clock offset between the spine's registers and the slice's (30 ps, the tree's
 skew bound), the register's own delay (70 ps: clock to output with its output
 inverter, or setup) and 1 ps a um of wire at SS. An input's budget adds 60 ps
@@ -647,11 +658,17 @@ instance.
      - 30 + 25 + 65 + P, about 300 with P near 180
      - 350
      - -50, the slice's promise
-   * - ``rst_n``, ``ctl_start``, ``cfg_width``, ``cfg_dmin``, ``cfg_dmax``, ``cfg_dstep``, ``cfg_init``
+   * - ``rst_n``, ``ctl_start``
      - shared by the four slices
      - 170
      - 30 + 70 + 170 = 270
      - 325
+     - 0
+   * - ``cfg_width``, ``cfg_dmin``, ``cfg_dmax``, ``cfg_dstep``, ``cfg_init``
+     - one copy a slice, loaded alike
+     - 65
+     - 30 + 70 + 65 = 165
+     - 325, as a shared link
      - 0
    * - ``scan_en``, ``scan_in``, ``scan_out``
      - none; they carry nothing in ``func``

@@ -33,10 +33,12 @@ module bimini_band_sequencer (
 
   output logic [6:0]      width,
   output logic [3:0][8:0] width_multiples,
-  output logic [7:0]      dmin,
-  output logic [7:0]      dmax,
-  output logic [7:0]      dstep,
   output logic            pass_init,
+  output logic [3:0][6:0] slice_width,
+  output logic [3:0][7:0] slice_dmin,
+  output logic [3:0][7:0] slice_dmax,
+  output logic [3:0][7:0] slice_dstep,
+  output logic [3:0]      slice_init,
   output logic [6:0]      row_steps,
   output logic [3:0][6:0] band_rows,
   output logic [3:0][7:0] first_row,
@@ -99,24 +101,31 @@ module bimini_band_sequencer (
     end
   end
 
-  // Shadow registers
+  // Shadow registers. Each slice reads its configuration from copies of its
+  // own, so that every copy can stand beside the pins of the slice it serves.
   logic [7:0] height;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       width <= 7'd0;
       height <= 8'd0;
-      dmin <= 8'd0;
-      dmax <= 8'd0;
-      dstep <= 8'd0;
       pass_init <= 1'b0;
+      slice_width <= '0;
+      slice_dmin <= '0;
+      slice_dmax <= '0;
+      slice_dstep <= '0;
+      slice_init <= 4'd0;
     end else if (start_accept) begin
       width <= width_setting;
       height <= height_setting;
-      dmin <= dmin_setting;
-      dmax <= dmax_setting;
-      dstep <= dstep_setting;
       pass_init <= init_setting;
+      for (int s = 0; s < 4; s++) begin
+        slice_width[s] <= width_setting;
+        slice_dmin[s] <= dmin_setting;
+        slice_dmax[s] <= dmax_setting;
+        slice_dstep[s] <= dstep_setting;
+        slice_init[s] <= init_setting;
+      end
     end
   end
 
@@ -159,16 +168,18 @@ module bimini_band_sequencer (
 
   assign double_width = {1'b0, width, 1'b0};
 
-  // Second step: rows read by each slice, lo_s to hi_s, and the edges
-  logic [3:0][7:0] lowest;
-  logic [3:0][7:0] highest;
+  // Second step: rows read by each slice and the edges. A slice reads its
+  // band, the row above unless it starts at row 0, and the row below unless
+  // it ends at the last row.
+  logic [3:0]      at_top;
+  logic [3:0]      at_bottom;
   logic [3:0][6:0] read_rows;
 
   always_comb begin
     for (int s = 0; s < 4; s++) begin
-      lowest[s] = first_row[s] == 8'd0 ? 8'd0 : first_row[s] - 8'd1;
-      highest[s] = band_end_step[s] == height ? height - 8'd1 : band_end_step[s];
-      read_rows[s] = band_rows[s] == 7'd0 ? 7'd0 : 7'(highest[s] - lowest[s] + 8'd1);
+      at_top[s] = first_row[s] == 8'd0;
+      at_bottom[s] = band_end_step[s] == height;
+      read_rows[s] = band_rows[s] == 7'd0 ? 7'd0 : band_rows[s] + {6'd0, !at_top[s]} + {6'd0, !at_bottom[s]};
     end
   end
 
@@ -182,10 +193,8 @@ module bimini_band_sequencer (
     end else begin
       row_steps <= band_rows[0];
       input_rows <= read_rows;
-      for (int s = 0; s < 4; s++) begin
-        top_edge[s] <= first_row[s] == 8'd0;
-        bottom_edge[s] <= band_end_step[s] == height;
-      end
+      top_edge <= at_top;
+      bottom_edge <= at_bottom;
       width_multiples[0] <= {2'd0, width};
       width_multiples[1] <= double_width;
       width_multiples[2] <= double_width + {2'd0, width};
