@@ -92,8 +92,9 @@ export MEMORY_MASTERS =
 export MEMORY_CLOCK_PIN = clk
 export MEMORY_TAP_LEVELS = 0
 export CLOCK_PORT = clk
-# reg_clk's tree is delayed at its root to meet clk's registers at FF, since
-# scan shift drives both from one tester clock
+# reg_clk's tree is delayed at its root to meet, at FF, the clk registers that
+# its registers exchange data with, since scan shift drives both from one
+# tester clock
 export CLOCK_BALANCE = reg_clk clk
 export CLOCK_BALANCE_CELL = BUFx4_ASAP7_75t_L
 export SETUP_MARGIN = 20

@@ -194,17 +194,46 @@ foreach pin $memory_clocks {
     [$tap getName] $level [$nearest getName] [expr {$best / double([$block getDbUnitsPerMicron])}]]
 }
 # In scan shift both clocks come from one tester clock, and chain 0 and the
-# register crossings pass between them. The later clock's tree gets buffers
-# at its root until its registers are clocked with those of the earlier one
-# at the fast corner, where hold binds.
+# register crossings pass between them. The early clock's tree gets buffers
+# at its root until its registers are clocked with the registers of the
+# reference clock that they exchange data with, at the fast corner, where
+# hold binds.
+proc clock_pin_arrival {pin clock} {
+  with_output_to_variable text [list report_arrival -scene fast -digits 3 $pin]
+  if {![regexp "\\($clock \\^\\) r (\[0-9.\]+):(\[0-9.\]+)" $text -> early late]} {
+    error "no arrival of $clock at [get_full_name $pin]"
+  }
+  expr {($early + $late) / 2.0}
+}
+proc crossing_arrival {early_clock reference} {
+  set pins {}
+  foreach {from to} [list $early_clock $reference $reference $early_clock] {
+    foreach path_end [find_timing_paths -from [get_clocks $from] -to [get_clocks $to] -path_delay max \
+                        -group_path_count 100000 -endpoint_path_count 1 -unique_paths_to_endpoint] {
+      set pin [expr {$to eq $reference ? [$path_end endpoint] : [$path_end startpoint]}]
+      set clock_pin [get_pins -quiet [get_full_name [$pin instance]]/CLK]
+      if {[llength $clock_pin]} {
+        dict set pins [get_full_name $clock_pin] $clock_pin
+      }
+    }
+  }
+  if {![dict size $pins]} {
+    error "no register of $reference exchanges data with $early_clock"
+  }
+  set sum 0.0
+  foreach pin [dict values $pins] {
+    set sum [expr {$sum + [clock_pin_arrival $pin $reference]}]
+  }
+  list [dict size $pins] [expr {$sum / [dict size $pins]}]
+}
 if {[info exists ::env(CLOCK_BALANCE)] && $::env(CLOCK_BALANCE) ne ""} {
   lassign $::env(CLOCK_BALANCE) early_clock reference
   read_constraints
   estimate_parasitics -placement
+  lassign [crossing_arrival $early_clock $reference] partners target
   set port_net [[$block findBTerm $early_clock] getNet]
   set root_loads [$port_net getITerms]
-  set first_load [lindex $root_loads 0]
-  lassign [[$first_load getInst] getLocation] root_x root_y
+  lassign [[[lindex $root_loads 0] getInst] getLocation] root_x root_y
   set tail [odb::dbNet_create $block clknet_balance_$early_clock]
   $tail setSigType CLOCK
   foreach iterm $root_loads {
@@ -212,19 +241,20 @@ if {[info exists ::env(CLOCK_BALANCE)] && $::env(CLOCK_BALANCE) ne ""} {
     $iterm connect $tail
   }
   set chain {}
-  set gap [expr {[mean_clock_arrival $reference fast] - [mean_clock_arrival $early_clock fast]}]
-  puts [format "%s %.1f ps ahead of %s at the fast corner" $early_clock $gap $reference]
+  set gap [expr {$target - [mean_clock_arrival $early_clock fast]}]
+  puts [format "%s %.1f ps ahead of the %d %s registers that it exchanges data with, at the fast corner" \
+    $early_clock $gap $partners $reference]
   while {$gap > 0} {
     set index [llength $chain]
     set buffer [odb::dbInst_create $block [$db findMaster $::env(CLOCK_BALANCE_CELL)] clkbuf_balance_${early_clock}_$index]
     $buffer setLocation $root_x $root_y
     $buffer setPlacementStatus PLACED
     # The new buffer goes last, just ahead of the tree's root
-    set input_net [expr {$index == 0 ? $port_net : [[[lindex $chain end] findITerm Y] getNet]}]
+    set input_net $port_net
     if {$index > 0} {
-      [[lindex $chain end] findITerm Y] disconnect
       set link [odb::dbNet_create $block clknet_balance_${early_clock}_$index]
       $link setSigType CLOCK
+      [[lindex $chain end] findITerm Y] disconnect
       [[lindex $chain end] findITerm Y] connect $link
       set input_net $link
     }
@@ -233,15 +263,15 @@ if {[info exists ::env(CLOCK_BALANCE)] && $::env(CLOCK_BALANCE) ne ""} {
     lappend chain $buffer
     estimate_parasitics -placement
     set before $gap
-    set gap [expr {[mean_clock_arrival $reference fast] - [mean_clock_arrival $early_clock fast]}]
+    set gap [expr {$target - [mean_clock_arrival $early_clock fast]}]
     if {$gap < 0 && -$gap > $before} {
-      # One buffer too many: the last is taken out again
+      # One buffer too many: the last comes out again
       [$buffer findITerm A] disconnect
       [$buffer findITerm Y] disconnect
       odb::dbInst_destroy $buffer
       set chain [lrange $chain 0 end-1]
-      set last [expr {[llength $chain] ? [[lindex $chain end] findITerm Y] : ""}]
-      if {$last ne ""} {
+      if {[llength $chain]} {
+        set last [[lindex $chain end] findITerm Y]
         set dangling [$last getNet]
         $last disconnect
         $last connect $tail
@@ -251,14 +281,15 @@ if {[info exists ::env(CLOCK_BALANCE)] && $::env(CLOCK_BALANCE) ne ""} {
           $iterm disconnect
           $iterm connect $port_net
         }
+        odb::dbNet_destroy $tail
       }
       estimate_parasitics -placement
       set gap $before
       break
     }
   }
-  puts [format "%d buffers of %s at the root of %s; it is %.1f ps ahead of %s at the fast corner" \
-    [llength $chain] $::env(CLOCK_BALANCE_CELL) $early_clock $gap $reference]
+  puts [format "%d buffers of %s at the root of %s, which is now %.1f ps ahead of those registers at the fast corner" \
+    [llength $chain] $::env(CLOCK_BALANCE_CELL) $early_clock $gap]
 }
 
 detailed_placement
