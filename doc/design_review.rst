@@ -11,7 +11,8 @@ of the design found after release 1.1, by a check of the bench tightened to
 the interface, and fixed in release 1.2. Rows S1 to S4 come from the review
 of the speed grade of release 2.0 (Bimini-SDE plan, Speed grade). Rows P1 and
 P2 come from the review of the power recovery of release 2.2 (Bimini-SDE plan,
-Power recovery).
+Power recovery). Rows F2 to F4 are faults of the design found after release
+2.2 and fixed in release 2.3.
 
 .. list-table::
    :header-rows: 1
@@ -142,6 +143,21 @@ Power recovery).
      - moderate
      - fixed in release 1.2: the ``reg_ack`` flop's output passes an AND gate with the port reset synchronizer's last stage, which ``reg_rst_n`` clears without a clock edge (Bimini-SDE plan, Clocks, resets and modes); the handshake still reads the flop
      - every run of the bench judges ``reg_ack`` low from the first ``reg_clk`` edge of a port reset, mid-cycle, at every period of the sweep; ``reg_reset`` resets the port in each phase of the handshake; fault ``reg_ack_third_edge`` (releases 1.0 and 1.1's ``reg_ack``), which fails it: ``reg_ack high after reg_clk edge 1 of a register port reset``; release run ``r15``
+   * - F2
+     - with the streams at full rate, slices 1 to 3 start a tile late in every middle row step and the pass runs at 24.5 cycles a tile there (24.457 over a 120 x 90 pass); a narrow image loses 10 to 33 cycles at its first row change: slice 0's entries of an input slot arrive a row step before slice 0 frees their buffer, and the split's shared two-beat queue held the other slices' entries behind them (releases 1.0 to 2.2)
+     - serious
+     - fixed in release 2.3: a queue of three entries for each slice in the split, drained against that slice's credit alone (Bimini-SDE plan, Spine)
+     - ``workload`` at the middle row step of a 120 x 12 pass (``tile_cycles`` 24.000); ``make throughput``, every tile step of widths 1, 2, 3, 8 and 120 at 4 + 80/``LANES`` cycles at both ``LANES`` values
+   * - F3
+     - ``feat_ready``, ``hyp_in_ready`` and ``hyp_out_valid`` stay high up to the third ``clk`` edge after ``rst_n`` falls, so beats transfer while the logic behind the ports is in reset (releases 1.0 to 2.2)
+     - moderate
+     - fixed in release 2.3: the three outputs and the handshakes behind them are gated by the core synchronizer's second stage, which ``rst_n`` clears without a clock edge (Bimini-SDE plan, Clocks, resets and modes)
+     - ``make reset-x``: three cases, each with one stream waiting, no transfer at any ``clk`` edge from the fall of ``rst_n`` to the next start
+   * - F4
+     - chain 0 passes between ``clk`` and ``reg_clk`` flops through lockup latches, but ``shift`` kept the two clocks asynchronous with ``set_false_path -hold``, so neither hop nor any register crossing was timed for hold in shift (releases 1.0 to 2.2)
+     - moderate
+     - fixed in release 2.3: ``shift`` times both as one tester clock; ``reg_clk``'s tree starts with buffers that clock its registers with the ``clk`` registers that they exchange data with, at FF
+     - the top's sign-off and flat timing in ``shift`` at SS and FF
    * - S1
      - at 833 ps the 20 worst slice endpoints lie within 10 ps of each other (run ``r12``), so a pipeline stage between the channel differences and the group sum gains 0.7 ps, a second one in the aligner about 9 ps and takes the winner loop to 12 cycles, its limit, and a third breaks it
      - serious

@@ -20,7 +20,8 @@ Ports
 
 Every port is on the south edge of the spine. All streams use valid/ready on
 ``clk``: a beat transfers in a cycle in which both are high. A source never
-drops valid or changes data before its beat transfers.
+drops valid or changes data before its beat transfers, except at a core reset
+(Resets).
 
 .. list-table::
    :header-rows: 1
@@ -381,9 +382,8 @@ Core reset (``rst_n`` low). The pass in progress is aborted, and the slices,
 the spine, the configuration registers, ``IRQ_ENABLE`` and ``irq`` return to
 their reset values. ``IRQ_ENABLE`` is then 0x1, so ``irq`` follows ``DONE``
 alone, as in release 1.0. ``feat_ready``, ``hyp_in_ready`` and
-``hyp_out_valid`` fall at the third ``clk`` edge after ``rst_n`` falls,
-because the reset reaches the logic through synchronous stages, and stay low until a new pass starts. A beat
-transferred before they fall belongs to the aborted pass and is lost. Each
+``hyp_out_valid`` fall with ``rst_n``, without a clock edge, and stay low
+until a new pass starts, so no stream beat transfers during the reset. Each
 source then drops the beats of the aborted pass, so that the streams of the
 next pass begin with its first beat. The register port keeps working. An
 access that was executed before the reset is acknowledged once and never
