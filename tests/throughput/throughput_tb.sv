@@ -204,11 +204,20 @@ module throughput_tb;
     end
   end
 
+  // Waits of the hypothesis source between its first beat and the last of
+  // row slot 0, 2 x WIDTH beats with all four slices in it; every slice has
+  // free rows for the whole slot then, so none is due
+  int   slot_waits;
+
   always @(posedge clk) begin
     if (!streams_on) begin
       input_count <= 0;
+      slot_waits <= 0;
       hyp_in_valid <= 1'b0;
     end else begin
+      if (hyp_in_valid && !hyp_in_ready && input_count > 0 && input_count < 2 * width) begin
+        slot_waits <= slot_waits + 1;
+      end
       input_next = input_count + ((hyp_in_valid && hyp_in_ready) ? 1 : 0);
       input_count <= input_next;
       hyp_in_valid <= input_next < input_total;
@@ -369,6 +378,11 @@ module throughput_tb;
 
     if (misses != 0) begin
       passed = 1'b0;
+    end
+    if (slot_waits != 0) begin
+      passed = 1'b0;
+      $display("ERROR: case %0d x %0d: the hypothesis source waited %0d cycles within row slot 0", width, height,
+               slot_waits);
     end
     if (!ended) begin
       passed = 1'b0;
