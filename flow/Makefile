@@ -221,8 +221,9 @@ $(TOP_DIR)/place.odb: $(TOP_DIR)/place.sha256
 
 place-top: $(TOP_DIR)/place.odb
 
-$(TOP_DIR)/clock_tree.sha256: FORCE $(COMMON) $(LAYOUT) flow/bimini_top.mk flow/clock_tree.tcl $(TOP_DIR)/place.odb $(TOP_SDC) \
-  $(SLICE_BUDGET_LIB) $(SLICE_BUDGET_FAST_LIB)
+$(TOP_DIR)/clock_tree.sha256: FORCE $(COMMON) $(LAYOUT) flow/bimini_top.mk flow/clock_tree.tcl flow/spine_branch.tcl \
+  $(TOP_DIR)/place.odb $(TOP_SDC) $(SLICE_BUDGET_LIB) $(SLICE_BUDGET_FAST_LIB) $(SLICE_DIR)/final.v \
+  $(foreach corner,SS FF,$(SLICE_VIEWS)/bimini_slice_$(corner).arrival)
 	$(stamp)
 $(TOP_DIR)/scan_order.sha256: FORCE $(COMMON) $(LAYOUT) flow/bimini_top.mk flow/scan_order.tcl $(TOP_DIR)/clock_tree.odb $(TOP_SDC) \
   $(SLICE_BUDGET_LIB) $(SLICE_BUDGET_FAST_LIB)
@@ -236,7 +237,7 @@ $(TOP_DIR)/groute.sha256: FORCE $(COMMON) $(LAYOUT) flow/bimini_top.mk flow/grou
 $(TOP_DIR)/route.sha256: FORCE $(COMMON) $(LAYOUT) flow/bimini_top.mk flow/route.tcl $(TOP_DIR)/groute.odb $(TOP_SDC) \
   $(SLICE_BUDGET_LIB) $(SLICE_BUDGET_FAST_LIB)
 	$(stamp)
-$(TOP_DIR)/final.sha256: FORCE $(COMMON) $(LAYOUT) flow/bimini_top.mk flow/final.tcl flow/timing_eco.tcl $(TOP_DIR)/route.odb \
+$(TOP_DIR)/final.sha256: FORCE $(COMMON) $(LAYOUT) flow/bimini_top.mk flow/final.tcl flow/timing_eco.tcl flow/spine_branch.tcl $(TOP_DIR)/route.odb \
   $(TOP_SDC) $(SLICE_BUDGET_LIB) $(SLICE_BUDGET_FAST_LIB) $(SLICE_DIR)/final.v $(foreach corner,SS FF,$(SLICE_VIEWS)/bimini_slice_$(corner).arrival)
 	$(stamp)
 

@@ -88,6 +88,10 @@ export CTS_BUFFERS = BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx4
   BUFx24_ASAP7_75t_L
 # Slices and spine evened out after the tree (run r06)
 export CTS_EVEN_OUT = 1
+# The spine's branch takes slower flavors after the tree until the spine's
+# registers meet the block's mean arrival (flow/spine_branch.tcl); with the
+# slice queues the tree left them 28 ps before it at SS and 14 at FF (r22)
+export SPINE_BALANCE = 1
 export MEMORY_MASTERS =
 export MEMORY_CLOCK_PIN = clk
 export MEMORY_TAP_LEVELS = 0

@@ -78,6 +78,17 @@ if {$::env(CTS_EVEN_OUT)} {
   repair_clock_tree -no_timing -judge_by skew -max_skew $::env(CTS_MAX_SKEW)
 }
 
+# The tree builder can leave the spine's registers tens of ps before the
+# slices' at both corners. The spine's branch then takes slower flavors, a
+# level at a time, while the gap between the spine's and the block's mean
+# arrival shrinks, before hold repair pads the links against it.
+if {[info exists ::env(SPINE_BALANCE)] && $::env(SPINE_BALANCE)} {
+  source flow/spine_branch.tcl
+  read_constraints
+  estimate_parasitics -placement
+  slow_spine_levels "clock tree"
+}
+
 # Each memory gets a driver of its own beside its clock pin, fed from the
 # input of a buffer of the register tree above the memory's nearest leaf:
 # its clock gate, made strong enough for the pin and fed by a buffer beside

@@ -15,53 +15,8 @@ read_spef $::env(LEVEL_DIR)/timing_eco.spef
 functional_mode
 read_spef $::env(LEVEL_DIR)/timing_eco.spef
 
-# The spine's clock branch. The two means drift apart in opposite ways at
-# the two corners, since the spine's tree runs on long wires, whose delay is
-# the same at both, and the slices' trees on cells. Slower flavors of the
-# buffers that clock only the spine's registers move the spine's mean later,
-# more at the slow corner than at the fast one, and so share the difference
-# evenly between the corners. Each step is kept only if the larger of the
-# two differences shrinks.
-proc spine_branch {net} {
-  set found {}
-  foreach iterm [$net getITerms] {
-    if {![$iterm isInputSignal]} {
-      continue
-    }
-    set inst [$iterm getInst]
-    set master [$inst getMaster]
-    if {[$master isBlock]} {
-      return [list 0 {}]
-    }
-    set output [$inst findITerm Y]
-    if {$output eq "NULL" || ![string match BUF* [$master getName]]} {
-      lappend found {}
-      continue
-    }
-    lassign [spine_branch [$output getNet]] only below
-    if {!$only} {
-      return [list 0 {}]
-    }
-    lappend found [list $inst {*}$below]
-  }
-  list 1 $found
-}
-proc branch_heads {net} {
-  set heads {}
-  foreach iterm [$net getITerms] {
-    set inst [$iterm getInst]
-    if {![$iterm isInputSignal] || [$inst findITerm Y] eq "NULL" || ![string match BUF* [[$inst getMaster] getName]]} {
-      continue
-    }
-    set output [[$inst findITerm Y] getNet]
-    if {[lindex [spine_branch $output] 0]} {
-      lappend heads $inst
-    } else {
-      lappend heads {*}[branch_heads $output]
-    }
-  }
-  return $heads
-}
+source flow/spine_branch.tcl
+
 set block [ord::get_db_block]
 set database [ord::get_db]
 set candidates {}
@@ -83,9 +38,6 @@ foreach head [branch_heads [[$block findBTerm $::env(CLOCK_PORT)] getNet]] {
   }
 }
 set slower {_ASAP7_75t_SL _ASAP7_75t_L _ASAP7_75t_L _ASAP7_75t_R}
-proc reference_gap {} {
-  expr {max([mean_block_arrival slow SS], -[mean_block_arrival fast FF])}
-}
 set gap [reference_gap]
 puts [format "timing ECO: spine's clock branch headed by %s; reference difference %.1f ps" \
   [join [lmap inst $candidates {$inst getName}] ", "] $gap]
