@@ -379,6 +379,36 @@ view, derated by 10%, so timing next to the SRAMs is an estimate.
      - 9,328 (pending)
      - 19,278 (spine)
      - 2,811
+   * - :doc:`r22_development`
+     - top
+     - slice queues, stream reset gate, shift clocks; first full run: open only the pending drc row, but the hand-off's timing check failed (views +32.8 ps from flat at SS); 289.98 mW
+     - +42.3
+     - 0
+     - +9.4 (FF)
+     - 0
+     - 9,558 (pending)
+     - 20,407 (spine)
+     - 2,983
+   * - :doc:`r23_release`
+     - slice
+     - release 2.3, release 2.2's layout built again, SIGNOFF PASS; 69.27 mW over the middle row step
+     - +69.1
+     - 0
+     - +12.4 (FF)
+     - 0
+     - 0
+     - 25,879
+     - 4,842
+   * - :doc:`r23_release`
+     - top
+     - release 2.3, the spine's clock branch slowed at the tree; open only the pending drc row; 289.98 mW; flat +31.6 (SS) / +9.5 (FF)
+     - +26.2
+     - 0
+     - +0.5 (FF, shift)
+     - 0
+     - 9,584 (pending)
+     - 20,891 (spine)
+     - 3,027
 
 The survivors of the top's mutants are examined in :doc:`r06_mutants`; the
 port budget table of release 1.0 is :doc:`r08_budget_table`, with its
@@ -388,7 +418,8 @@ trial are :doc:`r12_budget_table` and :doc:`r12_budget_summary`; those of
 release 1.2 are :doc:`r15_budget_table` and :doc:`r15_budget_summary`; those
 of release 2.0 are :doc:`r17_budget_table` and :doc:`r17_budget_summary`;
 those of release 2.1 are :doc:`r19_budget_table` and :doc:`r19_budget_summary`;
-those of release 2.2 are :doc:`r21_budget_table` and :doc:`r21_budget_summary`.
+those of release 2.2 are :doc:`r21_budget_table` and :doc:`r21_budget_summary`;
+those of release 2.3 are :doc:`r23_budget_table` and :doc:`r23_budget_summary`.
 
 The bench's failures away from the default clk period, and their causes, are
 in :doc:`r11_bench_periods`.

@@ -17,16 +17,16 @@ bimini_slice,wire_length_um,269244
 bimini_top,bench_tile_cycles,24
 bimini_top,bench_workload_end_ns,5268.89
 bimini_top,bench_workload_start_ns,3269.69
-bimini_top,cell_area_um2,2982.66
+bimini_top,cell_area_um2,3027.03
 bimini_top,core_area_um2,23198.1
 bimini_top,die_area_um2,123844
 bimini_top,excepted_endpoints,500
 bimini_top,exceptions,9
-bimini_top,hold_slack_ns,0.009403
+bimini_top,hold_slack_ns,0.000484
 bimini_top,max_delays_ns,0.833
 bimini_top,period_ns,0.833
-bimini_top,power_mw,289.98
-bimini_top,setup_slack_ns,0.042262
+bimini_top,power_mw,289.975
+bimini_top,setup_slack_ns,0.026178
 bimini_top,synth_cells,12168
 bimini_top,timed_endpoints,19948
-bimini_top,wire_length_um,278385
+bimini_top,wire_length_um,275316
