@@ -5,9 +5,23 @@ These notes are for the SoC's integration team. They say how to place, power,
 clock, constrain and test the Bimini-SDE block from its hand-off views. Port
 and register behaviour stays in the Bimini-SDE interface (the single place
 for it); the reasons behind the numbers are in the Bimini-SDE plan. The notes
-describe the main line, release 2.2, with the core clock at 833 ps (1.2 GHz).
-Every figure below comes from the sign-off and hand-off runs of release 2.2
-(run ``r21``), unless its row or sentence names another run.
+describe the main line, release 2.3, with the core clock at 833 ps (1.2 GHz).
+Every figure below comes from the sign-off and hand-off runs of release 2.3
+(run ``r23``), unless its row or sentence names another run.
+
+Release 2.3 is release 2.2 with three faults mended (Bimini-SDE design review,
+rows F2 to F4). Propagation takes 24 cycles of ``clk`` for every tile at full
+stream rate, row changes included, where release 2.2 took 24.5 in the middle
+row steps of a band. ``feat_ready``, ``hyp_in_ready`` and ``hyp_out_valid``
+fall with ``rst_n``, without a clock edge, so each now has a path from
+``rst_n``, bounded like the resets' other paths. In scan shift ``clk`` and
+``reg_clk`` must come from one tester clock, in phase: ``reg_clk``'s tree now
+starts with a chain of buffers, so that ``reg_clk``'s registers are clocked
+with the ``clk`` registers that they exchange data with (mean arrival
+398.0 ps at SS and 236.5 ps at FF, against 131 and 76 ps in release
+2.2). The ports, the registers, the outlines, the slices' layout, pins and pin
+order, the supply grids, the bump pattern and the port budgets are release
+2.2's, so the SoC changes its views, its shift clocking and nothing else.
 
 Release 2.2 is release 2.1 with the clocks of the slice's SRAMs and of twelve
 of its register groups gated by their use (Bimini-SDE plan, Power recovery).
@@ -91,7 +105,7 @@ block on layers above M9 only.
    * - outline, area
      - 318.528 x 388.8 um, 123,844 um2
    * - cells placed (without fill)
-     - 19,278 in the spine, 25,879 in each slice, 122,794 in all (release 2.1: 124,503)
+     - 20,891 in the spine, 25,879 in each slice, 124,407 in all (release 2.2: 122,794)
    * - macros
      - 48 SRAMs, inside the four slices
    * - routing layers
@@ -105,7 +119,7 @@ Hand-off views
 ``make handoff`` builds every view into ``build/handoff`` from the closed
 run's databases, and checks each one once (the ``README.rst`` written there
 lists each check's result). The timing models and functional SDCs of
-releases 2.0 to 2.2 are at 833 ps.
+releases 2.0 to 2.3 are at 833 ps.
 
 .. list-table::
    :header-rows: 1
@@ -178,7 +192,7 @@ top of the block's figures, outside the specification's 3%.
      - VDD / VSS
    * - top (bumps to the slices' straps and the spine's rails)
      - 2.5%
-     - 1.39% / 1.42%
+     - 1.40% / 1.43%
    * - slice (its M6 straps to its cells)
      - 0.5%
      - 0.14% / 0.18%
@@ -188,22 +202,27 @@ at 1.2 GHz, added to what the SRAM Liberty gives at the workload, so the
 figures are conservative. From release 2.2 the Liberty term follows the gated
 SRAM clocks; the estimate stays whole.
 
-Power at the workload, at TT and 833 ps, from sign-off's power check on the
-workload of the bench's steady state:
+Power at the workload, at TT and 833 ps, from sign-off's power check over the
+bench's workload window, the middle row step of a 120 x 12 propagation pass.
+Releases 2.1 and 2.2 took the last row step of a 120 x 8 pass:
 
 .. list-table::
    :header-rows: 1
 
    * - part
+     - release 2.3
      - release 2.2
      - release 2.1
    * - block
+     - 289.98 mW
      - 288.70 mW
      - 374.32 mW
    * - each slice
+     - 69.27 mW, of which 31.70 mW the SRAM estimate
      - 69.11 mW, of which 31.70 mW the SRAM estimate and 18.74 mW the SRAMs' clock pins
      - 90.44 mW, of which 31.70 mW and 38.75 mW
    * - spine
+     - 12.90 mW
      - 12.24 mW
      - 12.57 mW
 
@@ -227,7 +246,7 @@ Clocks and resets
      - the spine and the four slices
    * - ``reg_clk``
      - 4 ns
-     - asynchronous to ``clk``
+     - asynchronous to ``clk``, except in scan shift
      - the register front end at the spine's south end
    * - both, in scan shift
      - 10 ns, from one tester clock, in phase
@@ -238,8 +257,9 @@ The block's ``clk`` tree starts at the ``clk`` port and is balanced against
 the slices' registers on average: the mean arrival at the spine's registers
 and at each slice's registers is given below. The register crossing between
 ``reg_clk`` and ``clk`` is a four-phase handshake with two-stage
-synchronizers; its paths are bounded by one ``clk`` period, 833 ps, in both
-modes.
+synchronizers; in ``func`` its paths are bounded by one ``clk`` period,
+833 ps. In ``shift`` the two clocks are one, and the crossings and chain 0's
+lockup hops are timed for setup and hold like any other path.
 
 .. list-table::
    :header-rows: 1
@@ -247,13 +267,15 @@ modes.
    * - corner
      - mean clock arrival (ps): spine; ``u_slice_0`` to ``u_slice_3``; every register of the block
    * - SS
-     - 427.8; 437.4, 429.0, 430.3, 433.9; 432.1
+     - 405.2; 391.4, 402.4, 387.2, 401.7; 396.8
    * - FF
-     - 257.0; 256.2, 251.0, 251.7, 252.3; 253.3
+     - 229.9; 225.1, 240.1, 222.0, 239.5; 231.5
 
 The spine's tree runs on long wires, whose delay is the same at both corners,
-and the slices' trees on cells, so the slices' registers are clocked after
-the spine's at SS and before them at FF. The top's port budgets count from
+and the slices' trees on cells, so the two means part in opposite ways at the
+two corners. The spine's branch takes slower cells after the tree until they
+meet as nearly as both corners allow: the spine's registers come 8.4 ps after
+the block's mean at SS and 1.6 ps before it at FF. The top's port budgets count from
 the mean over all these registers. Timed with the slices' views, as at the
 top's sign-off, the block counts them from the spine's registers alone, which
 reads more setup at SS and more hold at FF than flat timing; the hand-off's
@@ -274,7 +296,7 @@ Constraints and port budgets
 
 Use the block's SDC of each mode as it stands. In ``func``, ``clk`` is at
 833 ps and ``scan_en`` is held low; in ``shift``, ``scan_en`` is held high and
-both resets inactive, with both clocks at 10 ns. The port budgets below are
+both resets inactive, with both clocks at 10 ns from one tester clock. The port budgets below are
 the SoC's share at the block's edge, counted from the mean clock arrival at
 the block's registers, with a ``BUFx4_ASAP7_75t_R`` driving every input and
 4 fF on every output. They are budgets in time, the same as in releases 1.0
@@ -308,7 +330,7 @@ the one-page summary below sets each against its flat timing. From release
 slice's mean clock arrival, which the slice's functional SDC writes as a
 minimum output delay of -50 ps (Bimini-SDE plan, Budgets).
 
-The summary of run ``r21``, as the budget table's script writes it; the full
+The summary of run ``r23``, as the budget table's script writes it; the full
 table, port by port and instance by instance, is in the run's records:
 
 .. list-table::
@@ -324,94 +346,94 @@ table, port by port and instance by instance, is in the run's records:
    * - ``rst_n``
      - in
      - 325 / 0
-     - +263.0 (u_slice_2, SS)
-     - +356.7 (u_slice_2, SS)
-     - +129.4 (u_slice_3, FF)
-     - +77.2 (u_slice_3, FF)
+     - +257.5 (u_slice_2, SS)
+     - +353.5 (u_slice_2, SS)
+     - +125.1 (u_slice_3, FF)
+     - +74.0 (u_slice_3, FF)
    * - ``cfg_*``
      - in
      - 225/325 / 0
-     - margin +44.4 (u_slice_2, SS)
-     - +296.9 (u_slice_2, SS)
-     - +77.2 (u_slice_0, FF)
-     - +31.8 (u_slice_0, FF)
+     - margin +38.7 (u_slice_1, SS)
+     - +358.6 (u_slice_2, SS)
+     - +61.1 (u_slice_1, FF)
+     - +19.3 (u_slice_3, FF)
    * - ``ctl_busy``
      - out
      - 350 / -50
-     - +218.4 (u_slice_3, SS)
-     - +273.6 (u_slice_3, SS)
-     - +123.6 (u_slice_2, FF)
-     - +84.3 (u_slice_2, FF)
+     - +289.2 (u_slice_2, SS)
+     - +202.2 (u_slice_2, SS)
+     - +121.0 (u_slice_0, FF)
+     - +85.3 (u_slice_0, FF)
    * - ``ctl_start``
      - in
      - 325 / 0
-     - +264.0 (u_slice_2, SS)
-     - +319.8 (u_slice_2, SS)
-     - +156.0 (u_slice_3, FF)
-     - +103.0 (u_slice_0, FF)
+     - +261.5 (u_slice_2, SS)
+     - +334.7 (u_slice_2, SS)
+     - +110.0 (u_slice_1, FF)
+     - +63.0 (u_slice_1, FF)
    * - ``feed_credit``
      - out
      - 350 / -50
-     - +211.1 (u_slice_3, SS)
-     - +287.9 (u_slice_3, SS)
-     - +121.5 (u_slice_1, FF)
-     - +91.4 (u_slice_1, FF)
+     - +228.0 (u_slice_3, SS)
+     - +262.1 (u_slice_3, SS)
+     - +119.5 (u_slice_2, FF)
+     - +88.3 (u_slice_2, FF)
    * - ``feed_data``
      - in
      - 225 / 0
-     - +176.6 (u_slice_2, SS)
-     - +433.5 (u_slice_1, SS)
-     - +66.8 (u_slice_0, FF)
-     - +23.5 (u_slice_0, FF)
+     - +202.2 (u_slice_1, SS)
+     - +388.5 (u_slice_1, SS)
+     - +60.0 (u_slice_1, FF)
+     - +20.9 (u_slice_1, FF)
    * - ``feed_valid``
      - in
      - 225 / 0
-     - +165.2 (u_slice_1, SS)
-     - +442.5 (u_slice_1, SS)
-     - +80.7 (u_slice_0, FF)
-     - +37.2 (u_slice_0, FF)
+     - +171.8 (u_slice_0, SS)
+     - +443.4 (u_slice_2, SS)
+     - +61.1 (u_slice_3, FF)
+     - +23.6 (u_slice_3, FF)
    * - ``hin_credit``
      - out
      - 350 / -50
-     - +237.6 (u_slice_2, SS)
-     - +258.5 (u_slice_2, SS)
-     - +115.8 (u_slice_0, FF)
-     - +87.7 (u_slice_0, FF)
+     - +227.0 (u_slice_2, SS)
+     - +270.8 (u_slice_2, SS)
+     - +137.8 (u_slice_1, FF)
+     - +107.9 (u_slice_1, FF)
    * - ``hin_data``
      - in
      - 225 / 0
-     - +162.8 (u_slice_2, SS)
-     - +455.4 (u_slice_1, SS)
-     - +77.8 (u_slice_3, FF)
-     - +36.1 (u_slice_0, FF)
+     - +186.4 (u_slice_2, SS)
+     - +429.8 (u_slice_2, SS)
+     - +65.3 (u_slice_3, FF)
+     - +22.4 (u_slice_3, FF)
    * - ``hin_valid``
      - in
      - 225 / 0
-     - +175.4 (u_slice_2, SS)
-     - +440.2 (u_slice_2, SS)
-     - +83.1 (u_slice_0, FF)
-     - +35.9 (u_slice_0, FF)
+     - +172.9 (u_slice_0, SS)
+     - +433.6 (u_slice_1, SS)
+     - +71.1 (u_slice_3, FF)
+     - +29.9 (u_slice_3, FF)
    * - ``hout_credit``
      - in
      - 225 / 0
-     - +162.4 (u_slice_2, SS)
-     - +420.7 (u_slice_0, SS)
-     - +76.6 (u_slice_3, FF)
-     - +36.9 (u_slice_3, FF)
+     - +177.0 (u_slice_0, SS)
+     - +409.1 (u_slice_0, SS)
+     - +62.2 (u_slice_1, FF)
+     - +23.2 (u_slice_1, FF)
    * - ``hout_data``
      - out
      - 350 / -50
-     - +304.3 (u_slice_3, SS)
-     - +188.2 (u_slice_1, SS)
-     - +104.6 (u_slice_0, FF)
-     - +79.2 (u_slice_0, FF)
+     - +313.1 (u_slice_0, SS)
+     - +193.7 (u_slice_0, SS)
+     - +101.2 (u_slice_3, FF)
+     - +75.3 (u_slice_3, FF)
    * - ``hout_valid``
      - out
      - 350 / -50
-     - +212.2 (u_slice_3, SS)
-     - +278.6 (u_slice_0, SS)
-     - +129.2 (u_slice_1, FF)
-     - +94.4 (u_slice_1, FF)
+     - +236.6 (u_slice_3, SS)
+     - +253.7 (u_slice_3, SS)
+     - +126.0 (u_slice_0, FF)
+     - +89.4 (u_slice_0, FF)
 
 No port has a negative slack or margin.
 
@@ -441,27 +463,27 @@ within a level are within one flop of each other in length:
      - spine flops
      - flops a slice
      - total
-     - release 2.0's total
+     - release 2.2's total
    * - 0
-     - 1,052 (97 of them on ``reg_clk``)
+     - 1,116 (97 of them on ``reg_clk``)
      - 1,956
+     - 8,940
      - 8,876
-     - 8,939
    * - 1
-     - 1,052
+     - 1,116
      - 1,956
+     - 8,940
      - 8,876
-     - 8,842
    * - 2
-     - 1,052
+     - 1,116
      - 1,956
+     - 8,940
      - 8,876
-     - 8,842
    * - 3
-     - 1,051
+     - 1,115
      - 1,955
+     - 8,935
      - 8,871
-     - 8,876
 
 Corners and parasitics
 ----------------------
@@ -494,5 +516,7 @@ What is not signed off
      - estimates: the hand-off's timing check allows the top timed with the slices' views 10 ps from flat timing on the worst path through a slice pin and 20 ps on the worst paths, where the port budgets' reference parts the two (Clocks and resets), and the README written with the views gives its figures; the views time the clock port as ideal, and the top's view is written with ``scan_en`` free and without the ``reg_clk`` to ``clk`` exceptions
    * - static drop
      - conservative: the SRAM power is the specification's full-activity estimate at 1.2 GHz
-   * - top mutant 108
-     - survives: it delays ``hyp_in_ready`` in a first pass after a core reset at ``HEIGHT`` 1, which the specification does not time
+   * - top mutants 5, 23, 98, 105 and 108
+     - survive sign-off's mutant run on the locked bench; 105 fails the project's throughput check, and the others are release 2.2's (108 delays ``hyp_in_ready`` in a first pass after a core reset at ``HEIGHT`` 1, which the specification does not time)
+   * - hold in ``shift`` at FF
+     - +0.5 ps, on the crossing from ``u_register_port.served`` into its ``reg_clk`` synchronizer

@@ -4,7 +4,7 @@ Bimini-SDE releases
 Bimini-SDE is the stereo tile-hypothesis engine of an automotive ADAS SoC in
 ASAP7. This document keeps the history of its releases: the commits and run
 of each one, how an older release is rebuilt from its own commit, and the
-targets and results of releases 1.1 to 2.1.
+targets and results of releases 1.1 to 2.2.
 
 Releases
 --------
@@ -22,6 +22,11 @@ commits; the main line's ``CLOCK_PERIOD_PS`` does not rebuild them.
      - design and flow files
      - run
      - what ``make signoff`` builds there
+   * - 2.3
+     - ``v2.3``, @RELEASE_COMMIT@
+     - ``ca3e5ff``
+     - ``r23``
+     - the slice (release 2.2's layout, built again) and the top at 833 ps, with the split's slice queues, the stream handshakes gated by the core reset and ``reg_clk``'s tree delayed for scan shift; ``make handoff`` builds release 2.3's views
    * - 2.2
      - ``v2.2``, ``a5a6b98``
      - ``3b64714``
@@ -52,6 +57,18 @@ commits; the main line's ``CLOCK_PERIOD_PS`` does not rebuild them.
      - ``8d15c4b``
      - ``r08``
      - the 1.0 slice and top; ``make handoff`` builds release 1.0's views
+
+Release 2.3 mends three faults of release 2.2 (Bimini-SDE design review, rows
+F2 to F4): propagation took 24.5 cycles a tile in the middle row steps of a
+band, the stream handshakes outlived the assertion of the core reset by up to
+three ``clk`` edges, and chain 0's hops between ``clk`` and ``reg_clk`` were
+not timed for hold in scan shift. The bench's workload and its case were
+changed with the specification's limits to measure a middle row step, and
+sign-off's power figure follows that window. The ports, the registers, the
+outlines, the slice's layout and the port budgets are release 2.2's. Its
+figures come from run ``r23``, ``make signoff`` on the design and flow files of
+``ca3e5ff`` in the main tree's build folder; no rebuild from a clean checkout
+was made of it.
 
 Release 2.2 takes back the clock power that did no work in release 2.1
 (Bimini-SDE plan, Power recovery): each SRAM is clocked through a gate that its
@@ -111,7 +128,9 @@ Releases 1.0 and 1.1 carry fault F1: with them an SoC should not read
 The bench of the main line replaces the bench of 1.0 and 1.1, whose
 ``registers`` and ECO runs failed at some clk periods through faults of the
 bench, not of the design (run record ``r11``). The bench's ``tb/`` and
-``tests/cases/`` files are final at commit ``b7185f7``.
+``tests/cases/`` files were final at commit ``b7185f7`` for releases 1.2 to
+2.2; at commit ``b64faff`` the workload run and its case changed to measure a
+middle row step, and release 2.2's RTL fails that run at 24.5 cycles a tile.
 
 Targets and results
 -------------------
