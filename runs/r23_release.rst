@@ -27,7 +27,7 @@ What was run
      - exit 0, 83 min, beside the CI run
    * - hand-off
      - ``make handoff``, then ``make handoff-bad-inputs`` on the same build
-     - @HANDOFF@
+     - exit 0, exit 0: every check passes, and each of the 7 checks fails on its bad input; the top timed through the slices' views reads +26.5 ps setup at SS against flat +31.6 ps, and +9.5 ps hold at FF against +9.5 ps
    * - lock
      - ``signoff lock`` at the same files
      - LOCK PASS: 0 of 40 locked files missing or changed
