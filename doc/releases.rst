@@ -23,7 +23,7 @@ commits; the main line's ``CLOCK_PERIOD_PS`` does not rebuild them.
      - run
      - what ``make signoff`` builds there
    * - 2.3
-     - ``v2.3``, @RELEASE_COMMIT@
+     - ``v2.3``, ``982f07c``
      - ``ca3e5ff``
      - ``r23``
      - the slice (release 2.2's layout, built again) and the top at 833 ps, with the split's slice queues, the stream handshakes gated by the core reset and ``reg_clk``'s tree delayed for scan shift; ``make handoff`` builds release 2.3's views
